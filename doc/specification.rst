@@ -304,3 +304,176 @@ operand networks, which fan 128 bits from up to 18 banks to both MAC rows and
 the vector unit, are registered once beside the banks. The sorted-list insert
 closes in one cycle from a registered score: 16 parallel 16-bit compares,
 then shift or hold.
+
+7 Top
+=====
+
+The top joins the six tiles by two buses in its central channel. The
+downstream bus (128 bits with a valid, a beat type and a tile select)
+carries weights, tokens and frame starts from the west edge. Each cycle one
+beat takes the bus, in the order frame start, token, weight. The weight
+broadcast registers each beat at the west edge and delivers it to all six
+tiles with equal latency, so every tile writes the same beat in the same
+cycle, at most 6 cycles after the top input register. Weight flow control
+is by slice credits, so no ready signal crosses the die in one cycle.
+Tokens are loaded only between frames, while the addressed tile is idle.
+
+The upstream side carries results as 32-bit words with a valid, a last flag
+and the source tile to the east edge, where the result port widens them to
+128-bit beats. The tiles are drained in order from tile 0 to tile 5, and a
+tile sends a word only against a credit from the east edge. The credits
+never exceed the free space of the result buffer, so back-pressure on
+``res_tready`` stops the tiles without loss.
+
+The register port is a four-phase handshake in the ``reg_clk`` domain,
+synchronized into the core domain, where the access is performed. The
+acknowledge returns through a synchronizer and is taken only when two
+successive ``reg_clk`` samples see it. The ``reg_clk`` side withdraws its
+request once it raises ``reg_ack``, until ``reg_req`` falls, so an
+acknowledged request is never repeated. A core reset clears the acknowledge
+samples in the ``reg_clk`` domain asynchronously and holds ``reg_ack`` low,
+so a request that was not acknowledged before the reset is served after it.
+
+8 Clocks, resets and test
+=========================
+
+8.1 Clocks
+----------
+
+The clocks are listed in the following table.
+
+==================  ==========  ============================================
+Clock               Period      Use
+==================  ==========  ============================================
+``clk``             740 ps      core, all tiles and the top's core logic
+``reg_clk``         10 ns       register port handshake, asynchronous
+``scan_clk_top``    4 ns        shift of the top, capture of everything
+``scan_clk_p0``     4 ns        shift of tiles 0 and 3, rising at 1 ns
+``scan_clk_p1``     4 ns        shift of tiles 1 and 4, rising at 2 ns
+``scan_clk_p2``     4 ns        shift of tiles 2 and 5, rising at 3 ns
+==================  ==========  ============================================
+
+The four clock multiplexers sit together in the clock controller at the
+centre of the central channel. ``clk`` reaches them on one trunk from its
+pin, and each multiplexer drives one branch: the top's registers, and the
+three tile pairs. In ``func`` every branch carries ``clk``. In ``shift`` the
+branches carry ``scan_clk_top`` and the three pair clocks. In ``capture``
+every branch carries ``scan_clk_top``, so capture is timed on one source and
+no skew between tester channels reaches a path. A fifth multiplexer puts the
+``reg_clk`` registers on ``scan_clk_top`` in test mode.
+
+8.2 Modes
+---------
+
+The modes are given in the following table.
+
+===========  ===============  ===========  =================================
+Mode         ``test_mode``    ``scan_en``  Clocks
+===========  ===============  ===========  =================================
+``func``     0                0            ``clk``, ``reg_clk``
+``shift``    1                1            four scan clocks, 1 ns apart
+``capture``  1                0            ``scan_clk_top`` on every branch
+===========  ===============  ===========  =================================
+
+``scan_en`` is held by case analysis in ``shift`` and timed in ``capture``.
+The test protocol changes ``scan_en`` only after a full period with every
+scan clock low, so no phase sees it change between the staggered edges, and
+the branch multiplexers switch while their inputs are low.
+
+8.3 Resets
+----------
+
+``rst_n`` and ``reg_rst_n`` are asserted asynchronously and released through
+a synchronizer of their own clock. Test mode bypasses both synchronizers.
+Behind them every register has a synchronous reset, because ASAP7's scan
+flops have no asynchronous reset. The synchronous resets act only at a clock
+edge, so ``wgt_tready``, ``tok_tready`` and ``res_tvalid`` are also gated
+after their port registers by the asynchronously asserted ``rst_n``, and
+that path is timed. A reset of one domain alone resets only that domain.
+
+8.4 Scan
+--------
+
+Scan chains never cross a shift phase. A chip-level chain is either a top
+chain or chain ``i`` of tile ``k`` followed by chain ``i`` of tile ``k+3``,
+so the 1 ns stagger never meets a hold check between phases. Each tile has
+``SCAN_CHAINS`` chains balanced within 5%, and the top's own chains are cut
+to the chip chain length (two tile chains) within 5%. Flops are swapped for
+scan flops after the floorplan and stitched by location after a first
+global placement. ASAP7's scan flops have only a QN output, so chains
+invert. A pair holds a third of the tile flops, so no shift edge clocks more
+than 35% of the scan flops while the top has its own phase.
+
+Clock gates on registers use the ICG cell with its test enable on
+``scan_en``. Each SRAM has its own clock gate, enabled by its registered
+chip enable while ``scan_en`` is low, with its test enable low, so an SRAM
+is clocked only when it is accessed and never in shift.
+
+9 Floorplan and power
+=====================
+
+9.1 Tile
+--------
+
+Utilization is counted as standard cells plus macros over the core area, as
+the placer reports it. The tile's macros take 39,687 um² (28 x 16.72 x 84 um
+and 16.72 x 21.6 um). With about 7,500 um² of cells after scan, tree and
+repair, 66% gives about 71,500 um², or about 327 x 218 um at 1.5:1. The
+first synthesis fixes the figure (section 11).
+
+The SRAMs stand upright (R0 and MY only, since their pins are on one side in
+M4) in a north and a south row of 14, in face-to-face pairs around pin
+channels. Seven pairs of 16.72 um macros with a 12 um channel take about
+318 um, which sets the width. The datapath occupies the central band, with
+the eighteen row-operand banks nearest the MAC rows and the vector unit.
+The weight banks sit nearest the pin edge. All tile signal pins lie on the
+spine edge (south in R0) and enter through the mouths of the south row's
+pin channels. The 128x64 sits in the central band beside the merge unit.
+The pin channels are narrower than the 14 um below which the kit's tap
+script leaves rows without taps, so taps are placed by the project's own
+script, and the floorplan check holds every cell within 30 um of a tap.
+Signals use M1 to M6. The grid is M1 and M2 followpins with M5 and M6
+straps, M5 crossing the SRAMs' M4 rails, and supply pins on M6.
+
+9.2 Top
+-------
+
+The top has two rows of three tiles with channels of at most 12 um and a
+north strip of about 20 um: three tiles of 327 um and two channels give
+about 1,010 um, and two rows of 218 um, a channel and the strip about
+470 um, so the die is about 1,020 x 480 um (2.1:1). The south row is placed
+mirrored (MX), so both rows face the central channel, which is the spine of
+the two buses. The input registers sit at its west end, the result
+registers at its east end, the register port and test control in the full
+rows of the north strip, and the clock controller at the centre of the
+spine. Top signals use M1 to M7 (M7 also over the tiles); M8 and M9 carry
+only the supply mesh, fed by bumps at 50 um pitch, alternating VDD and VSS,
+over the whole outline.
+
+9.3 Power and drop
+------------------
+
+Static drop is limited to 3% per rail at 1.25 times the heaviest load.
+Drop is linear in current, so the limit is 2.4% at the workload's own
+power, shared as 0.8% for the tile and 1.6% for the top, since the drops of
+the two levels add. The functional load is the MLP phase with all tiles
+running, and the shift load is half of the scan flops toggling. SRAM power
+is 3 mW per 256x128 and 2 mW per 128x64 at one access per cycle, scaled by
+the access rate that the workload measures. The kit's 256x128 view charges
+1.345 pJ on each clock edge whatever the chip enable (3.63 mW at 1.35 GHz),
+so the per-SRAM clock gates are what makes the power run follow the access
+rate. Figures that rest on the SRAMs' typical-only views are estimates.
+
+10 Timing
+=========
+
+Each SRAM input and output is registered beside the macro. The SRAM's clock
+gate branches from the tree about three levels above the leaf registers, so
+the macro sees the clock about 20 ps before the registers at its pins even at
+the fast corner. This lead meets the SRAM input hold (50 ps plus 10 ps of
+uncertainty) without delay cells. Long paths are cut in the RTL until the
+placed slack at the slow corner, with scan flops, clock gates, 5% OCV and
+25 ps uncertainty, is within about 5% of the period. The base threshold is
+LVT with RVT for recovery, and SLVT is used only by repair, at most 25% of
+cells. Hold buffers must stay under 7% of cell area. The top's clock tree
+allows for the tile's clock latency as its timing view gives it.

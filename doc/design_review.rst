@@ -1,0 +1,182 @@
+.. ==========================================================================
+.. design_review.rst
+.. Findings of the plan reviews and their cover
+.. ==========================================================================
+
+=====================
+VTE Design Review
+=====================
+
+1 Scope
+=======
+
+The plan was reviewed twice before design work, by reading it against the
+requirements. Each finding below gives the failing case, its severity, the
+change that followed (or the reason for none) and the test or run that
+covers it. A cover marked *open* has no test or run yet.
+
+2 First review
+==============
+
+The findings of the first review are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R1
+     - At 64 tokens about 45% of the MAC cycles read operands from the Q, K
+       and V banks, which the planned operand network did not reach.
+     - serious
+     - Row operand from 18 banks, shared operand from the weight, K and V
+       banks, and a separate read path for the vector unit.
+     - Benches against the model (``tb/vte_tile_tb.sv``, ``tb/vte_tb.sv``);
+       the bank-conflict assertion in ``vte_tile_mem``.
+   * - R2
+     - The last head's attention at 128 tokens runs the merge unit beside a
+       busy MAC array, with more SRAM accesses than the MLP.
+     - minor
+     - The MLP stays the IR load; the bench also bounds the attention window
+       and its IR is reported beside it.
+     - open (power run)
+   * - R3
+     - From 128 tokens at ``r`` = 16, layer 6 has 32 tokens and only 15 even
+       candidates, so a stale list entry would be merged and the weight
+       schedule would slip.
+     - serious
+     - ``r_l = min(r, ceil(T_l/2) - 1)`` in every unit and the model, and a
+       valid bit on every list entry.
+     - Tile bench runs at ``T`` = 1, 2, 3, 32 and 33 with ``r`` = 16;
+       ``T`` = 128 as a long run.
+   * - R4
+     - At 65 tokens, MLP groups of 32 leave a group of one token, which
+       stalls 9,216 cycles on slice loads.
+     - minor
+     - ``ceil(T/32)`` groups of near-equal size.
+     - Model and tile bench at ``T`` = 33.
+   * - R5
+     - About 90 registers on ``reg_clk`` had no scan clock, so they would
+       leave the chains or stall a top chain.
+     - serious
+     - A fifth multiplexer puts them on ``scan_clk_top`` in test mode, and
+       the ``reg_rst_n`` synchronizer is bypassed.
+     - open (shift simulation through every chain)
+   * - R6
+     - ``rst_n`` falling just after an edge with ``wgt_tready`` high clears
+       the input register while the source retires the beat.
+     - serious
+     - ``wgt_tready``, ``tok_tready`` and ``res_tvalid`` are gated after
+       their port registers by the asynchronously asserted reset.
+     - Top bench reset runs check that no handshake completes while a reset
+       is asserted.
+   * - R7
+     - A core reset right after the core acknowledges shortens the
+       acknowledge to one core cycle, so the port acknowledges during reset
+       or serves a write twice.
+     - serious
+     - ``reg_ack`` is never raised during a core reset, a pending request is
+       served after it, and the acknowledge is taken on two successive
+       ``reg_clk`` samples.
+     - Top bench run with a core reset at each handshake phase.
+   * - R8
+     - One ``scan_en`` with a 1.6 ns budget cannot be timed in shift against
+       edges 1 ns apart.
+     - serious
+     - ``scan_en`` is held by case analysis in shift, timed in capture, and
+       changed only after a full period with every scan clock low.
+     - open (capture timing, shift simulation)
+   * - R9
+     - The kit's SRAM view charges every clock edge, so 168 free-running
+       macros draw about 610 mW.
+     - serious
+     - A clock gate per SRAM, enabled by its registered chip enable.
+     - open (power run)
+   * - R10
+     - The 12 um central channel has about 550 east-west tracks against
+       about 480 long wires.
+     - serious
+     - One 128-bit downstream bus and one 32-bit upstream bus.
+     - open (top placement congestion map)
+   * - R11
+     - SRAM input hold at FF misses by about 2 ps on 3,900 inputs, and about
+       30 ps behind a clock gate.
+     - serious
+     - The SRAM clock gate branches about three levels above the leaves.
+     - open (hold at FF, hold-buffer area)
+   * - R12
+     - The 12 um pin channels get no taps from the kit's script, while every
+       cell needs a tap within 30 um.
+     - serious
+     - Taps placed by the project's own script; the floorplan check holds
+       the 30 um rule.
+     - ``scripts/check_floorplan`` on the placed tile and top.
+   * - R13
+     - The plan's own registers alone take 67% of the cell area assumed for
+       the tile.
+     - minor
+     - The tile is sized from about 7,500 um² of cells and the top at about
+       1,020 x 480 um; the first synthesis fixes the figures.
+     - First synthesis record in ``runs/``.
+
+3 Second review
+===============
+
+The second review worked cases through the plan and found the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - S1
+     - Capture clocks the top and the three tile pairs from four tester
+       pins. A skew of 150 ps between them makes top-to-tile paths take the
+       new value.
+     - serious
+     - In capture every branch carries ``scan_clk_top``, so capture is timed
+       on one source.
+     - Capture-mode timing; clock controller in the top RTL.
+   * - S2
+     - After reset, weights and tokens can both be valid with both ready
+       signals high, so two beats are taken for one bus slot.
+     - serious
+     - An arbiter at the west edge in the order frame start, token, weight;
+       a beat is acknowledged only when it takes the bus.
+     - Top bench run with weights, tokens and START valid together.
+   * - S3
+     - The registered SRAM enables hold passing scan data in shift, so the
+       SRAMs are clocked at random, which the shift IR load leaves out.
+     - serious
+     - Every SRAM clock-gate enable is blocked while ``scan_en`` is high.
+     - open (shift simulation with no SRAM clock toggle)
+   * - S4
+     - A long stall on the result port loses data, since the upstream bus
+       has no flow control.
+     - serious
+     - Result credits from the east edge to the sending tile, with a buffer
+       that covers the round trip; ``res_credit`` is a tile port.
+     - Top bench run with 1,000 cycles of back-pressure.
+   * - S5
+     - A core reset after ``reg_ack`` clears the core's record, so the still
+       pending request is served again.
+     - serious
+     - The ``reg_clk`` side withdraws its request when it raises ``reg_ack``
+       until ``reg_req`` falls; an acknowledged request is never repeated.
+     - Top bench run with a core reset after the acknowledge.
+   * - S6
+     - Two acknowledge samples taken before a core reset still raise
+       ``reg_ack`` during the reset, for a write that the reset undid.
+     - serious
+     - The core reset clears the acknowledge synchronizer and samples in the
+       ``reg_clk`` domain asynchronously and blocks ``reg_ack``; the request
+       is served after the reset.
+     - Top bench run with a core reset between the samples.

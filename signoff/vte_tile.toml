@@ -1,0 +1,42 @@
+# ==========================================================================
+# vte_tile.toml
+# Sign-off configuration of the tile partition
+# ==========================================================================
+
+include = "signoff/vte_tile.limits.toml"
+design  = "designs/vte_tile.json"
+patience = 4
+
+# ----------------------------------------------------------------- files --
+[files]
+synth = "build/vte_tile/synth/vte_tile.v"
+def   = "build/vte_tile/final/vte_tile.def"
+gds   = "build/vte_tile/final/vte_tile.gds"
+
+# ----------------------------------------------------------------- modes --
+[[mode]]
+name = "func"
+sdc  = ["constraints/vte_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/vte_tile.shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/vte_tile.capture.sdc"]
+
+# ---------------------------------------------------------------- macros --
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["rtl/common/fakeram7_128x64_model.sv"]
+
+# ------------------------------------------------------------------ scan --
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched by the layout flow"

@@ -25,4 +25,28 @@ package vte_top_pkg;
 
   parameter logic [31:0] ID_VALUE = 32'h5654_4531;
 
+  // Downstream beat types
+  typedef enum logic [1:0] {
+    BEAT_WEIGHT = 2'd0,
+    BEAT_TOKEN  = 2'd1,
+    BEAT_CONFIG = 2'd2
+  } beat_type_t;
+
+  // Configuration beat layout
+  function automatic logic [127:0] pack_cfg(input vte_tile_pkg::frame_cfg_t cfg);
+    logic [127:0] word;
+    word        = '0;
+    word[7:0]   = cfg.tokens;
+    word[11:8]  = cfg.layers;
+    word[20:16] = cfg.merge;
+    word[28:24] = cfg.shift_q;
+    word[36:32] = cfg.shift_k;
+    word[44:40] = cfg.shift_v;
+    word[52:48] = cfg.shift_score;
+    word[60:56] = cfg.shift_o;
+    word[68:64] = cfg.shift_fc1;
+    word[76:72] = cfg.shift_fc2;
+    return word;
+  endfunction
+
 endpackage

@@ -1,0 +1,305 @@
+// ==========================================================================
+// vte_res_router.sv
+// Result credits, upstream bus and result port
+// ==========================================================================
+
+module vte_res_router (
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     rst_core_n,
+
+  // Frame
+  input  logic                     frame_start,
+  input  vte_tile_pkg::frame_cfg_t frame_cfg,
+  output logic                     frame_done,
+
+  // Tiles
+  input  logic [5:0]               tile_res_valid,
+  input  logic [5:0][31:0]         tile_res_data,
+  input  logic [5:0]               tile_res_last,
+  output logic [5:0]               tile_res_credit,
+
+  // Results out
+  output logic                     res_tvalid,
+  input  logic                     res_tready,
+  output logic [127:0]             res_tdata,
+  output logic                     res_tlast,
+  output logic [2:0]               res_tid
+);
+
+  // Buffer beyond the arrival register: four beats in the queue and one in
+  // the output register, so 20 words can be promised to a tile.
+  localparam int QUEUE_BEATS = 4;
+  localparam int CAP_WORDS   = 4 * (QUEUE_BEATS + 1);
+
+  logic rst_q_n;
+
+  always_ff @(posedge clk) begin
+    rst_q_n <= rst_core_n;
+  end
+
+  // ------------------------------------------------------------------------
+  // Result length
+  // ------------------------------------------------------------------------
+
+  // Every tile ends the frame with T_L tokens of 48 words, T_L following
+  // r_l = min(r, ceil(T_l/2) - 1) over the layers, one layer a cycle.
+  logic [7:0]  calc_tokens;
+  logic [3:0]  calc_layers;
+  logic [4:0]  calc_merge;
+  logic [6:0]  calc_half;
+  logic [7:0]  calc_step;
+  logic [12:0] words_total;
+
+  assign calc_half = 7'((calc_tokens - 8'd1) >> 1);
+  assign calc_step = ({3'd0, calc_merge} < {1'b0, calc_half}) ? {3'd0, calc_merge} : {1'b0, calc_half};
+
+  always_ff @(posedge clk) begin
+    if (!rst_q_n) begin
+      calc_tokens <= 8'd1;
+      calc_layers <= '0;
+      calc_merge  <= '0;
+    end else if (frame_start) begin
+      calc_tokens <= frame_cfg.tokens;
+      calc_layers <= frame_cfg.layers;
+      calc_merge  <= frame_cfg.merge;
+    end else if (calc_layers != 4'd0) begin
+      calc_tokens <= calc_tokens - calc_step;
+      calc_layers <= calc_layers - 4'd1;
+    end
+  end
+
+  assign words_total = {calc_tokens, 5'd0} + {1'b0, calc_tokens, 4'd0};
+
+  // ------------------------------------------------------------------------
+  // Upstream bus: two stages per column, then the merge at the east edge
+  // ------------------------------------------------------------------------
+
+  logic        up1_valid [3];
+  logic [31:0] up1_data  [3];
+  logic        up1_last  [3];
+  logic        up2_valid [3];
+  logic [31:0] up2_data  [3];
+  logic        up2_last  [3];
+  logic        arrive_valid;
+  logic [31:0] arrive_data;
+  logic        arrive_last;
+
+  // Only the tile being drained holds credits, so the columns are ORed
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 3; c++) begin
+      if (!rst_q_n) begin
+        up1_valid[c] <= 1'b0;
+        up2_valid[c] <= 1'b0;
+      end else begin
+        up1_valid[c] <= tile_res_valid[c] | tile_res_valid[c + 3];
+        up2_valid[c] <= up1_valid[c];
+      end
+      up1_data[c] <= (tile_res_data[c] & {32{tile_res_valid[c]}})
+                   | (tile_res_data[c + 3] & {32{tile_res_valid[c + 3]}});
+      up1_last[c] <= (tile_res_last[c] & tile_res_valid[c])
+                   | (tile_res_last[c + 3] & tile_res_valid[c + 3]);
+      up2_data[c] <= up1_data[c] & {32{up1_valid[c]}};
+      up2_last[c] <= up1_last[c] & up1_valid[c];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_q_n) begin
+      arrive_valid <= 1'b0;
+    end else begin
+      arrive_valid <= up2_valid[0] | up2_valid[1] | up2_valid[2];
+    end
+    arrive_data <= up2_data[0] | up2_data[1] | up2_data[2];
+    arrive_last <= up2_last[0] | up2_last[1] | up2_last[2];
+  end
+
+  // ------------------------------------------------------------------------
+  // Drain order and credits
+  // ------------------------------------------------------------------------
+
+  logic        drain_active;
+  logic [2:0]  drain_tile;
+  logic [12:0] granted;
+  logic [4:0]  reserved;
+  logic        credit_issue;
+  logic [5:0]  credit_stage1;
+  logic [5:0]  credit_stage2;
+  logic        out_valid;
+  logic        out_take;
+
+  assign out_take = out_valid & res_tready;
+
+  // Credits go to the tile being drained, up to its result length and up to
+  // the words that the buffer can still take.
+  assign credit_issue = drain_active & (calc_layers == 4'd0) & (granted != words_total)
+                      & (reserved < 5'(CAP_WORDS)) & !(arrive_valid & arrive_last);
+
+  always_ff @(posedge clk) begin
+    if (!rst_q_n) begin
+      drain_active <= 1'b0;
+      drain_tile   <= '0;
+      granted      <= '0;
+    end else if (frame_start) begin
+      drain_active <= 1'b1;
+      drain_tile   <= '0;
+      granted      <= '0;
+    end else if (arrive_valid && arrive_last) begin
+      granted <= '0;
+      if (drain_tile == 3'd5) begin
+        drain_active <= 1'b0;
+      end else begin
+        drain_tile <= drain_tile + 3'd1;
+      end
+    end else if (credit_issue) begin
+      granted <= granted + 13'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_q_n) begin
+      reserved <= '0;
+    end else begin
+      reserved <= reserved + 5'(credit_issue) - (out_take ? 5'd4 : 5'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_q_n) begin
+      credit_stage1   <= '0;
+      credit_stage2   <= '0;
+      tile_res_credit <= '0;
+    end else begin
+      for (int k = 0; k < 6; k++) begin
+        credit_stage1[k] <= credit_issue & (drain_tile == 3'(k));
+      end
+      credit_stage2   <= credit_stage1;
+      tile_res_credit <= credit_stage2;
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Widening to 128-bit beats
+  // ------------------------------------------------------------------------
+
+  logic [1:0]   word_index;
+  logic [95:0]  word_acc;
+  logic         push;
+  logic [127:0] push_data;
+  logic         push_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_q_n) begin
+      word_index <= '0;
+    end else if (arrive_valid) begin
+      word_index <= word_index + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (arrive_valid) begin
+      case (word_index)
+        2'd0: begin
+          word_acc[31:0] <= arrive_data;
+        end
+        2'd1: begin
+          word_acc[63:32] <= arrive_data;
+        end
+        2'd2: begin
+          word_acc[95:64] <= arrive_data;
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  assign push      = arrive_valid & (word_index == 2'd3);
+  assign push_data = {arrive_data, word_acc};
+  assign push_last = arrive_last;
+
+  // ------------------------------------------------------------------------
+  // Beat queue and output register
+  // ------------------------------------------------------------------------
+
+  logic [127:0] queue_data [QUEUE_BEATS];
+  logic         queue_last [QUEUE_BEATS];
+  logic [2:0]   queue_tid  [QUEUE_BEATS];
+  logic [1:0]   write_ptr;
+  logic [1:0]   read_ptr;
+  logic [2:0]   queue_count;
+  logic         pop;
+  logic [127:0] out_data;
+  logic         out_last;
+  logic [2:0]   out_tid;
+
+  assign pop = (queue_count != 3'd0) & (!out_valid | res_tready);
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      queue_data[write_ptr] <= push_data;
+      queue_last[write_ptr] <= push_last;
+      queue_tid[write_ptr]  <= drain_tile;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_q_n) begin
+      write_ptr   <= '0;
+      read_ptr    <= '0;
+      queue_count <= '0;
+    end else begin
+      if (push) begin
+        write_ptr <= write_ptr + 2'd1;
+      end
+      if (pop) begin
+        read_ptr <= read_ptr + 2'd1;
+      end
+      queue_count <= queue_count + 3'(push) - 3'(pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_q_n) begin
+      out_valid  <= 1'b0;
+      out_last   <= 1'b0;
+      out_tid    <= '0;
+      frame_done <= 1'b0;
+    end else begin
+      if (pop) begin
+        out_last <= queue_last[read_ptr];
+        out_tid  <= queue_tid[read_ptr];
+      end
+      if (pop) begin
+        out_valid <= 1'b1;
+      end else if (out_take) begin
+        out_valid <= 1'b0;
+      end
+      frame_done <= out_take & out_last & (out_tid == 3'd5);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      out_data <= queue_data[read_ptr];
+    end
+  end
+
+  // The raw reset drops the valid at once, ahead of the next edge
+  assign res_tvalid = out_valid & rst_n;
+  assign res_tdata  = out_data;
+  assign res_tlast  = out_last;
+  assign res_tid    = out_tid;
+
+  // ------------------------------------------------------------------------
+  // Checks
+  // ------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (rst_q_n) begin
+      assert (!push || queue_count != 3'(QUEUE_BEATS) || pop);
+      assert (reserved <= 5'(CAP_WORDS));
+    end
+  end
+
+endmodule

@@ -1,0 +1,91 @@
+# ==========================================================================
+# scan_swap.tcl
+# Swap plain flops for scan flops after the floorplan
+# ==========================================================================
+
+# Sourced with the floorplanned design loaded. Optional global variable:
+#   scan_enable_port   port that drives every SE pin (default scan_en)
+# The SI pins stay open until scan_stitch.tcl orders the chains.
+
+set scan_block [ord::get_db_block]
+set scan_db    [ord::get_db]
+
+set scan_enable_port scan_en
+if {[info exists ::scan_enable_port]} {
+  set scan_enable_port $::scan_enable_port
+}
+
+# ------------------------------------------------------------ scan enable --
+set scan_enable_term [$scan_block findBTerm $scan_enable_port]
+if {$scan_enable_term eq "NULL"} {
+  error "scan_swap: the design has no port $scan_enable_port"
+}
+set scan_enable_net [$scan_enable_term getNet]
+if {$scan_enable_net eq "NULL"} {
+  set scan_enable_net [odb::dbNet_create $scan_block $scan_enable_port]
+  $scan_enable_term connect $scan_enable_net
+}
+
+# ------------------------------------------------------------------ swap --
+# ASAP7 has a scan twin with the same QN output for each plain QN flop, on
+# either edge. OpenDB swaps masters only between equal pin lists, so each
+# flop is rebuilt under its own name with its nets, place and orientation.
+set swapped [dict create]
+set refused {}
+
+foreach inst [$scan_block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^SDF[HL]x} $master] || [regexp {^ICG} $master]} {
+    continue
+  }
+  if {![regexp {^DFF([HL])QNx(\d)_ASAP7_75t_(\w+)$} $master -> edge drive flavour]} {
+    if {[regexp {^(DFF|DHL|DLL)} $master]} {
+      lappend refused "[$inst getName] ($master)"
+    }
+    continue
+  }
+
+  set scan_master [$scan_db findMaster SDF${edge}x${drive}_ASAP7_75t_$flavour]
+  if {$scan_master eq "NULL"} {
+    error "scan_swap: no scan master SDF${edge}x${drive}_ASAP7_75t_$flavour in the loaded LEF"
+  }
+
+  set name   [$inst getName]
+  set status [$inst getPlacementStatus]
+  set place  [$inst getLocation]
+  set orient [$inst getOrient]
+  set nets   {}
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && [$term getSigType] ni {POWER GROUND}} {
+      lappend nets [[$term getMTerm] getName] $net
+    }
+  }
+
+  odb::dbInst_destroy $inst
+  set scan_inst [odb::dbInst_create $scan_block $scan_master $name]
+  foreach {pin net} $nets {
+    [$scan_inst findITerm $pin] connect $net
+  }
+  [$scan_inst findITerm SE] connect $scan_enable_net
+  $scan_inst setOrient $orient
+  if {$status ne "NONE" && $status ne "UNPLACED"} {
+    $scan_inst setLocation {*}$place
+    $scan_inst setPlacementStatus $status
+  }
+
+  dict incr swapped "$master -> [$scan_master getName]"
+}
+
+# ---------------------------------------------------------------- report --
+# Full scan leaves no flop or latch outside the chains.
+if {[llength $refused]} {
+  error "scan_swap: [llength $refused] storage cells have no scan twin: [lrange $refused 0 9]"
+}
+
+set swap_total 0
+dict for {pair count} $swapped {
+  puts [format "scan_swap: %6d  %s" $count $pair]
+  incr swap_total $count
+}
+puts "scan_swap: $swap_total flops swapped, SE on $scan_enable_port"

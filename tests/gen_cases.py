@@ -44,6 +44,8 @@ CASES = [
     ("tile_t20_r0",   1,  20,  1,  0, [0],       SHIFTS, 18),
     ("tile_t6_shift", 1,   6,  1,  2, [1],       CORNER_SHIFTS, 19),
     ("tile_t33_r0",   1,  33,  1,  0, [1],       SHIFTS, 20),
+    ("tile_t8",       1,   8,  1,  2, [1],       SHIFTS, 24),
+    ("tile_t64",      1,  64,  1, 16, [0],       SHIFTS, 25),
     ("tile_t40",      1,  40,  1, 16, [0],       SHIFTS, 22),
     ("tile_t128_l1",  1, 128,  1, 16, [1],       SHIFTS, 23),
     ("tile_t128",     1, 128, 12, 16, [0, 1] * 6, SHIFTS, 21),

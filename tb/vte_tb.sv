@@ -1,0 +1,1052 @@
+// ==========================================================================
+// vte_tb.sv
+// Self-checking testbench of the VTE top
+// ==========================================================================
+
+`timescale 1ns/1ps
+
+module vte_tb;
+
+  // ================================================================ sizes ==
+  localparam int TILES            = 6;
+  localparam int SCAN_WIDTH       = vte_top_pkg::SCAN_CHAINS;
+  localparam int SLICE_BEATS      = 768;
+  localparam int SET_SLICES       = 36;
+  localparam int WEIGHT_BEATS     = 2 * SET_SLICES * SLICE_BEATS;
+  localparam int MAX_TOKEN_BEATS  = TILES * 128 * 12;
+  localparam int MAX_PLAN         = 1024;
+  localparam int MAX_SLICE_TIMES  = 4096;
+  localparam real REG_PERIOD_NS   = 10.0;
+
+  // Register map
+  localparam logic [15:0] ADDR_ID         = 16'h0000;
+  localparam logic [15:0] ADDR_LANES      = 16'h0004;
+  localparam logic [15:0] ADDR_CONTROL    = 16'h0008;
+  localparam logic [15:0] ADDR_STATUS     = 16'h000C;
+  localparam logic [15:0] ADDR_TOKENS     = 16'h0010;
+  localparam logic [15:0] ADDR_LAYERS     = 16'h0014;
+  localparam logic [15:0] ADDR_MERGE      = 16'h0018;
+  localparam logic [15:0] ADDR_SHIFT_QKV  = 16'h001C;
+  localparam logic [15:0] ADDR_SHIFT_ATTN = 16'h0020;
+  localparam logic [15:0] ADDR_SHIFT_MLP  = 16'h0024;
+
+  localparam logic [31:0] ID_VALUE  = 32'h5654_4531;
+  localparam logic [31:0] START     = 32'h1;
+  localparam logic [31:0] CLEAR_ERR = 32'h2;
+
+  // ================================================================ ports ==
+  logic                  clk = 1'b0;
+  logic                  rst_n = 1'b0;
+  logic                  wgt_tvalid = 1'b0;
+  logic                  wgt_tready;
+  logic [127:0]          wgt_tdata = '0;
+  logic                  wgt_tlast = 1'b0;
+  logic                  tok_tvalid = 1'b0;
+  logic                  tok_tready;
+  logic [127:0]          tok_tdata = '0;
+  logic                  tok_tlast = 1'b0;
+  logic [2:0]            tok_tdest = '0;
+  logic                  res_tvalid;
+  logic                  res_tready = 1'b0;
+  logic [127:0]          res_tdata;
+  logic                  res_tlast;
+  logic [2:0]            res_tid;
+  logic                  reg_clk = 1'b0;
+  logic                  reg_rst_n = 1'b0;
+  logic                  reg_req = 1'b0;
+  logic                  reg_write = 1'b0;
+  logic [15:0]           reg_addr = '0;
+  logic [31:0]           reg_wdata = '0;
+  logic                  reg_ack;
+  logic [31:0]           reg_rdata;
+  logic                  test_mode = 1'b0;
+  logic                  scan_en = 1'b0;
+  logic                  scan_clk_top = 1'b0;
+  logic                  scan_clk_p0 = 1'b0;
+  logic                  scan_clk_p1 = 1'b0;
+  logic                  scan_clk_p2 = 1'b0;
+  logic [SCAN_WIDTH-1:0] scan_in = '0;
+  logic [SCAN_WIDTH-1:0] scan_out;
+
+  vte_top dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .wgt_tvalid   (wgt_tvalid),
+    .wgt_tready   (wgt_tready),
+    .wgt_tdata    (wgt_tdata),
+    .wgt_tlast    (wgt_tlast),
+    .tok_tvalid   (tok_tvalid),
+    .tok_tready   (tok_tready),
+    .tok_tdata    (tok_tdata),
+    .tok_tlast    (tok_tlast),
+    .tok_tdest    (tok_tdest),
+    .res_tvalid   (res_tvalid),
+    .res_tready   (res_tready),
+    .res_tdata    (res_tdata),
+    .res_tlast    (res_tlast),
+    .res_tid      (res_tid),
+    .reg_clk      (reg_clk),
+    .reg_rst_n    (reg_rst_n),
+    .reg_req      (reg_req),
+    .reg_write    (reg_write),
+    .reg_addr     (reg_addr),
+    .reg_wdata    (reg_wdata),
+    .reg_ack      (reg_ack),
+    .reg_rdata    (reg_rdata),
+    .test_mode    (test_mode),
+    .scan_en      (scan_en),
+    .scan_clk_top (scan_clk_top),
+    .scan_clk_p0  (scan_clk_p0),
+    .scan_clk_p1  (scan_clk_p1),
+    .scan_clk_p2  (scan_clk_p2),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  // =============================================================== clocks ==
+  real period_ns = 0.7407;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // The register clock starts off the core clock's grid
+  initial begin
+    #3.3;
+    forever #(REG_PERIOD_NS / 2.0) reg_clk = ~reg_clk;
+  end
+
+  longint cycle = 0;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // =============================================================== checks ==
+  int errors = 0;
+  string test_name = "workload";
+  logic checks_armed = 1'b0;
+
+  function automatic void fail(input string text);
+    errors++;
+    if (errors <= 20) begin
+      $display("ERROR at %0.3f ns: %s", $realtime, text);
+    end
+  endfunction
+
+  task automatic finish_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // Watchdog, in core cycles
+  longint watchdog_cycles = 400000;
+
+  always @(posedge clk) begin
+    if (cycle > watchdog_cycles) begin
+      $display("ERROR watchdog: run %s still going after %0d cycles", test_name, cycle);
+      errors++;
+      finish_run();
+    end
+  end
+
+  // Simple generator, so that every simulator draws the same stream
+  logic [31:0] random_state = 32'h1234_5678;
+
+  function automatic int unsigned draw(input int unsigned range);
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state % range;
+  endfunction
+
+  // ============================================================ case data ==
+  logic [31:0]  meta       [0:63];
+  logic [15:0]  plan_mem   [0:MAX_PLAN-1];
+  logic [127:0] token_mem  [0:MAX_TOKEN_BEATS-1];
+  logic [127:0] expect_mem [0:MAX_TOKEN_BEATS-1];
+  logic [127:0] weight_mem [0:WEIGHT_BEATS-1];
+
+  string case_name;
+  int    case_tokens;
+  int    case_final_tokens;
+  int    case_plan_length;
+  longint case_cycles;
+
+  initial begin
+    $readmemh("tests/cases/weights.hex", weight_mem);
+  end
+
+  task automatic load_case(input string name);
+    int t;
+    case_name = name;
+    $readmemh({"tests/cases/", name, "/meta.hex"}, meta);
+    $readmemh({"tests/cases/", name, "/plan.hex"}, plan_mem);
+    $readmemh({"tests/cases/", name, "/tokens.hex"}, token_mem);
+    $readmemh({"tests/cases/", name, "/expect.hex"}, expect_mem);
+    if (meta[10] != TILES) begin
+      fail($sformatf("case %s is not a case of the top", name));
+    end
+    case_tokens       = int'(meta[0]);
+    case_final_tokens = int'(meta[11]);
+    case_plan_length  = int'(meta[12]);
+
+    // Cycle bound: each layer at most its weight stream or its computation, doubled
+    case_cycles = 20000;
+    for (int layer = 0; layer < int'(meta[1]); layer++) begin
+      t = int'(meta[40 + layer]);
+      case_cycles += 2 * ((13824 * t + 12 * t * t > 36 * SLICE_BEATS) ? 13824 * t + 12 * t * t
+                                                                        : 36 * SLICE_BEATS);
+    end
+  endtask
+
+  // ======================================================= weight stream ==
+  // The source keeps a beat valid until it is taken, and may idle between
+  // beats. slice_time holds when the first beat of each slice was taken,
+  // counted from the last restart of the weight order.
+  int      weight_plan [$];
+  logic    weight_restart = 1'b0;
+  int      weight_beat = 0;
+  int      weight_gap_percent = 0;
+  int      slices_queued = 0;
+  int      slices_begun = 0;
+  longint  weight_beats_taken = 0;
+  realtime slice_time [0:MAX_SLICE_TIMES-1];
+
+  always @(posedge clk) begin
+    if (wgt_tvalid && wgt_tready) begin
+      weight_beats_taken++;
+      if (weight_beat == 0 && slices_begun < MAX_SLICE_TIMES) begin
+        slice_time[slices_begun] = $realtime;
+      end
+      if (weight_beat == 0) begin
+        slices_begun++;
+      end
+      weight_beat++;
+      if (weight_beat == SLICE_BEATS) begin
+        weight_beat = 0;
+        void'(weight_plan.pop_front());
+      end
+    end
+
+    if (weight_restart || !(wgt_tvalid && !wgt_tready)) begin
+      weight_restart = 1'b0;
+      if (weight_plan.size() > 0 && (weight_gap_percent == 0 || draw(100) >= weight_gap_percent)) begin
+        wgt_tvalid <= 1'b1;
+        wgt_tdata  <= weight_mem[weight_plan[0] * SLICE_BEATS + weight_beat];
+        wgt_tlast  <= (weight_beat == SLICE_BEATS - 1);
+      end else begin
+        wgt_tvalid <= 1'b0;
+      end
+    end
+  end
+
+  task automatic queue_weights();
+    for (int n = 0; n < case_plan_length; n++) begin
+      weight_plan.push_back(int'(plan_mem[n]));
+    end
+    slices_queued += case_plan_length;
+  endtask
+
+  // ======================================================== token stream ==
+  typedef struct {
+    logic [127:0] data;
+    logic [2:0]   dest;
+    logic         last;
+  } token_beat_t;
+
+  token_beat_t token_queue [$];
+  logic        token_restart = 1'b0;
+  int          token_gap_percent = 0;
+  int          tokens_taken [0:7];
+
+  initial begin
+    for (int n = 0; n < 8; n++) begin
+      tokens_taken[n] = 0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (tok_tvalid && tok_tready) begin
+      tokens_taken[tok_tdest]++;
+      void'(token_queue.pop_front());
+    end
+
+    if (token_restart || !(tok_tvalid && !tok_tready)) begin
+      token_restart = 1'b0;
+      if (token_queue.size() > 0 && (token_gap_percent == 0 || draw(100) >= token_gap_percent)) begin
+        tok_tvalid <= 1'b1;
+        tok_tdata  <= token_queue[0].data;
+        tok_tdest  <= token_queue[0].dest;
+        tok_tlast  <= token_queue[0].last;
+      end else begin
+        tok_tvalid <= 1'b0;
+      end
+    end
+  end
+
+  // Each tile's beats in order; interleaved puts the tiles beat by beat
+  task automatic queue_tokens(input bit interleaved);
+    token_beat_t beat;
+    int per_tile;
+    per_tile = case_tokens * 12;
+    if (!interleaved) begin
+      for (int tile = 0; tile < TILES; tile++) begin
+        for (int n = 0; n < per_tile; n++) begin
+          beat.data = token_mem[tile * per_tile + n];
+          beat.dest = 3'(tile);
+          beat.last = (n == per_tile - 1);
+          token_queue.push_back(beat);
+        end
+      end
+    end else begin
+      for (int n = 0; n < per_tile; n++) begin
+        for (int tile = 0; tile < TILES; tile++) begin
+          beat.data = token_mem[tile * per_tile + n];
+          beat.dest = 3'(tile);
+          beat.last = (n == per_tile - 1);
+          token_queue.push_back(beat);
+        end
+      end
+    end
+  endtask
+
+  task automatic queue_token_raw(input logic [127:0] data, input int dest, input bit last);
+    token_beat_t beat;
+    beat.data = data;
+    beat.dest = 3'(dest);
+    beat.last = last;
+    token_queue.push_back(beat);
+  endtask
+
+  task automatic wait_tokens_taken();
+    longint limit;
+    limit = cycle + 200000;
+    while (token_queue.size() > 0 && cycle < limit) begin
+      @(posedge clk);
+    end
+    if (token_queue.size() > 0) begin
+      fail($sformatf("%0d token beats never taken", token_queue.size()));
+    end
+  endtask
+
+  // ============================================================= results ==
+  typedef struct {
+    logic [127:0] data;
+    logic [2:0]   tid;
+    logic         last;
+  } result_beat_t;
+
+  result_beat_t expect_queue [$];
+  int           result_ready_percent = 100;
+  longint       results_taken = 0;
+  longint       stall_at_result = -1;
+  int           stall_cycles = 0;
+  int           stall_left = 0;
+  realtime      first_result_time = 0.0;
+  realtime      last_result_time = 0.0;
+  logic         result_held = 1'b0;
+  logic [131:0] result_held_beat;
+
+  always @(posedge clk) begin
+    result_beat_t expected;
+
+    if (res_tvalid && res_tready) begin
+      if (results_taken == 0) begin
+        first_result_time = $realtime;
+      end
+      last_result_time = $realtime;
+      results_taken++;
+      if (expect_queue.size() == 0) begin
+        fail($sformatf("result beat %0d not expected: tile %0d data %032h", results_taken - 1, res_tid, res_tdata));
+      end else begin
+        expected = expect_queue.pop_front();
+        if (res_tdata !== expected.data || res_tid !== expected.tid || res_tlast !== expected.last) begin
+          fail($sformatf("result beat %0d of %s: got tile %0d last %0b %032h, model tile %0d last %0b %032h",
+                         results_taken - 1, case_name, res_tid, res_tlast, res_tdata,
+                         expected.tid, expected.last, expected.data));
+        end
+      end
+    end
+
+    // A result beat that was offered must stay until it is taken
+    if (result_held && rst_n) begin
+      if (!res_tvalid || {res_tid, res_tlast, res_tdata} !== result_held_beat) begin
+        fail("result beat withdrawn or changed before it was taken");
+      end
+    end
+    result_held      <= res_tvalid && !res_tready && rst_n;
+    result_held_beat <= {res_tid, res_tlast, res_tdata};
+
+    // Back-pressure: a long stall at one beat, else a random share of cycles
+    if (stall_left > 0) begin
+      stall_left = stall_left - 1;
+      res_tready <= 1'b0;
+    end else if (stall_at_result >= 0 && results_taken == stall_at_result) begin
+      stall_at_result = -1;
+      stall_left = stall_cycles - 1;
+      res_tready <= 1'b0;
+    end else begin
+      res_tready <= (result_ready_percent >= 100) || (draw(100) < result_ready_percent);
+    end
+  end
+
+  task automatic queue_results();
+    result_beat_t beat;
+    int per_tile;
+    per_tile = case_final_tokens * 12;
+    for (int tile = 0; tile < TILES; tile++) begin
+      for (int n = 0; n < per_tile; n++) begin
+        beat.data = expect_mem[tile * per_tile + n];
+        beat.tid  = 3'(tile);
+        beat.last = (n == per_tile - 1);
+        expect_queue.push_back(beat);
+      end
+    end
+  endtask
+
+  task automatic wait_results();
+    longint limit;
+    limit = cycle + case_cycles;
+    while (expect_queue.size() > 0 && cycle < limit) begin
+      @(posedge clk);
+    end
+    if (expect_queue.size() > 0) begin
+      fail($sformatf("case %s: %0d result beats missing after %0d cycles", case_name, expect_queue.size(),
+                     case_cycles));
+    end
+  endtask
+
+  // ============================================================= monitors ==
+  // No handshake while the core reset is asserted, and at most one beat on
+  // the downstream bus in a cycle.
+  always @(posedge clk) begin
+    if (!rst_n && ((wgt_tvalid && wgt_tready) || (tok_tvalid && tok_tready) || (res_tvalid && res_tready))) begin
+      fail("stream handshake completed while rst_n is asserted");
+    end
+    if (!rst_n && reg_ack) begin
+      fail("reg_ack high while rst_n is asserted");
+    end
+    if (wgt_tvalid && wgt_tready && tok_tvalid && tok_tready) begin
+      fail("weight and token beat taken in the same cycle");
+    end
+  end
+
+  // The stream outputs and reg_ack fall with rst_n, before any clock edge
+  always @(negedge rst_n) begin
+    #0.05;
+    if (!checks_armed) begin
+      // power-on reset
+    end else if (wgt_tready !== 1'b0 || tok_tready !== 1'b0 || res_tvalid !== 1'b0) begin
+      fail("wgt_tready, tok_tready or res_tvalid still high after rst_n fell");
+    end
+    if (reg_ack !== 1'b0) begin
+      fail("reg_ack still high after rst_n fell");
+    end
+  end
+
+  always @(posedge reg_clk) begin
+    if (!rst_n && reg_ack) begin
+      fail("reg_ack high on reg_clk while rst_n is asserted");
+    end
+  end
+
+  // No unknown control output once both resets have been released
+
+  always @(posedge clk) begin
+    if (checks_armed && rst_n && reg_rst_n) begin
+      if ($isunknown({wgt_tready, tok_tready, res_tvalid, reg_ack})) begin
+        fail("unknown value on wgt_tready, tok_tready, res_tvalid or reg_ack");
+      end
+      if (res_tvalid && $isunknown({res_tdata, res_tlast, res_tid})) begin
+        fail("unknown value on a valid result beat");
+      end
+    end
+  end
+
+  // ======================================================== register port ==
+  int reg_timeout = 3000;
+
+  task automatic reg_access(input logic write, input logic [15:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata);
+    int waited;
+    @(posedge reg_clk);
+    reg_req   <= 1'b1;
+    reg_write <= write;
+    reg_addr  <= addr;
+    reg_wdata <= wdata;
+    waited = 0;
+    do begin
+      @(posedge reg_clk);
+      waited++;
+    end while (reg_ack !== 1'b1 && waited < reg_timeout);
+    if (waited >= reg_timeout) begin
+      fail($sformatf("no reg_ack for %s of 0x%04h", write ? "write" : "read", addr));
+    end
+    rdata = reg_rdata;
+    reg_req <= 1'b0;
+    waited = 0;
+    do begin
+      @(posedge reg_clk);
+      waited++;
+    end while (reg_ack !== 1'b0 && waited < reg_timeout);
+    if (waited >= reg_timeout) begin
+      fail($sformatf("reg_ack stuck high after 0x%04h", addr));
+    end
+  endtask
+
+  task automatic reg_write_word(input logic [15:0] addr, input logic [31:0] data);
+    logic [31:0] unused;
+    reg_access(1'b1, addr, data, unused);
+  endtask
+
+  task automatic reg_read_word(input logic [15:0] addr, output logic [31:0] data);
+    reg_access(1'b0, addr, 32'h0, data);
+  endtask
+
+  task automatic reg_expect(input logic [15:0] addr, input logic [31:0] mask, input logic [31:0] value,
+                            input string what);
+    logic [31:0] data;
+    reg_read_word(addr, data);
+    if ((data & mask) !== (value & mask)) begin
+      fail($sformatf("%s: register 0x%04h reads %08h, expected %08h under mask %08h", what, addr, data,
+                     value, mask));
+    end
+  endtask
+
+  task automatic read_status(output logic busy, output logic error, output logic [5:0] tiles,
+                             output logic [15:0] frames);
+    logic [31:0] data;
+    reg_read_word(ADDR_STATUS, data);
+    busy   = data[0];
+    error  = data[1];
+    tiles  = data[13:8];
+    frames = data[31:16];
+  endtask
+
+  // ============================================================== frames ==
+  task automatic write_frame_registers();
+    reg_write_word(ADDR_TOKENS, meta[0]);
+    reg_write_word(ADDR_LAYERS, meta[1]);
+    reg_write_word(ADDR_MERGE, meta[2]);
+    reg_write_word(ADDR_SHIFT_QKV, meta[3] | (meta[4] << 8) | (meta[5] << 16));
+    reg_write_word(ADDR_SHIFT_ATTN, meta[6] | (meta[7] << 8));
+    reg_write_word(ADDR_SHIFT_MLP, meta[8] | (meta[9] << 8));
+  endtask
+
+  // Registers, tokens and weights of a case, then START
+  task automatic start_case(input string name, input bit interleaved);
+    load_case(name);
+    write_frame_registers();
+    queue_weights();
+    queue_tokens(interleaved);
+    wait_tokens_taken();
+    reg_write_word(ADDR_CONTROL, START);
+    queue_results();
+  endtask
+
+  task automatic wait_idle();
+    logic busy, error;
+    logic [5:0] tiles;
+    logic [15:0] frames;
+    int polls;
+    polls = 0;
+    do begin
+      read_status(busy, error, tiles, frames);
+      polls++;
+    end while (busy && polls < 100);
+    if (busy) begin
+      fail("BUSY still high after the last result beat");
+    end
+  endtask
+
+  task automatic run_case(input string name);
+    start_case(name, 1'b0);
+    wait_results();
+    wait_idle();
+  endtask
+
+  // ============================================================== resets ==
+  // Both streams start again from their first beat after a core reset, as a
+  // source that is reset with the core would. Called while rst_n is low, so
+  // the beats on the ports may change without a handshake.
+  task automatic flush_streams();
+    weight_restart = 1'b1;
+    token_restart = 1'b1;
+    weight_plan.delete();
+    weight_beat = 0;
+    slices_begun = 0;
+    slices_queued = 0;
+    token_queue.delete();
+    expect_queue.delete();
+  endtask
+
+  task automatic power_on_reset();
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    repeat (20) @(posedge clk);
+    #0.2;
+    reg_rst_n = 1'b1;
+    rst_n = 1'b1;
+    repeat (10) @(posedge clk);
+    checks_armed = 1'b1;
+  endtask
+
+  // ================================================================ runs ==
+  // Sustained workload. An eight-token frame gives the power windows and
+  // checks its results. A 64-token frame then measures a projection: with
+  // the weight source never idle, the first beat of slice k+2 is taken when
+  // slice k's buffer is freed, so the spacing between the first beats of
+  // slices 2 and 3 (Q_0 and O_0) is the V_0 projection of 64 tokens.
+  task automatic test_workload();
+    int base;
+    real proj;
+    logic [31:0] lanes;
+    realtime frame_start;
+
+    watchdog_cycles = 600000;
+    base = slices_queued;
+    frame_start = $realtime;
+    run_case("top_t8");
+    $display("FIGURE cycles %0d", longint'((last_result_time - frame_start) / period_ns));
+
+    // Slice k of the layer is done when the first beat of slice k+2 is taken.
+    // The MLP window spans F1_10 to F2_(0,1); the attention window spans the
+    // last head's attention and output projection, where the merge unit runs.
+    $display("FIGURE mlp_from_ns %0d", longint'(slice_time[base + 21 + 2]));
+    $display("FIGURE mlp_to_ns %0d", longint'(slice_time[base + 25 + 2]));
+    $display("FIGURE attn_from_ns %0d", longint'(slice_time[base + 10 + 2]));
+    $display("FIGURE attn_to_ns %0d", longint'(slice_time[base + 11 + 2]));
+
+    base = slices_queued;
+    load_case("top_t64");
+    write_frame_registers();
+    queue_weights();
+    queue_tokens(1'b0);
+    wait_tokens_taken();
+    reg_write_word(ADDR_CONTROL, START);
+    wait (slices_begun >= base + 4);
+    proj = (slice_time[base + 3] - slice_time[base + 2]) / period_ns;
+    $display("FIGURE proj_cycles %0d", longint'(proj + 0.5));
+    reg_read_word(ADDR_LANES, lanes);
+    $display("FIGURE lanes %0d", lanes[4:0]);
+    if (!(lanes[4:0] inside {5'd4, 5'd6, 5'd8, 5'd12, 5'd16})) begin
+      fail($sformatf("LANES reads %0d", lanes[4:0]));
+    end
+  endtask
+
+  // Every register: reset values, write and read back, read-only and
+  // unmapped addresses, ERROR on START with a bad setting or while busy,
+  // and two frames.
+  task automatic test_registers();
+    logic busy, error;
+    logic [5:0] tiles;
+    logic [15:0] frames;
+
+    reg_expect(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
+    reg_expect(ADDR_LANES, 32'h1F, 32'(vte_tile_pkg::LANES), "LANES");
+    reg_expect(ADDR_STATUS, 32'hFFFF_FFFF, 32'h0, "STATUS after reset");
+    reg_expect(ADDR_TOKENS, 32'hFF, 32'd128, "TOKENS after reset");
+    reg_expect(ADDR_LAYERS, 32'hF, 32'd12, "LAYERS after reset");
+    reg_expect(ADDR_MERGE, 32'h1F, 32'd16, "MERGE after reset");
+    reg_expect(ADDR_SHIFT_QKV, 32'h1F1F1F, 32'h070707, "SHIFT_QKV after reset");
+    reg_expect(ADDR_SHIFT_ATTN, 32'h1F1F, 32'h0707, "SHIFT_ATTN after reset");
+    reg_expect(ADDR_SHIFT_MLP, 32'h1F1F, 32'h0707, "SHIFT_MLP after reset");
+
+    // Read and write registers, two patterns each
+    reg_write_word(ADDR_TOKENS, 32'hFFFF_FF55);
+    reg_write_word(ADDR_LAYERS, 32'hFFFF_FFFA);
+    reg_write_word(ADDR_MERGE, 32'hFFFF_FFF5);
+    reg_write_word(ADDR_SHIFT_QKV, 32'hFF15_0A15);
+    reg_write_word(ADDR_SHIFT_ATTN, 32'hFFFF_0A15);
+    reg_write_word(ADDR_SHIFT_MLP, 32'hFFFF_150A);
+    reg_expect(ADDR_TOKENS, 32'hFF, 32'h55, "TOKENS");
+    reg_expect(ADDR_LAYERS, 32'hF, 32'hA, "LAYERS");
+    reg_expect(ADDR_MERGE, 32'h1F, 32'h15, "MERGE");
+    reg_expect(ADDR_SHIFT_QKV, 32'h1F1F1F, 32'h150A15, "SHIFT_QKV");
+    reg_expect(ADDR_SHIFT_ATTN, 32'h1F1F, 32'h0A15, "SHIFT_ATTN");
+    reg_expect(ADDR_SHIFT_MLP, 32'h1F1F, 32'h150A, "SHIFT_MLP");
+    reg_write_word(ADDR_TOKENS, 32'h0000_00AA);
+    reg_write_word(ADDR_LAYERS, 32'h0000_0005);
+    reg_write_word(ADDR_MERGE, 32'h0000_000A);
+    reg_write_word(ADDR_SHIFT_QKV, 32'h000A_150A);
+    reg_write_word(ADDR_SHIFT_ATTN, 32'h0000_150A);
+    reg_write_word(ADDR_SHIFT_MLP, 32'h0000_0A15);
+    reg_expect(ADDR_TOKENS, 32'hFF, 32'hAA, "TOKENS");
+    reg_expect(ADDR_LAYERS, 32'hF, 32'h5, "LAYERS");
+    reg_expect(ADDR_MERGE, 32'h1F, 32'hA, "MERGE");
+    reg_expect(ADDR_SHIFT_QKV, 32'h1F1F1F, 32'h0A150A, "SHIFT_QKV");
+    reg_expect(ADDR_SHIFT_ATTN, 32'h1F1F, 32'h150A, "SHIFT_ATTN");
+    reg_expect(ADDR_SHIFT_MLP, 32'h1F1F, 32'h0A15, "SHIFT_MLP");
+
+    // Read-only registers ignore writes
+    reg_write_word(ADDR_ID, 32'h0);
+    reg_write_word(ADDR_LANES, 32'h0);
+    reg_write_word(ADDR_STATUS, 32'hFFFF_FFFF);
+    reg_expect(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after a write");
+    reg_expect(ADDR_LANES, 32'h1F, 32'(vte_tile_pkg::LANES), "LANES after a write");
+    reg_expect(ADDR_STATUS, 32'hFFFF_FFFF, 32'h0, "STATUS after a write");
+
+    // Unmapped addresses read 0 and ignore writes
+    check_unmapped(16'h0028);
+    check_unmapped(16'h002C);
+    check_unmapped(16'h0040);
+    check_unmapped(16'h0110);
+    check_unmapped(16'h8010);
+    check_unmapped(16'hFFFC);
+    check_unmapped(16'h0012);
+    reg_expect(ADDR_TOKENS, 32'hFF, 32'hAA, "TOKENS after unmapped writes");
+
+    // START with one setting out of range: nothing starts, ERROR is set
+    reg_write_word(ADDR_TOKENS, 32'd1);
+    reg_write_word(ADDR_LAYERS, 32'd1);
+    reg_write_word(ADDR_MERGE, 32'd0);
+    check_bad_start(ADDR_TOKENS, 32'd0, "TOKENS = 0");
+    check_bad_start(ADDR_TOKENS, 32'd129, "TOKENS = 129");
+    check_bad_start(ADDR_TOKENS, 32'd170, "TOKENS = 170");
+    check_bad_start(ADDR_LAYERS, 32'd0, "LAYERS = 0");
+    check_bad_start(ADDR_LAYERS, 32'd13, "LAYERS = 13");
+    check_bad_start(ADDR_MERGE, 32'd17, "MERGE = 17");
+    check_bad_start(ADDR_MERGE, 32'd31, "MERGE = 31");
+
+    // A frame, START while busy, register writes held for the next start
+    start_case("top_t1", 1'b0);
+    read_status(busy, error, tiles, frames);
+    if (!busy || tiles !== 6'h3F || error) begin
+      fail($sformatf("STATUS during a frame: BUSY %0b ERROR %0b tiles %02h", busy, error, tiles));
+    end
+    reg_write_word(ADDR_CONTROL, START);
+    read_status(busy, error, tiles, frames);
+    if (!error || !busy) begin
+      fail("START while busy did not set ERROR");
+    end
+    load_case("top_t3_l2");
+    write_frame_registers();
+    load_case("top_t1");
+    wait_results();
+    wait_idle();
+    read_status(busy, error, tiles, frames);
+    if (frames !== 16'd1 || !error || tiles !== 6'h0) begin
+      fail($sformatf("STATUS after a frame: frames %0d ERROR %0b tiles %02h", frames, error, tiles));
+    end
+    reg_write_word(ADDR_CONTROL, CLEAR_ERR);
+    reg_expect(ADDR_STATUS, 32'h3, 32'h0, "STATUS after clearing ERROR");
+
+    // The second frame runs on the values written during the first
+    load_case("top_t3_l2");
+    queue_weights();
+    queue_tokens(1'b0);
+    wait_tokens_taken();
+    reg_write_word(ADDR_CONTROL, START);
+    queue_results();
+    wait_results();
+    wait_idle();
+    reg_expect(ADDR_STATUS, 32'hFFFF_3F03, 32'h0002_0000, "STATUS after two frames");
+  endtask
+
+  task automatic check_unmapped(input logic [15:0] addr);
+    reg_write_word(addr, 32'hFFFF_FFFF);
+    reg_expect(addr, 32'hFFFF_FFFF, 32'h0, "unmapped address");
+  endtask
+
+  task automatic check_bad_start(input logic [15:0] addr, input logic [31:0] value, input string what);
+    logic [31:0] keep;
+    reg_read_word(addr, keep);
+    reg_write_word(addr, value);
+    reg_write_word(ADDR_CONTROL, START);
+    repeat (20) @(posedge clk);
+    reg_expect(ADDR_STATUS, 32'hFFFF_3F03, 32'h2, {"START with ", what});
+    reg_write_word(ADDR_CONTROL, CLEAR_ERR);
+    reg_expect(ADDR_STATUS, 32'h3, 32'h0, {"clearing ERROR after ", what});
+    reg_write_word(addr, keep);
+  endtask
+
+  // rst_n alone in mid-frame, with every stream busy and a register request
+  // raised during the reset. Streams and the request are presented again in
+  // the first cycle after the reset ends.
+  logic pending_done;
+
+  task automatic test_core_reset();
+
+    watchdog_cycles = 200000;
+    start_case("top_t1", 1'b0);
+    wait (slices_begun >= 20);
+    repeat (37) @(posedge clk);
+
+    // Reset 300 ps after an edge, as in the failing case of the review
+    #0.3;
+    rst_n = 1'b0;
+    pending_done = 1'b0;
+    fork
+      begin
+        reg_write_word(ADDR_TOKENS, 32'd2);
+        pending_done = 1'b1;
+      end
+    join_none
+    repeat (38) @(posedge clk);
+    flush_streams();
+    load_case("top_t2");
+    queue_weights();
+    queue_tokens(1'b1);
+    repeat (2) @(posedge clk);
+    #0.25;
+    rst_n = 1'b1;
+
+    // The pending write is served after the reset, the rest are reset values
+    wait (pending_done);
+    reg_expect(ADDR_TOKENS, 32'hFF, 32'd2, "write pending across a core reset");
+    reg_expect(ADDR_LAYERS, 32'hF, 32'd12, "LAYERS after a core reset");
+    reg_expect(ADDR_STATUS, 32'hFFFF_3F03, 32'h0, "STATUS after a core reset");
+    reg_write_word(ADDR_LAYERS, meta[1]);
+    reg_write_word(ADDR_MERGE, meta[2]);
+    reg_write_word(ADDR_SHIFT_QKV, meta[3] | (meta[4] << 8) | (meta[5] << 16));
+    reg_write_word(ADDR_SHIFT_ATTN, meta[6] | (meta[7] << 8));
+    reg_write_word(ADDR_SHIFT_MLP, meta[8] | (meta[9] << 8));
+    wait_tokens_taken();
+    reg_write_word(ADDR_CONTROL, START);
+    queue_results();
+    wait_results();
+    wait_idle();
+    reg_expect(ADDR_STATUS, 32'hFFFF_0003, 32'h0001_0000, "STATUS after the frame");
+  endtask
+
+  // reg_rst_n alone during a frame and during a request. The frame goes on,
+  // the core registers keep their values, and a request in the first
+  // reg_clk cycle after the reset is served.
+  task automatic test_reg_reset();
+    logic [31:0] data;
+    watchdog_cycles = 200000;
+    start_case("top_t1", 1'b0);
+    wait (slices_begun >= 10);
+
+    // A read of STATUS, cut by the reset before its acknowledge
+    @(posedge reg_clk);
+    reg_req   <= 1'b1;
+    reg_write <= 1'b0;
+    reg_addr  <= ADDR_STATUS;
+    @(posedge reg_clk);
+    #1.7;
+    reg_rst_n = 1'b0;
+    reg_req   = 1'b0;
+    repeat (2) @(posedge reg_clk);
+    if (reg_ack !== 1'b0) begin
+      fail("reg_ack high during reg_rst_n");
+    end
+    // A request during the reset is not acknowledged
+    reg_req   = 1'b1;
+    reg_addr  = ADDR_ID;
+    repeat (4) @(posedge reg_clk);
+    if (reg_ack !== 1'b0) begin
+      fail("request acknowledged during reg_rst_n");
+    end
+    reg_req = 1'b0;
+    #3.1;
+    reg_rst_n = 1'b1;
+    reg_expect(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "first access after reg_rst_n");
+    reg_expect(ADDR_TOKENS, 32'hFF, 32'd1, "TOKENS kept across reg_rst_n");
+    reg_expect(ADDR_SHIFT_ATTN, 32'h1F1F, meta[6] | (meta[7] << 8), "SHIFT_ATTN kept across reg_rst_n");
+
+    // A second reset while idle, then a write in its first cycle
+    wait (slices_begun >= 24);
+    #0.9;
+    reg_rst_n = 1'b0;
+    repeat (3) @(posedge reg_clk);
+    #2.2;
+    reg_rst_n = 1'b1;
+    reg_write_word(ADDR_MERGE, 32'd7);
+    reg_expect(ADDR_MERGE, 32'h1F, 32'd7, "write after reg_rst_n");
+
+    wait_results();
+    wait_idle();
+    reg_expect(ADDR_STATUS, 32'hFFFF_0003, 32'h0001_0000, "STATUS after the frame");
+  endtask
+
+  // Core reset at every phase of a register write. The reset falls at steps
+  // that sweep from the rise of reg_req to well after reg_ack falls. A write
+  // whose acknowledge the host saw before the reset is undone by the reset
+  // and must not be performed again; any other is performed after it.
+  task automatic test_reset_handshake();
+    realtime request_time;
+    realtime ack_time;
+    realtime reset_time;
+    realtime step;
+    logic [31:0] value;
+    logic [31:0] data;
+    int long_reset;
+
+    watchdog_cycles = 200000;
+    step = 1.73;
+    for (int k = 0; k < 48; k++) begin
+      value = 32'(1 + k);
+      long_reset = (k % 3 == 2) ? 1 : 0;
+      ack_time = 0.0;
+      @(posedge reg_clk);
+      request_time = $realtime;
+      reset_time = request_time + k * step;
+      fork
+        begin
+          reg_req   <= 1'b1;
+          reg_write <= 1'b1;
+          reg_addr  <= ADDR_TOKENS;
+          reg_wdata <= value;
+          do @(posedge reg_clk); while (reg_ack !== 1'b1);
+          ack_time = $realtime;
+          reg_req <= 1'b0;
+          do @(posedge reg_clk); while (reg_ack !== 1'b0);
+        end
+        begin
+          #(reset_time - $realtime + 0.01);
+          rst_n = 1'b0;
+          if (long_reset) begin
+            #(3.0 * REG_PERIOD_NS);
+          end else begin
+            #4.0;
+          end
+          rst_n = 1'b1;
+        end
+      join
+      repeat (2) @(posedge reg_clk);
+      if (ack_time > 0.0 && ack_time < reset_time) begin
+        reg_expect(ADDR_TOKENS, 32'hFF, 32'd128, $sformatf("write acknowledged before a core reset (step %0d)", k));
+      end else begin
+        reg_expect(ADDR_TOKENS, 32'hFF, value, $sformatf("write pending across a core reset (step %0d)", k));
+      end
+    end
+
+    // A request raised during a long core reset waits for its end
+    #1.1;
+    rst_n = 1'b0;
+    fork
+      reg_write_word(ADDR_MERGE, 32'd9);
+      begin
+        #(12.0 * REG_PERIOD_NS);
+        if (reg_ack !== 1'b0) begin
+          fail("request acknowledged during a core reset");
+        end
+        rst_n = 1'b1;
+      end
+    join
+    reg_expect(ADDR_MERGE, 32'h1F, 32'd9, "request raised during a core reset");
+    run_case("top_t1");
+  endtask
+
+  // Back-pressure: 1,000 cycles without res_tready inside tile 0's results
+  // and random stalls after it, weights and tokens with gaps, tokens
+  // interleaved across tiles, a partial load cut by tok_tlast, and beats
+  // for tiles 6 and 7, which are dropped.
+  task automatic test_backpressure();
+    watchdog_cycles = 250000;
+    weight_gap_percent = 30;
+    token_gap_percent = 25;
+    result_ready_percent = 60;
+    stall_at_result = 20;
+    stall_cycles = 1000;
+
+    load_case("top_t4");
+    write_frame_registers();
+    queue_weights();
+    for (int n = 0; n < 5; n++) begin
+      queue_token_raw({4{32'hDEAD_0000 | n}}, 3, n == 4);
+    end
+    queue_token_raw({4{32'h0606_0606}}, 6, 1'b0);
+    queue_token_raw({4{32'h0707_0707}}, 7, 1'b1);
+    queue_tokens(1'b1);
+    queue_token_raw({4{32'h0606_0606}}, 6, 1'b1);
+    wait_tokens_taken();
+    reg_write_word(ADDR_CONTROL, START);
+    queue_results();
+    wait_results();
+    wait_idle();
+    if (tokens_taken[6] != 2 || tokens_taken[7] != 1) begin
+      fail("beats for tiles 6 and 7 were not taken");
+    end
+  endtask
+
+  // Weights, tokens and a frame start valid together. After reset both
+  // streams start in the same cycle; START is written while the weights and
+  // beats for tile 6 are pending; the next frame's tokens for tile 0 wait
+  // while tile 0 is busy; register writes during a frame are used by the
+  // next START.
+  task automatic test_together();
+    longint first_token_next;
+    realtime result_start;
+
+    watchdog_cycles = 200000;
+    load_case("top_t1");
+    write_frame_registers();
+    queue_weights();
+    queue_tokens(1'b0);
+    wait_tokens_taken();
+    for (int n = 0; n < 400; n++) begin
+      queue_token_raw({4{32'(n)}}, 6, n == 399);
+    end
+    repeat (3) @(posedge clk);
+    reg_write_word(ADDR_CONTROL, START);
+    queue_results();
+    wait_tokens_taken();
+
+    // Next frame, set up while this one runs
+    load_case("top_t2");
+    write_frame_registers();
+    queue_weights();
+    tokens_taken[0] = 0;
+    queue_tokens(1'b0);
+    load_case("top_t1");
+    wait (tokens_taken[0] > 0 || results_taken > 0);
+    if (tokens_taken[0] > 0 && results_taken == 0) begin
+      fail("token beat for tile 0 taken while tile 0 runs a frame");
+    end
+    wait_results();
+    wait_idle();
+
+    load_case("top_t2");
+    wait_tokens_taken();
+    reg_write_word(ADDR_CONTROL, START);
+    queue_results();
+    wait_results();
+    wait_idle();
+    reg_expect(ADDR_STATUS, 32'hFFFF_0003, 32'h0002_0000, "STATUS after two frames");
+  endtask
+
+  // Any case as one frame, for long runs
+  task automatic test_frame();
+    string name;
+    if (!$value$plusargs("case=%s", name)) begin
+      name = "top_t1";
+    end
+    load_case(name);
+    watchdog_cycles = case_cycles + 100000;
+    run_case(name);
+  endtask
+
+  // ================================================================ main ==
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    power_on_reset();
+
+    case (test_name)
+      "workload":        test_workload();
+      "registers":       test_registers();
+      "core_reset":      test_core_reset();
+      "reg_reset":       test_reg_reset();
+      "reset_handshake": test_reset_handshake();
+      "backpressure":    test_backpressure();
+      "together":        test_together();
+      "frame":           test_frame();
+      default:           fail({"unknown test ", test_name});
+    endcase
+
+    repeat (10) @(posedge clk);
+    if (expect_queue.size() > 0) begin
+      fail($sformatf("%0d result beats still expected", expect_queue.size()));
+    end
+    finish_run();
+  end
+
+endmodule

@@ -1,0 +1,373 @@
+// ==========================================================================
+// vte_merge_score.sv
+// Importance ratios, pair scores and row minima
+// ==========================================================================
+
+module vte_merge_score (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         clear,
+  input  logic         start,
+  input  logic [7:0]   tokens,
+  output logic         done,
+  output logic         im_ce,
+  output logic         im_we,
+  output logic [6:0]   im_addr,
+  output logic [63:0]  im_wdata,
+  input  logic [63:0]  im_rdata,
+  output logic [5:0]   wk_ce,
+  output logic [7:0]   wk_addr,
+  input  logic [127:0] wk_rdata [6],
+  output logic         insert_valid,
+  output logic [15:0]  insert_score,
+  output logic [6:0]   insert_src,
+  output logic [6:0]   insert_dst
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    WEIGHT_READ,
+    WEIGHT_WAIT,
+    WEIGHT_DIVIDE,
+    WEIGHT_WRITE,
+    PAIRS,
+    DRAIN
+  } state_t;
+
+  state_t     state;
+  logic [6:0] token;
+  logic [6:0] last_token;
+  logic [5:0] row;
+  logic [5:0] column;
+  logic [5:0] last_row;
+  logic [5:0] last_column;
+  logic       row_open;
+  logic [7:0] row_count;
+  logic [7:0] column_count;
+
+  assign row_count    = (tokens - 8'd1) >> 1;
+  assign column_count = tokens >> 1;
+
+  // ------------------------------------------------------------------------
+  // Importance ratio
+  // ------------------------------------------------------------------------
+
+  // w = min(255, floor(16*impr / max(1, unimp))) saturates exactly when
+  // impr >= 16*max(1, unimp). Otherwise the quotient has eight bits. The
+  // ratio is kept in bits [33:26] of the token's word until the copy
+  // rewrites the word.
+  logic [2:0]  wait_count;
+  logic [25:0] held_word;
+  logic [8:0]  divisor;
+  logic        saturated;
+  logic        divide_start;
+  logic        divide_done;
+  logic [7:0]  divide_quotient;
+  logic [7:0]  ratio;
+  logic [12:0] scaled_importance;
+
+  assign divisor           = (held_word[25:17] == '0) ? 9'd1 : held_word[25:17];
+  assign scaled_importance = {held_word[16:8], 4'd0};
+  assign saturated         = ({4'd0, held_word[16:8]} >= {divisor, 4'd0});
+  assign divide_start      = (state == WEIGHT_WAIT) && (wait_count == 3'd3) && !saturated;
+
+  vte_bounded_divider #(
+    .DIVISOR_WIDTH  (9),
+    .QUOTIENT_WIDTH (8)
+  ) u_ratio (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .start    (divide_start),
+    .dividend ({4'd0, scaled_importance}),
+    .divisor  (divisor),
+    .done     (divide_done),
+    .quotient (divide_quotient)
+  );
+
+  always_ff @(posedge clk) begin
+    if (state == WEIGHT_WAIT && wait_count == 3'd2) begin
+      held_word <= im_rdata[25:0];
+    end
+    if (state == WEIGHT_WAIT && wait_count == 3'd3 && saturated) begin
+      ratio <= 8'd255;
+    end else if (divide_done) begin
+      ratio <= divide_quotient;
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Pair sequence
+  // ------------------------------------------------------------------------
+
+  // Each row opens with a read of its even token's ratio, then reads the odd
+  // token's ratio for one pair a cycle. The working-set word with eight
+  // inverse terms is read at the first column of each block of eight.
+  typedef struct packed {
+    logic       row_start;
+    logic       pair;
+    logic       new_block;
+    logic       bank;
+    logic [2:0] lane;
+    logic       first;
+    logic       last;
+    logic [6:0] src;
+    logic [6:0] dst;
+  } tag_t;
+
+  tag_t issue_tag;
+  logic issue_valid;
+  logic pairs_done;
+
+  assign issue_valid = (state == PAIRS);
+
+  always_comb begin
+    issue_tag           = '0;
+    issue_tag.row_start = !row_open;
+    issue_tag.pair      = row_open;
+    issue_tag.new_block = row_open && (column[2:0] == 3'd0);
+    issue_tag.bank      = row[5];
+    issue_tag.lane      = column[2:0];
+    issue_tag.first     = (column == '0);
+    issue_tag.last      = (column == last_column);
+    issue_tag.src       = {row + 6'd1, 1'b0};
+    issue_tag.dst       = {column, 1'b1};
+  end
+
+  assign pairs_done = row_open && (column == last_column) && (row == last_row);
+
+  // ------------------------------------------------------------------------
+  // Requests
+  // ------------------------------------------------------------------------
+
+  always_comb begin
+    im_ce    = 1'b0;
+    im_we    = 1'b0;
+    im_addr  = '0;
+    im_wdata = '0;
+    wk_ce    = '0;
+    wk_addr  = '0;
+    case (state)
+      WEIGHT_READ: begin
+        im_ce   = 1'b1;
+        im_addr = token;
+      end
+      WEIGHT_WRITE: begin
+        im_ce    = 1'b1;
+        im_we    = 1'b1;
+        im_addr  = token;
+        im_wdata = {30'd0, ratio, held_word};
+      end
+      PAIRS: begin
+        im_ce   = 1'b1;
+        im_addr = row_open ? issue_tag.dst : issue_tag.src;
+        if (issue_tag.new_block) begin
+          wk_ce   = row[5] ? 6'b000010 : 6'b000001;
+          wk_addr = {row[4:0], column[5:3]};
+        end
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // ------------------------------------------------------------------------
+  // Control
+  // ------------------------------------------------------------------------
+
+  logic pipeline_busy;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      state       <= IDLE;
+      token       <= '0;
+      last_token  <= '0;
+      row         <= '0;
+      column      <= '0;
+      last_row    <= '0;
+      last_column <= '0;
+      row_open    <= 1'b0;
+      wait_count  <= '0;
+      done        <= 1'b0;
+    end else begin
+      done <= 1'b0;
+      case (state)
+        IDLE: begin
+          if (start) begin
+            token       <= 7'd1;
+            last_token  <= 7'(tokens - 8'd1);
+            row         <= '0;
+            column      <= '0;
+            last_row    <= 6'(row_count - 8'd1);
+            last_column <= 6'(column_count - 8'd1);
+            row_open    <= 1'b0;
+            if (tokens < 8'd2) begin
+              done <= 1'b1;
+            end else begin
+              state <= WEIGHT_READ;
+            end
+          end
+        end
+        WEIGHT_READ: begin
+          wait_count <= '0;
+          state      <= WEIGHT_WAIT;
+        end
+        WEIGHT_WAIT: begin
+          wait_count <= wait_count + 1'b1;
+          if (wait_count == 3'd3) begin
+            state <= saturated ? WEIGHT_WRITE : WEIGHT_DIVIDE;
+          end
+        end
+        WEIGHT_DIVIDE: begin
+          if (divide_done) begin
+            state <= WEIGHT_WRITE;
+          end
+        end
+        WEIGHT_WRITE: begin
+          token <= token + 1'b1;
+          if (token != last_token) begin
+            state <= WEIGHT_READ;
+          end else if (row_count == '0) begin
+            state <= IDLE;
+            done  <= 1'b1;
+          end else begin
+            state <= PAIRS;
+          end
+        end
+        PAIRS: begin
+          if (!row_open) begin
+            row_open <= 1'b1;
+          end else if (pairs_done) begin
+            state <= DRAIN;
+          end else if (column == last_column) begin
+            row_open <= 1'b0;
+            column   <= '0;
+            row      <= row + 1'b1;
+          end else begin
+            column <= column + 1'b1;
+          end
+        end
+        DRAIN: begin
+          if (!pipeline_busy) begin
+            state <= IDLE;
+            done  <= 1'b1;
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Score pipeline
+  // ------------------------------------------------------------------------
+
+  // Stages after the issue cycle: three of read latency, then ratio squared,
+  // sum, product, shift and saturation, and the row minimum.
+  logic [8:0] stage_valid;
+  tag_t       stage_tag [9];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      stage_valid <= '0;
+    end else begin
+      stage_valid <= {stage_valid[7:0], issue_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_tag[0] <= issue_tag;
+    for (int s = 1; s < 9; s++) begin
+      stage_tag[s] <= stage_tag[s-1];
+    end
+  end
+
+  logic [127:0]       term_word;
+  logic [127:0]       term_source;
+  logic [7:0]         read_ratio;
+  logic [15:0]        ratio_square;
+  logic [15:0]        square_row;
+  logic [15:0]        square_column;
+  logic signed [15:0] term;
+  logic signed [15:0] term_delayed;
+  logic [16:0]        pair_sum;
+  logic signed [32:0] product;
+  logic signed [32:0] shifted;
+  logic [15:0]        score;
+  logic [15:0]        row_minimum;
+  logic [6:0]         row_best;
+  logic               better;
+
+  assign term_source = stage_tag[2].bank ? wk_rdata[1] : wk_rdata[0];
+
+  // Stage 3: data returns
+  always_ff @(posedge clk) begin
+    read_ratio <= im_rdata[33:26];
+    if (stage_valid[2] && stage_tag[2].new_block) begin
+      term_word <= term_source;
+    end
+  end
+
+  // Stage 4: squares and term select
+  assign ratio_square = read_ratio * read_ratio;
+
+  always_ff @(posedge clk) begin
+    if (stage_valid[3] && stage_tag[3].row_start) begin
+      square_row <= ratio_square;
+    end
+    square_column <= ratio_square;
+    term          <= term_word[16*stage_tag[3].lane +: 16];
+  end
+
+  // Stage 5: sum of squares
+  always_ff @(posedge clk) begin
+    pair_sum     <= 17'(square_row) + 17'(square_column) + 17'd1;
+    term_delayed <= term;
+  end
+
+  // Stage 6: score product
+  always_ff @(posedge clk) begin
+    product <= $signed({1'b0, pair_sum}) * term_delayed;
+  end
+
+  // Stage 7: shift and saturate
+  assign shifted = product >>> 10;
+
+  always_ff @(posedge clk) begin
+    if (shifted > 33'sd32767) begin
+      score <= 16'h7fff;
+    end else if (shifted < -33'sd32768) begin
+      score <= 16'h8000;
+    end else begin
+      score <= shifted[15:0];
+    end
+  end
+
+  // Stage 8: row minimum, compared as unsigned, the lower column on a tie
+  assign better = stage_tag[7].first || (score < row_minimum);
+
+  always_ff @(posedge clk) begin
+    if (stage_valid[7] && stage_tag[7].pair && better) begin
+      row_minimum <= score;
+      row_best    <= stage_tag[7].dst;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      insert_valid <= 1'b0;
+    end else begin
+      insert_valid <= stage_valid[7] && stage_tag[7].pair && stage_tag[7].last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    insert_score <= better ? score : row_minimum;
+    insert_dst   <= better ? stage_tag[7].dst : row_best;
+    insert_src   <= stage_tag[7].src;
+  end
+
+  assign pipeline_busy = (stage_valid != '0) || insert_valid;
+
+endmodule

@@ -1,0 +1,68 @@
+// ==========================================================================
+// vte_serial_divider.sv
+// Restoring divider, one quotient bit a cycle
+// ==========================================================================
+
+module vte_serial_divider #(
+  parameter int WIDTH = 32
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             start,
+  input  logic [WIDTH-1:0] dividend,
+  input  logic [WIDTH-1:0] divisor,
+  output logic             done,
+  output logic [WIDTH-1:0] quotient
+);
+
+  localparam int COUNT_BITS = $clog2(WIDTH + 1);
+
+  logic [COUNT_BITS-1:0] count;
+  logic                  busy;
+  logic [WIDTH:0]        remainder;
+  logic [WIDTH-1:0]      numerator;
+  logic [WIDTH-1:0]      denominator;
+  logic [WIDTH:0]        trial;
+  logic [WIDTH:0]        difference;
+
+  assign trial      = {remainder[WIDTH-1:0], numerator[WIDTH-1]};
+  assign difference = trial - {1'b0, denominator};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy  <= 1'b0;
+      done  <= 1'b0;
+      count <= '0;
+    end else begin
+      done <= 1'b0;
+      if (start) begin
+        busy  <= 1'b1;
+        count <= COUNT_BITS'(WIDTH);
+      end else if (busy) begin
+        count <= count - 1'b1;
+        if (count == COUNT_BITS'(1)) begin
+          busy <= 1'b0;
+          done <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      remainder   <= '0;
+      numerator   <= dividend;
+      denominator <= divisor;
+    end else if (busy) begin
+      numerator <= {numerator[WIDTH-2:0], ~difference[WIDTH]};
+      if (!difference[WIDTH]) begin
+        remainder <= difference;
+      end else begin
+        remainder <= trial;
+      end
+    end
+  end
+
+  assign quotient = numerator;
+
+endmodule

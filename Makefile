@@ -1,0 +1,194 @@
+# ==========================================================================
+# Makefile
+# Synthesis and layout of the tile and the top
+# ==========================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+BUILD   := build
+THREADS := 4
+
+include tools/tools.mk
+
+# -------------------------------------------------------------------- kit --
+KIT        := $(FLOW_HOME)/platforms/asap7
+KIT_LIB    := $(KIT)/lib/NLDM
+TECH_LEF   := $(KIT)/lef/asap7_tech_1x_201209.lef
+CELL_LEF   := $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+SRAM_LEF   := $(KIT)/lef/fakeram_256x128.lef $(KIT)/lef/fakeram7_128x64.lef
+SRAM_LIB   := $(KIT_LIB)/fakeram_256x128.lib $(KIT_LIB)/fakeram7_128x64.lib
+KIT_RC     := $(KIT)/setRC.tcl
+KIT_TRACKS := $(KIT)/openRoad/make_tracks.tcl
+
+# $(call cell_lib,CORNER,THRESHOLDS): Liberty of the standard cells, the
+# first threshold first, since synthesis takes its units from the first file.
+cell_groups = AO_$(1)_$(2)_nldm_211120.lib.gz INVBUF_$(1)_$(2)_nldm_220122.lib.gz \
+              OA_$(1)_$(2)_nldm_211120.lib.gz SEQ_$(1)_$(2)_nldm_220123.lib \
+              SIMPLE_$(1)_$(2)_nldm_211120.lib.gz
+cell_lib = $(foreach vt,$(2),$(addprefix $(KIT_LIB)/asap7sc7p5t_,$(call cell_groups,$(vt),$(1))))
+
+SLOW_LIB    := $(call cell_lib,SS,LVT RVT)
+FAST_LIB    := $(call cell_lib,FF,LVT RVT)
+TYPICAL_LIB := $(call cell_lib,TT,LVT RVT)
+
+# DFFHQx4 and DFFLQx4 have no scan twin, and scan flops come in by layout.
+SYNTH_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4*
+LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*
+
+# ----------------------------------------------------------------- design --
+TILE := vte_tile
+TOP  := vte_top
+
+RTL_PACKAGES := $(sort $(wildcard rtl/common/*_pkg.sv)) rtl/tile/vte_tile_pkg.sv
+RTL_COMMON   := $(filter-out %_pkg.sv %_model.sv,$(sort $(wildcard rtl/common/*.sv)))
+RTL_TILE     := $(filter-out %_pkg.sv,$(sort $(wildcard rtl/tile/*.sv)))
+RTL_TOP      := $(filter-out %_pkg.sv,$(sort $(wildcard rtl/top/*.sv)))
+
+vte_tile_RTL := $(RTL_PACKAGES) $(RTL_COMMON) $(RTL_TILE)
+vte_top_RTL  := $(RTL_PACKAGES) rtl/top/vte_top_pkg.sv $(RTL_COMMON) $(RTL_TILE) $(RTL_TOP)
+
+vte_tile_SDC ?= constraints/vte_tile.func.sdc
+vte_top_SDC  ?= constraints/vte_top.func.sdc
+
+TILE_VIEWS := $(BUILD)/$(TILE)/views
+TILE_ABSTRACT := $(TILE_VIEWS)/$(TILE).lef
+TILE_TIMING   := $(TILE_VIEWS)/$(TILE)_slow.lib
+
+vte_tile_BLACKBOX  :=
+vte_top_BLACKBOX   := $(TILE)
+vte_tile_SYNTH_LIB := $(SLOW_LIB) $(SRAM_LIB)
+vte_top_SYNTH_LIB  := $(SLOW_LIB) $(SRAM_LIB) $(TILE_TIMING)
+vte_tile_MACRO_LEF := $(SRAM_LEF)
+vte_top_MACRO_LEF  := $(SRAM_LEF) $(TILE_ABSTRACT)
+vte_tile_LIBERTY   := $(SLOW_LIB) $(SRAM_LIB)
+vte_top_LIBERTY    := $(SLOW_LIB) $(SRAM_LIB) $(TILE_TIMING)
+
+FLOW_COMMON = flow/lib.tcl flow/$(1)/settings.tcl tools/tools.mk Makefile
+SCAN_SWAP   := $(wildcard flow/scan_swap.tcl scripts/scan_swap*)
+SCAN_STITCH := $(wildcard flow/scan_stitch.tcl scripts/scan_stitch*)
+
+# ------------------------------------------------------------ hash stamps --
+# A stage reads a stamp that holds the hashes of its inputs. The stamp is
+# rewritten only when a hash changes, so a stage reruns on content alone.
+define write_stamp
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(sort $(2)); echo '$(3)'; echo '$(TOOL_VERSIONS)'; } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# $(call timed,LEVEL,STAGE,COMMAND): runs a stage and keeps its wall time.
+define timed
+	@echo "$(1): $(2)"
+	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
+	@start=$$(date +%s); $(3) || { echo "$(1): $(2) failed, see $(BUILD)/$(1)/logs/$(2).log"; exit 1; }; \
+	  echo "$(2) $$(( $$(date +%s) - start )) s" > $(BUILD)/$(1)/logs/$(2).time
+	@cat $(BUILD)/$(1)/logs/$(2).time
+endef
+
+layout_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) \
+  NETLIST=$(BUILD)/$(1)/synth/$(1).v SDC=$($(1)_SDC) \
+  TECH_LEF="$(TECH_LEF)" CELL_LEF="$(CELL_LEF)" MACRO_LEF="$($(1)_MACRO_LEF)" \
+  LIBERTY="$($(1)_LIBERTY)" KIT_RC=$(KIT_RC) KIT_TRACKS=$(KIT_TRACKS) \
+  DONT_USE='$(LAYOUT_DONT_USE)'
+
+# -------------------------------------------------------------- synthesis --
+define synth_rules
+$(BUILD)/$(1)/synth/inputs.sha: FORCE $(filter $(BUILD)/%,$($(1)_SYNTH_LIB))
+	$$(call write_stamp,$$@,$($(1)_RTL) $($(1)_SDC) $($(1)_SYNTH_LIB) $(SYNTH_SCRIPT) tools/tools.mk,$(SYNTH_DONT_USE) $($(1)_BLACKBOX) $(THREADS))
+
+$(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/inputs.sha
+	$$(call timed,$(1),synth,SYNTH_TOP=$(1) SYNTH_OUT=$(BUILD)/$(1)/synth SYNTH_THREADS=$(THREADS) \
+	  SYNTH_SOURCES="$($(1)_RTL)" SYNTH_SDC=$($(1)_SDC) SYNTH_LIBERTY="$($(1)_SYNTH_LIB)" \
+	  SYNTH_BLACKBOX="$($(1)_BLACKBOX)" SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
+	  $$(call run_synth,$(BUILD)/$(1)/logs/synth.log))
+	@cat $(BUILD)/$(1)/synth/cell_count.txt
+endef
+
+# ----------------------------------------------------------------- layout --
+# $(call layout_rules,LEVEL,STAGE,PREVIOUS,EXTRA_INPUTS)
+define layout_rules
+$(BUILD)/$(1)/$(2)/inputs.sha: FORCE $(3) $(filter $(BUILD)/%,$(4))
+	$$(call write_stamp,$$@,$(3) $(4) flow/$(2).tcl $(call FLOW_COMMON,$(1)) $($(1)_SDC) $(TECH_LEF) $(CELL_LEF) $($(1)_MACRO_LEF) $($(1)_LIBERTY),$(LAYOUT_DONT_USE) $(THREADS))
+
+$(BUILD)/$(1)/$(2)/$(1).odb: $(BUILD)/$(1)/$(2)/inputs.sha
+	$$(call timed,$(1),$(2),$(call layout_env,$(1)) $$(call run_layout,flow/$(2).tcl,$(BUILD)/$(1)/logs/$(2).log))
+endef
+
+$(foreach level,$(TILE) $(TOP),$(eval $(call synth_rules,$(level))))
+
+$(foreach level,$(TILE) $(TOP), \
+  $(eval $(call layout_rules,$(level),floorplan,$(BUILD)/$(level)/synth/$(level).v,$(SCAN_SWAP))) \
+  $(eval $(call layout_rules,$(level),pdn,$(BUILD)/$(level)/floorplan/$(level).odb,)) \
+  $(eval $(call layout_rules,$(level),place,$(BUILD)/$(level)/pdn/$(level).odb,$(SCAN_STITCH))))
+
+# ------------------------------------------------------------ tile views --
+# Each corner's timing view is written in a session of its own, because a
+# session with several corners loaded mixes their clock-to-output delays.
+$(TILE_VIEWS)/inputs.sha: FORCE $(BUILD)/$(TILE)/place/$(TILE).odb
+	$(call write_stamp,$@,$(BUILD)/$(TILE)/place/$(TILE).odb flow/views.tcl $(call FLOW_COMMON,$(TILE)) $(vte_tile_SDC) $(SLOW_LIB) $(FAST_LIB) $(TYPICAL_LIB) $(SRAM_LIB),$(THREADS))
+
+$(TILE_ABSTRACT) $(TILE_TIMING) &: $(TILE_VIEWS)/inputs.sha
+	$(call timed,$(TILE),views_slow,$(call layout_env,$(TILE)) CORNER=slow \
+	  $(call run_layout,flow/views.tcl,$(BUILD)/$(TILE)/logs/views_slow.log))
+	$(call timed,$(TILE),views_fast,$(call layout_env,$(TILE)) CORNER=fast LIBERTY="$(FAST_LIB) $(SRAM_LIB)" \
+	  $(call run_layout,flow/views.tcl,$(BUILD)/$(TILE)/logs/views_fast.log))
+	$(call timed,$(TILE),views_typical,$(call layout_env,$(TILE)) CORNER=typical LIBERTY="$(TYPICAL_LIB) $(SRAM_LIB)" \
+	  $(call run_layout,flow/views.tcl,$(BUILD)/$(TILE)/logs/views_typical.log))
+
+# --------------------------------------------------------------- pictures --
+# $(call image_rules,LEVEL)
+define image_rules
+$(BUILD)/$(1)/$(1).png: $(BUILD)/$(1)/place/$(1).odb flow/image.tcl
+	$$(call timed,$(1),image,LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) TECH_LEF="$(TECH_LEF)" CELL_LEF="$(CELL_LEF)" \
+	  MACRO_LEF="$($(1)_MACRO_LEF)" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/image.tcl > $(BUILD)/$(1)/logs/image.log 2>&1)
+endef
+
+$(foreach level,$(TILE) $(TOP),$(eval $(call image_rules,$(level))))
+
+# ------------------------------------------------------- floorplan checks --
+define check_rules
+$(BUILD)/$(1)/reports/check_floorplan.rpt: $(BUILD)/$(1)/place/$(1).odb $(BUILD)/$(1)/floorplan/$(1).odb scripts/check_floorplan.tcl flow/$(1)/settings.tcl
+	@mkdir -p $(BUILD)/$(1)/reports
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) TECH_LEF="$(TECH_LEF)" CELL_LEF="$(CELL_LEF)" MACRO_LEF="$($(1)_MACRO_LEF)" \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $$@.new 2>&1 || { cat $$@.new; exit 1; }
+	@mv $$@.new $$@; tail -n 3 $$@
+endef
+
+$(foreach level,$(TILE) $(TOP),$(eval $(call check_rules,$(level))))
+
+# ---------------------------------------------------------------- targets --
+tile-synth:     $(BUILD)/$(TILE)/synth/$(TILE).v
+tile-floorplan: $(BUILD)/$(TILE)/floorplan/$(TILE).odb
+tile-pdn:       $(BUILD)/$(TILE)/pdn/$(TILE).odb
+tile-place:     $(BUILD)/$(TILE)/place/$(TILE).odb
+tile-views:     $(TILE_ABSTRACT) $(TILE_TIMING)
+tile-image:     $(BUILD)/$(TILE)/$(TILE).png
+tile-check:     $(BUILD)/$(TILE)/reports/check_floorplan.rpt
+
+top-synth:      $(BUILD)/$(TOP)/synth/$(TOP).v
+top-floorplan:  $(BUILD)/$(TOP)/floorplan/$(TOP).odb
+top-pdn:        $(BUILD)/$(TOP)/pdn/$(TOP).odb
+top-place:      $(BUILD)/$(TOP)/place/$(TOP).odb
+top-image:      $(BUILD)/$(TOP)/$(TOP).png
+top-check:      $(BUILD)/$(TOP)/reports/check_floorplan.rpt
+
+synth:     tile-synth top-synth
+floorplan: tile-floorplan top-floorplan
+pdn:       tile-pdn top-pdn
+place:     tile-place top-place tile-check top-check
+views:     tile-views
+images:    tile-image top-image
+check-floorplan: tile-check top-check
+
+clean:
+	rm -rf $(BUILD)/$(TILE) $(BUILD)/$(TOP)
+
+FORCE:
+
+.PHONY: FORCE clean synth floorplan pdn place views images check-floorplan \
+        tile-synth tile-floorplan tile-pdn tile-place tile-views tile-image tile-check \
+        top-synth top-floorplan top-pdn top-place top-image top-check

@@ -1,0 +1,179 @@
+# ==========================================================================
+# floorplan.tcl
+# Outline, macros, rows, taps, pins and scan flops
+# ==========================================================================
+
+source flow/lib.tcl
+
+read_netlist
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc master_size {name} {
+  set master [[ord::get_db] findMaster $name]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
+}
+
+# ================================================================== tile ==
+if {$level eq "vte_tile"} {
+
+  # ---------------------------------------------------------- outline --
+  # Cells and macros of the synthesized netlist fill the core to the
+  # starting utilization, and the outline keeps the planned aspect ratio.
+  set cell_area  0.0
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } else {
+      set cell_area [expr {$cell_area + $area}]
+    }
+  }
+  set core_area [expr {($cell_area + $macro_area) / $utilization}]
+
+  lassign [master_size $bank_master] bank_width bank_height
+  lassign [master_size $small_master] small_width small_height
+
+  set north_banks {}
+  foreach expression $north_row_banks {
+    lappend north_banks {*}[macros_of $bank_master $expression]
+  }
+  set south_banks {}
+  foreach expression $south_row_banks {
+    lappend south_banks {*}[macros_of $bank_master $expression]
+  }
+  set all_banks [macros_of $bank_master]
+  set row_banks [llength $north_banks]
+  if {[llength $south_banks] != $row_banks || $row_banks % 2 ||
+      [llength [lsort -unique [concat $north_banks $south_banks]]] != [llength $all_banks]} {
+    error "bank rows: [llength $north_banks] north, [llength $south_banks] south, [llength $all_banks] banks"
+  }
+  set pairs [expr {$row_banks / 2}]
+
+  # The width is the banks and their pin channels, with no sliver of rows
+  # at either end. The channel is a whole number of sites.
+  set width   [expr {sqrt($core_area * $aspect_ratio)}]
+  set channel [expr {($width - $row_banks * $bank_width) / $pairs}]
+  set channel [expr {max([snap $channel $site_width], 2 * $macro_halo + 4.0)}]
+  set width   [expr {$row_banks * $bank_width + $pairs * $channel}]
+  set height  [expr {$core_area / $width}]
+  set height  [expr {max($height, 2 * $bank_height + $central_band_min)}]
+  set height  [expr {ceil($height / $row_height - 1e-9) * $row_height}]
+
+  initialize_floorplan -die_area "0 0 $width $height" -core_area "0 0 $width $height" -site $site_name
+  source $::env(KIT_TRACKS)
+
+  # ----------------------------------------------------------- macros --
+  # Each pair faces its pin channel: the west bank mirrored, the east one
+  # upright. The rows are flush with the core's north and south edges.
+  set pair_pitch [expr {2 * $bank_width + $channel}]
+  set north_y    [snap [expr {$height - $bank_height}] $row_height]
+  set mouths {}
+  for {set pair 0} {$pair < $pairs} {incr pair} {
+    set west_x [expr {$pair * $pair_pitch}]
+    set east_x [expr {$west_x + $bank_width + $channel}]
+    place_fixed [lindex $north_banks [expr {2 * $pair}]]     $west_x $north_y MY
+    place_fixed [lindex $north_banks [expr {2 * $pair + 1}]] $east_x $north_y R0
+    place_fixed [lindex $south_banks [expr {2 * $pair}]]     $west_x 0 MY
+    place_fixed [lindex $south_banks [expr {2 * $pair + 1}]] $east_x 0 R0
+    lappend mouths [list [expr {$west_x + $bank_width + $macro_halo}] [expr {$east_x - $macro_halo}]]
+  }
+
+  # The small SRAM closes the east end of the central band, pins west.
+  set small_y [snap [expr {($height - $small_height) / 2}] $row_height]
+  foreach inst [macros_of $small_master] {
+    place_fixed $inst [expr {$width - $small_width}] $small_y R0
+  }
+
+  # ------------------------------------------------------------- pins --
+  set excluded [list -exclude left:* -exclude right:* -exclude top:*]
+  set start 0.0
+  foreach mouth $mouths {
+    lappend excluded -exclude bottom:$start-[lindex $mouth 0]
+    set start [lindex $mouth 1]
+  }
+  lappend excluded -exclude bottom:$start-$width
+  set pin_options [list -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer {*}$excluded]
+
+  puts [format "tile outline %.3f x %.3f um, pin channels %.3f um" $width $height $channel]
+}
+
+# =================================================================== top ==
+if {$level eq "vte_top"} {
+
+  # ---------------------------------------------------------- outline --
+  set tiles [macros_of $tile_master]
+  if {[llength $tiles] != 6} {
+    error "expected six tiles of $tile_master, found [llength $tiles]"
+  }
+  lassign [master_size $tile_master] tile_width tile_height
+
+  set channel [snap $tile_channel $site_width]
+  set width   [expr {$west_strip + 3 * $tile_width + 2 * $channel + $east_strip}]
+  set height  [expr {$south_strip + 2 * $tile_height + $spine_channel + $north_strip}]
+  set width   [expr {ceil($width / $site_width - 1e-9) * $site_width}]
+  set height  [expr {ceil($height / $row_height - 1e-9) * $row_height}]
+
+  initialize_floorplan -die_area "0 0 $width $height" -core_area "0 0 $width $height" -site $site_name
+  source $::env(KIT_TRACKS)
+
+  # ------------------------------------------------------------ tiles --
+  # Both rows turn their spine edge to the central channel: the north row
+  # upright, the south row mirrored about the x axis.
+  set south_y [snap $south_strip $row_height]
+  set north_y [snap [expr {$south_strip + $tile_height + $spine_channel}] $row_height]
+  foreach column {0 1 2} {
+    set x [snap [expr {$west_strip + $column * ($tile_width + $channel)}] $site_width]
+    place_fixed [lindex $tiles $column]               $x $north_y R0
+    place_fixed [lindex $tiles [expr {$column + 3}]]  $x $south_y MX
+  }
+  set spine_low  [expr {$south_y + $tile_height}]
+  set spine_high $north_y
+
+  # ------------------------------------------------------------- pins --
+  set spine_mid [expr {($spine_low + $spine_high) / 2}]
+  set centre    [expr {$width / 2}]
+  foreach {side patterns span} [list \
+      left  {wgt_* tok_*}              [list [expr {$spine_mid - $edge_pin_span / 2}] [expr {$spine_mid + $edge_pin_span / 2}]] \
+      right {res_*}                    [list [expr {$spine_mid - $edge_pin_span / 2}] [expr {$spine_mid + $edge_pin_span / 2}]] \
+      top   {clk rst_n}                [list [expr {$centre - $clock_pin_span / 2}] [expr {$centre + $clock_pin_span / 2}]] \
+      top   {reg_* scan_* test_mode}   [list 0 $width]] {
+    set names {}
+    foreach port [$block getBTerms] {
+      foreach pattern $patterns {
+        if {[string match $pattern [$port getName]]} {
+          lappend names [$port getName]
+          break
+        }
+      }
+    }
+    if {$names ne ""} {
+      set_io_pin_constraint -pin_names $names -region $side:[lindex $span 0]-[lindex $span 1]
+    }
+  }
+  set pin_options [list -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -exclude bottom:*]
+
+  puts [format "top outline %.3f x %.3f um, channels %.3f um" $width $height $channel]
+}
+
+# ================================================================ common ==
+
+# -------------------------------------------------------------- rows --
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+puts "taps placed: [place_row_taps $tap_master $tap_pitch]"
+
+# -------------------------------------------------------------- pins --
+place_pins {*}$pin_options
+
+# ------------------------------------------------------------- scan --
+if {[file exists flow/scan_swap.tcl]} {
+  source flow/scan_swap.tcl
+}
+
+# ------------------------------------------------------------- save --
+report_utilization [report_file floorplan_utilization.rpt]
+save_stage floorplan

@@ -1,0 +1,46 @@
+# ==========================================================================
+# place.tcl
+# Global placement, scan chains, repair and legal placement
+# ==========================================================================
+
+source flow/lib.tcl
+
+load_stage pdn
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# ------------------------------------------------------- first placement --
+# The chains are ordered by location, so the cells need places first.
+global_placement -skip_io -density $place_density
+
+# ------------------------------------------------------------ scan chains --
+if {[file exists flow/scan_stitch.tcl]} {
+  source flow/scan_stitch.tcl
+}
+
+# --------------------------------------------------------- timed placement --
+global_placement -timing_driven -skip_initial_place -density $place_density
+
+# Every port that switches gets a buffer of its own.
+buffer_ports
+
+estimate_parasitics -placement
+repair_design
+
+detailed_placement
+check_placement -verbose
+
+# ---------------------------------------------------------------- reports --
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} \
+  -digits 1 > [report_file place_setup.rpt]
+report_checks -path_delay max -group_path_count 200 -format end \
+  > [report_file place_setup_ends.rpt]
+report_worst_slack -max > [report_file place_summary.rpt]
+report_tns >> [report_file place_summary.rpt]
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+  > [report_file place_electrical.rpt]
+report_utilization [report_file place_utilization.rpt]
+report_design_area
+
+save_stage place

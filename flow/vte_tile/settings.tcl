@@ -1,0 +1,76 @@
+# ==========================================================================
+# settings.tcl
+# Layout settings of the tile
+# ==========================================================================
+
+# --------------------------------------------------------------- floorplan --
+set utilization      0.66
+set aspect_ratio     1.5
+set site_name        asap7sc7p5t
+set row_height       0.270
+set site_width       0.054
+
+set bank_master      fakeram_256x128
+set small_master     fakeram7_128x64
+set macro_halo       2.0
+set central_band_min 30.0
+
+# Banks west to east, in face-to-face pairs. Each expression finds one pair,
+# taken in name order. The north row holds the two token sets and Q, which
+# feed the MAC rows and the vector unit from the central band. The south row
+# holds the shared operand's banks, the weights between K and V, with the
+# key sums at the ends.
+set north_row_banks {
+  {g_bank\[(0|3)\]\.}
+  {g_bank\[(1|4)\]\.}
+  {g_bank\[(2|5)\]\.}
+  {g_bank\[1[23]\]\.}
+  {g_bank\[(6|9)\]\.}
+  {g_bank\[(7|10)\]\.}
+  {g_bank\[(8|11)\]\.}
+}
+set south_row_banks {
+  {g_bank\[1[89]\]\.}
+  {g_bank\[1[45]\]\.}
+  {g_bank\[2[23]\]\.}
+  {g_bank\[2[45]\]\.}
+  {g_bank\[2[67]\]\.}
+  {g_bank\[1[67]\]\.}
+  {g_bank\[2[01]\]\.}
+}
+
+set tap_master       TAPCELL_ASAP7_75t_L
+set tap_pitch        40.0
+
+# Pins enter through the mouths of the south row's pin channels.
+set pin_hor_layer    M4
+set pin_ver_layer    M5
+
+# --------------------------------------------------------------------- pdn --
+# M5 straps run over the SRAMs and pick up their M4 rails. The M6 straps
+# are the supply pins of the tile.
+set rail_width         0.018
+set supply_pin_layers  M6
+
+#                  layer width spacing pitch offset
+set core_straps {
+                   M5    0.120 0.072   5.400 0.300
+                   M6    0.288 0.096   5.400 0.513
+}
+
+#                  lower upper cut_pitch
+set core_connections {
+                   M5    M6    -
+}
+
+#                  grid  masters                            lower upper cut_pitch
+set macro_connections {
+                   srams {fakeram_256x128 fakeram7_128x64}  M4    M5    -
+}
+
+set supply_layer_rc {}
+
+# ------------------------------------------------------------------- place --
+set signal_layers    M2-M6
+set clock_layers     M4-M6
+set place_density    0.60

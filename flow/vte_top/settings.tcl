@@ -1,0 +1,68 @@
+# ==========================================================================
+# settings.tcl
+# Layout settings of the top
+# ==========================================================================
+
+# --------------------------------------------------------------- floorplan --
+set site_name        asap7sc7p5t
+set row_height       0.270
+set site_width       0.054
+
+# Two rows of three tiles around the spine channel, with the register port
+# and test control in the full rows of the north strip.
+set tile_master      vte_tile
+set tile_channel     12.0
+set spine_channel    12.0
+set north_strip      20.0
+set south_strip      10.0
+set west_strip       6.0
+set east_strip       6.0
+set macro_halo       1.0
+
+set tap_master       TAPCELL_ASAP7_75t_L
+set tap_pitch        40.0
+
+# Stream pins sit on the west and east edges across the spine, the clock
+# and reset at the middle of the north edge.
+set pin_hor_layer    M4
+set pin_ver_layer    M5
+set edge_pin_span    120.0
+set clock_pin_span   20.0
+
+# --------------------------------------------------------------------- pdn --
+# M7 straps cross the tiles and pick up their M6 supply pins. M8 and M9
+# carry only the mesh that the bumps feed, VDD and VSS alternating.
+set rail_width         0.018
+set supply_pin_layers  M9
+
+#                  layer width spacing pitch  offset
+set core_straps {
+                   M5    0.120 0.072   5.400  0.300
+                   M6    0.288 0.096   5.400  0.513
+                   M7    0.544 0.256  10.800  2.000
+                   M8    1.600 10.900 25.000  5.000
+                   M9    1.600 23.400 50.000 12.500
+}
+
+# The default via arrays break the V6 and V8 spacing rules, so those
+# connections get a cut pitch.
+#                  lower upper cut_pitch
+set core_connections {
+                   M5    M6    -
+                   M6    M7    0.078
+                   M7    M8    -
+                   M8    M9    0.114
+}
+
+#                  grid  masters   lower upper cut_pitch
+set macro_connections {
+                   tiles vte_tile  M6    M7    0.078
+}
+
+# The kit's layer rules give M8 and M9 no resistance.
+set supply_layer_rc {M8 8.4e-3 M9 8.9e-3}
+
+# ------------------------------------------------------------------- place --
+set signal_layers    M2-M7
+set clock_layers     M4-M7
+set place_density    0.60

@@ -840,7 +840,7 @@ module vte_vector_unit
 
   always_comb begin
     if (norm_state == LN_ROOT || norm_state == LN_DIVIDE) begin
-      dividend[0] = (32'd1 << (deviation_bits + 4'd7)) - 32'd1;
+      dividend[0] = (32'd1 << (5'(deviation_bits) + 5'd7)) - 32'd1;
       divisor[0]  = 32'(deviation);
     end else begin
       dividend[0] = 32'h8000_0000;

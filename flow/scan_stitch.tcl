@@ -99,9 +99,9 @@ if {$flop_total < $chain_count} {
 
 # ------------------------------------------------------------- pin edge --
 if {[info exists ::scan_pin_edge]} {
-  set scan_pin_edge $::scan_pin_edge
+  set pin_edge $::scan_pin_edge
 } else {
-  set scan_pin_edge [expr {$scan_design eq "vte_top" ? "north" : "south"}]
+  set pin_edge [expr {$scan_design eq "vte_top" ? "north" : "south"}]
   set pin_y {}
   foreach index $chain_ports {
     set location [[$scan_block findBTerm "scan_in\[$index\]"] getFirstPinLocation]
@@ -112,24 +112,34 @@ if {[info exists ::scan_pin_edge]} {
   if {[llength $pin_y]} {
     set die [$scan_block getDieArea]
     set middle [expr {([$die yMin] + [$die yMax]) / 2}]
-    set scan_pin_edge [expr {[tcl::mathop::+ {*}$pin_y] / [llength $pin_y] > $middle ? "north" : "south"}]
+    set pin_edge [expr {[tcl::mathop::+ {*}$pin_y] / [llength $pin_y] > $middle ? "north" : "south"}]
   }
 }
 
 # ----------------------------------------------------------------- order --
-# Each group is cut into columns of equal count, walked away from the pin
-# edge and back again in turn, so that each pair of columns is one chain
-# with both ends near the scan pins.
+# Each group is cut into bands of equal count, one for each chain that it
+# fills, and each band into columns of equal count. The columns are walked
+# away from the pin edge and back in turn, so each chain starts and ends
+# near the scan pins. A chain of n flops in a band w wide and h tall wires
+# about n*w/(6*m) + 2*m*h across its 2*m columns, least at
+# m = sqrt(n*w/(12*h)).
 set target [expr {double($flop_total) / $chain_count}]
 set order {}
 foreach {clock_source flops} [lsort -stride 2 -index 1 -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $groups] {
-  set columns [expr {2 * max(1, round([llength $flops] / $target))}]
-  set flops   [lsort -real -index 1 $flops]
-  set size    [llength $flops]
+  set size  [llength $flops]
+  set bands [expr {max(1, round($size / $target))}]
+  set xs [lmap flop $flops { lindex $flop 1 }]
+  set ys [lmap flop $flops { lindex $flop 2 }]
+  set width  [expr {max(1.0, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / $bands}]
+  set height [expr {max(1.0, [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+  set turns  [expr {max(1, round(sqrt($size / $bands * $width / (12.0 * $height))))}]
+  set columns [expr {2 * $turns * $bands}]
+
+  set flops [lsort -real -index 1 $flops]
   for {set column 0} {$column < $columns} {incr column} {
     set first [expr {$column * $size / $columns}]
     set last  [expr {($column + 1) * $size / $columns - 1}]
-    set rising [expr {($column % 2 == 0) == ($scan_pin_edge eq "south")}]
+    set rising [expr {($column % 2 == 0) == ($pin_edge eq "south")}]
     set slice [lsort -real -index 2 [expr {$rising ? "-increasing" : "-decreasing"}] [lrange $flops $first $last]]
     foreach flop $slice {
       lappend order [lindex $flop 0] $clock_source
@@ -217,12 +227,12 @@ foreach index $chain_ports members $chains {
 }
 
 # ---------------------------------------------------------------- record --
-set scan_chain_file build/dft/$scan_design.chains.tsv
+set chain_file build/dft/$scan_design.chains.tsv
 if {[info exists ::scan_chain_file]} {
-  set scan_chain_file $::scan_chain_file
+  set chain_file $::scan_chain_file
 }
-file mkdir [file dirname $scan_chain_file]
-set record [open $scan_chain_file w]
+file mkdir [file dirname $chain_file]
+set record [open $chain_file w]
 puts $record "chain\tposition\tinstance\tclock_source"
 foreach index $chain_ports members $chains {
   set position 0
@@ -233,8 +243,21 @@ foreach index $chain_ports members $chains {
 }
 close $record
 
+set wire 0.0
+foreach members $chains {
+  set previous {}
+  foreach {inst clock_source} $members {
+    set here [$inst getLocation]
+    if {[llength $previous]} {
+      set wire [expr {$wire + abs([lindex $here 0] - [lindex $previous 0]) + abs([lindex $here 1] - [lindex $previous 1])}]
+    }
+    set previous $here
+  }
+}
+
 set lengths [lmap members $chains { expr {[llength $members] / 2} }]
 set longest [tcl::mathfunc::max {*}$lengths]
 set shortest [tcl::mathfunc::min {*}$lengths]
 puts "scan_stitch: $chain_count chains on scan_in\[[join $chain_ports ,]\], $flop_total flops in [dict size $groups] clock groups"
-puts "scan_stitch: lengths $shortest to $longest, chains start and end $scan_pin_edge, order in $scan_chain_file"
+puts "scan_stitch: lengths $shortest to $longest, chains start and end $pin_edge, order in $chain_file"
+puts [format "scan_stitch: %.0f um from flop to flop" [expr {$wire / [$scan_block getDbUnitsPerMicron]}]]

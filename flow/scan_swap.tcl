@@ -10,19 +10,19 @@
 set scan_block [ord::get_db_block]
 set scan_db    [ord::get_db]
 
-set scan_enable_port scan_en
+set enable_port scan_en
 if {[info exists ::scan_enable_port]} {
-  set scan_enable_port $::scan_enable_port
+  set enable_port $::scan_enable_port
 }
 
 # ------------------------------------------------------------ scan enable --
-set scan_enable_term [$scan_block findBTerm $scan_enable_port]
+set scan_enable_term [$scan_block findBTerm $enable_port]
 if {$scan_enable_term eq "NULL"} {
-  error "scan_swap: the design has no port $scan_enable_port"
+  error "scan_swap: the design has no port $enable_port"
 }
 set scan_enable_net [$scan_enable_term getNet]
 if {$scan_enable_net eq "NULL"} {
-  set scan_enable_net [odb::dbNet_create $scan_block $scan_enable_port]
+  set scan_enable_net [odb::dbNet_create $scan_block $enable_port]
   $scan_enable_term connect $scan_enable_net
 }
 
@@ -32,10 +32,18 @@ if {$scan_enable_net eq "NULL"} {
 # flop is rebuilt under its own name with its nets, place and orientation.
 set swapped [dict create]
 set refused {}
+set asynchronous {}
 
 foreach inst [$scan_block getInsts] {
   set master [[$inst getMaster] getName]
   if {[regexp {^SDF[HL]x} $master] || [regexp {^ICG} $master]} {
+    continue
+  }
+
+  # No ASAP7 scan flop has an asynchronous set or reset, so the few flops
+  # that need one (reset synchronizers and their kin) stay off the chains.
+  if {[regexp {^DFFASR} $master]} {
+    lappend asynchronous [$inst getName]
     continue
   }
   if {![regexp {^DFF([HL])QNx(\d)_ASAP7_75t_(\w+)$} $master -> edge drive flavour]} {
@@ -78,7 +86,7 @@ foreach inst [$scan_block getInsts] {
 }
 
 # ---------------------------------------------------------------- report --
-# Full scan leaves no flop or latch outside the chains.
+# Full scan leaves no other flop or latch outside the chains.
 if {[llength $refused]} {
   error "scan_swap: [llength $refused] storage cells have no scan twin: [lrange $refused 0 9]"
 }
@@ -88,4 +96,7 @@ dict for {pair count} $swapped {
   puts [format "scan_swap: %6d  %s" $count $pair]
   incr swap_total $count
 }
-puts "scan_swap: $swap_total flops swapped, SE on $scan_enable_port"
+puts "scan_swap: $swap_total flops swapped, SE on $enable_port"
+foreach name $asynchronous {
+  puts "scan_swap: kept off the chains for its asynchronous set or reset: $name"
+}

@@ -196,9 +196,12 @@ if {[catch {
   }
 
   # ---------------------------------------------------------- full scan --
+  # Flops with an asynchronous set or reset have no scan twin in the kit
+  # and are the only ones allowed off the chains.
   set scan_flops 0
   set loose {}
   set plain {}
+  set asynchronous {}
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[regexp {^SDF[HL]x} $master]} {
@@ -206,6 +209,8 @@ if {[catch {
       if {![dict exists $chained [$inst getName]]} {
         lappend loose [$inst getName]
       }
+    } elseif {[regexp {^DFFASR} $master]} {
+      lappend asynchronous [$inst getName]
     } elseif {[regexp {^(DFF|DHL|DLL)} $master]} {
       lappend plain [$inst getName]
     }
@@ -253,6 +258,7 @@ if {[catch {
   puts $report "layout      $::env(SCAN_DEF)"
   puts $report "scan_flops  $scan_flops"
   puts $report "all_flops   $all_flops"
+  puts $report "off_chains  [llength $asynchronous]"
   puts $report [format "spread_pct  %.2f" [expr {100 * $spread}]]
   puts $report ""
   puts $report "#     index  length  own_flops  inverting  shift_clock"
@@ -266,6 +272,9 @@ if {[catch {
     puts $report [format "edge       %-13s %6d  %9.1f" $clock $count [expr {100.0 * $count / $all_flops}]]
   }
   puts $report ""
+  foreach name $asynchronous {
+    puts $report "off_chain   $name"
+  }
   foreach text $failures {
     puts $report "fail        $text"
   }

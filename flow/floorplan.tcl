@@ -16,6 +16,19 @@ proc master_size {name} {
   return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
 }
 
+proc ports_matching {patterns} {
+  set names {}
+  foreach port [[ord::get_db_block] getBTerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$port getName]]} {
+        lappend names [$port getName]
+        break
+      }
+    }
+  }
+  return $names
+}
+
 # ================================================================== tile ==
 if {$level eq "vte_tile"} {
 
@@ -137,24 +150,19 @@ if {$level eq "vte_top"} {
   # ------------------------------------------------------------- pins --
   set spine_mid [expr {($spine_low + $spine_high) / 2}]
   set centre    [expr {$width / 2}]
-  foreach {side patterns span} [list \
-      left  {wgt_* tok_*}              [list [expr {$spine_mid - $edge_pin_span / 2}] [expr {$spine_mid + $edge_pin_span / 2}]] \
-      right {res_*}                    [list [expr {$spine_mid - $edge_pin_span / 2}] [expr {$spine_mid + $edge_pin_span / 2}]] \
-      top   {clk rst_n}                [list [expr {$centre - $clock_pin_span / 2}] [expr {$centre + $clock_pin_span / 2}]] \
-      top   {reg_* scan_* test_mode}   [list 0 $width]] {
+  set edge_span   [list [expr {$spine_mid - $edge_pin_span / 2}] [expr {$spine_mid + $edge_pin_span / 2}]]
+  set centre_span [list [expr {$centre - $clock_pin_span / 2}] [expr {$centre + $clock_pin_span / 2}]]
+  foreach {side patterns} $pin_sides {
     set names {}
-    foreach port [$block getBTerms] {
-      foreach pattern $patterns {
-        if {[string match $pattern [$port getName]]} {
-          lappend names [$port getName]
-          break
-        }
+    foreach name [ports_matching $patterns] {
+      if {$name ni $centre_pins} {
+        lappend names $name
       }
     }
-    if {$names ne ""} {
-      set_io_pin_constraint -pin_names $names -region $side:[lindex $span 0]-[lindex $span 1]
-    }
+    set span [expr {$side eq "top" ? [list 0 $width] : $edge_span}]
+    set_io_pin_constraint -pin_names $names -region $side:[join $span -]
   }
+  set_io_pin_constraint -pin_names [ports_matching $centre_pins] -region top:[join $centre_span -]
   set pin_options [list -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -exclude bottom:*]
 
   puts [format "top outline %.3f x %.3f um, channels %.3f um" $width $height $channel]

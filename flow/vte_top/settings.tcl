@@ -26,6 +26,12 @@ set tap_pitch        40.0
 # and reset at the middle of the north edge.
 set pin_hor_layer    M4
 set pin_ver_layer    M5
+set pin_sides {
+  left   {wgt_* tok_*}
+  right  {res_*}
+  top    {clk rst_n reg_* scan_* test_mode}
+}
+set centre_pins      {clk rst_n}
 set edge_pin_span    120.0
 set clock_pin_span   20.0
 

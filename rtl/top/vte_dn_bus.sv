@@ -40,9 +40,19 @@ module vte_dn_bus
   localparam int SLICE_LAST = vte_tile_pkg::SLICE_BEATS - 1;
 
   logic rst_q_n;
+  logic start_q;
 
   always_ff @(posedge clk) begin
     rst_q_n <= rst_core_n;
+  end
+
+  // Local copy of the frame start, which comes from across the die
+  always_ff @(posedge clk) begin
+    if (!rst_q_n) begin
+      start_q <= 1'b0;
+    end else begin
+      start_q <= frame_start;
+    end
   end
 
   // ------------------------------------------------------------------------
@@ -80,7 +90,7 @@ module vte_dn_bus
   always_ff @(posedge clk) begin
     if (!rst_q_n) begin
       start_pending <= '0;
-    end else if (frame_start) begin
+    end else if (start_q) begin
       start_pending <= '1;
     end else begin
       start_pending <= start_pending & ~sts_busy_q;
@@ -101,22 +111,29 @@ module vte_dn_bus
   logic                     cfg_go;
   logic                     cfg_sel_q;
   logic                     tok_ready_q;
+  logic                     tok_ready_pin;
   logic                     tok_ready_d;
   logic                     tok_take;
   logic                     tok_idle;
   logic                     tok_hold_off;
   logic                     wgt_ready_q;
+  logic                     wgt_ready_pin;
   logic                     wgt_ready_d;
   logic                     wgt_take;
+  logic                     wgt_take_q;
   logic [9:0]               beat_q;
   logic                     beat_first;
   logic                     beat_last;
+  logic [9:0]               beat_ahead;
+  logic                     spend;
+  logic                     room_take;
+  logic                     room_wait;
   logic [5:0][1:0]          credits_q;
   logic                     all_room;
   logic                     room_next;
 
   always_ff @(posedge clk) begin
-    if (frame_start) begin
+    if (start_q) begin
       cfg_q <= frame_cfg;
     end
   end
@@ -124,7 +141,7 @@ module vte_dn_bus
   always_ff @(posedge clk) begin
     if (!rst_q_n) begin
       cfg_pending <= 1'b0;
-    end else if (frame_start) begin
+    end else if (start_q) begin
       cfg_pending <= 1'b1;
     end else if (cfg_sel_q) begin
       cfg_pending <= 1'b0;
@@ -145,40 +162,52 @@ module vte_dn_bus
   assign tok_hold_off = tok_ready_d | tok_take;
 
   // Weight: a slice starts only when every tile has a free slice buffer,
-  // whose credit is spent on the slice's first beat.
+  // whose credit is spent on the slice's first beat. The beat count and the
+  // credits take each beat a cycle late, to keep the weight pins off their
+  // adders, so the admission looks at them with that beat applied.
   assign wgt_take   = wgt_ready_q & wgt_tvalid;
   assign beat_first = (beat_q == 10'd0);
   assign beat_last  = (beat_q == 10'(SLICE_LAST));
+  assign beat_ahead = wgt_take_q ? (beat_last ? 10'd0 : beat_q + 10'd1) : beat_q;
+  assign spend      = wgt_take_q & beat_first;
 
   always_comb begin
     all_room = 1'b1;
     for (int k = 0; k < 6; k++) begin
-      if (credits_q[k] == 2'd0 && !credit_return[k]) begin
+      if (credits_q[k] == 2'(spend) && !credit_return[k]) begin
         all_room = 1'b0;
       end
     end
   end
 
-  assign room_next   = wgt_take ? (!beat_last | all_room) : (!beat_first | all_room);
+  assign room_take = (beat_ahead != 10'(SLICE_LAST)) | all_room;
+  assign room_wait = (beat_ahead != 10'd0) | all_room;
+  assign room_next = wgt_take ? room_take : room_wait;
   assign wgt_ready_d = !cfg_go & !tok_hold_off & room_next;
 
   always_ff @(posedge clk) begin
     if (!rst_q_n) begin
-      cfg_sel_q   <= 1'b0;
-      tok_ready_q <= 1'b0;
-      wgt_ready_q <= 1'b0;
+      cfg_sel_q     <= 1'b0;
+      tok_ready_q   <= 1'b0;
+      wgt_ready_q   <= 1'b0;
+      tok_ready_pin <= 1'b0;
+      wgt_ready_pin <= 1'b0;
     end else begin
-      cfg_sel_q   <= cfg_go;
-      tok_ready_q <= tok_ready_d;
-      wgt_ready_q <= wgt_ready_d;
+      cfg_sel_q     <= cfg_go;
+      tok_ready_q   <= tok_ready_d;
+      wgt_ready_q   <= wgt_ready_d;
+      tok_ready_pin <= tok_ready_d;
+      wgt_ready_pin <= wgt_ready_d;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_q_n) begin
-      beat_q <= '0;
-    end else if (wgt_take) begin
-      beat_q <= beat_last ? 10'd0 : beat_q + 10'd1;
+      wgt_take_q <= 1'b0;
+      beat_q     <= '0;
+    end else begin
+      wgt_take_q <= wgt_take;
+      beat_q     <= beat_ahead;
     end
   end
 
@@ -189,14 +218,15 @@ module vte_dn_bus
       end
     end else begin
       for (int k = 0; k < 6; k++) begin
-        credits_q[k] <= credits_q[k] + 2'(credit_return[k]) - 2'(wgt_take & beat_first);
+        credits_q[k] <= credits_q[k] + 2'(credit_return[k]) - 2'(spend);
       end
     end
   end
 
-  // The raw reset drops the readies at once, ahead of the next edge
-  assign wgt_tready = wgt_ready_q & rst_n;
-  assign tok_tready = tok_ready_q & rst_n;
+  // Copies of the readies drive the pins, away from the select fanout. The
+  // raw reset drops them at once, ahead of the next edge.
+  assign wgt_tready = wgt_ready_pin & rst_n;
+  assign tok_tready = tok_ready_pin & rst_n;
 
   // ------------------------------------------------------------------------
   // West-edge bus register

@@ -33,9 +33,19 @@ module vte_res_router (
   localparam int CAP_WORDS   = 4 * (QUEUE_BEATS + 1);
 
   logic rst_q_n;
+  logic start_q;
 
   always_ff @(posedge clk) begin
     rst_q_n <= rst_core_n;
+  end
+
+  // Local copy of the frame start, which comes from across the die
+  always_ff @(posedge clk) begin
+    if (!rst_q_n) begin
+      start_q <= 1'b0;
+    end else begin
+      start_q <= frame_start;
+    end
   end
 
   // ------------------------------------------------------------------------
@@ -43,33 +53,53 @@ module vte_res_router (
   // ------------------------------------------------------------------------
 
   // Every tile ends the frame with T_L tokens of 48 words, T_L following
-  // r_l = min(r, ceil(T_l/2) - 1) over the layers, one layer a cycle.
+  // r_l = min(r, ceil(T_l/2) - 1) over the layers, one layer in two cycles.
   logic [7:0]  calc_tokens;
   logic [3:0]  calc_layers;
   logic [4:0]  calc_merge;
+  logic        calc_phase;
   logic [6:0]  calc_half;
-  logic [7:0]  calc_step;
+  logic [6:0]  calc_step;
+  logic        calc_settled;
+  logic        length_ready;
   logic [12:0] words_total;
 
   assign calc_half = 7'((calc_tokens - 8'd1) >> 1);
-  assign calc_step = ({3'd0, calc_merge} < {1'b0, calc_half}) ? {3'd0, calc_merge} : {1'b0, calc_half};
 
   always_ff @(posedge clk) begin
     if (!rst_q_n) begin
       calc_tokens <= 8'd1;
       calc_layers <= '0;
       calc_merge  <= '0;
-    end else if (frame_start) begin
+      calc_phase  <= 1'b0;
+    end else if (start_q) begin
       calc_tokens <= frame_cfg.tokens;
       calc_layers <= frame_cfg.layers;
       calc_merge  <= frame_cfg.merge;
+      calc_phase  <= 1'b0;
     end else if (calc_layers != 4'd0) begin
-      calc_tokens <= calc_tokens - calc_step;
-      calc_layers <= calc_layers - 4'd1;
+      calc_phase <= !calc_phase;
+      if (calc_phase) begin
+        calc_tokens <= calc_tokens - {1'b0, calc_step};
+        calc_layers <= calc_layers - 4'd1;
+      end
     end
   end
 
-  assign words_total = {calc_tokens, 5'd0} + {1'b0, calc_tokens, 4'd0};
+  always_ff @(posedge clk) begin
+    calc_step <= ({2'd0, calc_merge} < calc_half) ? {2'd0, calc_merge} : calc_half;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_q_n) begin
+      calc_settled <= 1'b0;
+    end else begin
+      calc_settled <= (calc_layers == 4'd0);
+    end
+    words_total <= {calc_tokens, 5'd0} + {1'b0, calc_tokens, 4'd0};
+  end
+
+  assign length_ready = (calc_layers == 4'd0) & calc_settled;
 
   // ------------------------------------------------------------------------
   // Upstream bus: two stages per column, then the merge at the east edge
@@ -120,39 +150,68 @@ module vte_res_router (
 
   logic        drain_active;
   logic [2:0]  drain_tile;
-  logic [12:0] granted;
+  logic        length_pending;
+  logic [12:0] credits_left;
   logic [4:0]  reserved;
+  logic        tile_done;
+  logic        left_zero;
+  logic        room;
   logic        credit_issue;
   logic [5:0]  credit_stage1;
   logic [5:0]  credit_stage2;
   logic        out_valid;
   logic        out_take;
 
-  assign out_take = out_valid & res_tready;
+  assign out_take  = out_valid & res_tready;
+  assign tile_done = arrive_valid & arrive_last;
 
   // Credits go to the tile being drained, up to its result length and up to
-  // the words that the buffer can still take.
-  assign credit_issue = drain_active & (calc_layers == 4'd0) & (granted != words_total)
-                      & (reserved < 5'(CAP_WORDS)) & !(arrive_valid & arrive_last);
+  // the words that the buffer can still take. Both limits are kept as flags
+  // a cycle ahead, so the issue does not wait on the counters' compares.
+  assign credit_issue = !left_zero & room & !tile_done;
 
   always_ff @(posedge clk) begin
     if (!rst_q_n) begin
-      drain_active <= 1'b0;
-      drain_tile   <= '0;
-      granted      <= '0;
-    end else if (frame_start) begin
-      drain_active <= 1'b1;
-      drain_tile   <= '0;
-      granted      <= '0;
-    end else if (arrive_valid && arrive_last) begin
-      granted <= '0;
+      drain_active   <= 1'b0;
+      drain_tile     <= '0;
+      length_pending <= 1'b0;
+      credits_left   <= '0;
+      left_zero      <= 1'b1;
+    end else if (start_q) begin
+      drain_active   <= 1'b1;
+      drain_tile     <= '0;
+      length_pending <= 1'b1;
+      credits_left   <= '0;
+      left_zero      <= 1'b1;
+    end else if (length_pending && length_ready) begin
+      length_pending <= 1'b0;
+      credits_left   <= words_total;
+      left_zero      <= 1'b0;
+    end else if (tile_done && drain_active) begin
       if (drain_tile == 3'd5) begin
         drain_active <= 1'b0;
+        credits_left <= '0;
+        left_zero    <= 1'b1;
       end else begin
-        drain_tile <= drain_tile + 3'd1;
+        drain_tile   <= drain_tile + 3'd1;
+        credits_left <= words_total;
+        left_zero    <= 1'b0;
       end
     end else if (credit_issue) begin
-      granted <= granted + 13'd1;
+      credits_left <= credits_left - 13'd1;
+      left_zero    <= (credits_left == 13'd1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_q_n) begin
+      room <= 1'b1;
+    end else if (out_take) begin
+      room <= 1'b1;
+    end else if (credit_issue) begin
+      room <= (reserved < 5'(CAP_WORDS - 1));
+    end else begin
+      room <= (reserved < 5'(CAP_WORDS));
     end
   end
 
@@ -233,7 +292,9 @@ module vte_res_router (
   logic         out_last;
   logic [2:0]   out_tid;
 
-  assign pop = (queue_count != 3'd0) & (!out_valid | res_tready);
+  // The output register loads only while empty, which keeps res_tready off
+  // the queue. A beat every other cycle is still four times the word rate.
+  assign pop = (queue_count != 3'd0) & !out_valid;
 
   always_ff @(posedge clk) begin
     if (push) begin

@@ -37,6 +37,7 @@ module vte_reg_block
   logic        busy_q;
   logic        error_q;
   logic [15:0] frames_q;
+  logic [15:0] frames_next;
   logic        write_en;
   logic        start_cmd;
   logic        clear_cmd;
@@ -128,9 +129,14 @@ module vte_reg_block
         error_q <= 1'b0;
       end
       if (frame_done) begin
-        frames_q <= frames_q + 16'd1;
+        frames_q <= frames_next;
       end
     end
+  end
+
+  // Frames are many cycles apart, so the count is incremented ahead
+  always_ff @(posedge clk) begin
+    frames_next <= frames_q + 16'd1;
   end
 
   // Live configuration, taken by the bus and the result router at the start

@@ -64,7 +64,7 @@ proc chain_sinks {net} {
         if {$out ne "NULL"} {
           lappend waiting $out $inversions
         }
-      } elseif {[regexp {^INV} $master]} {
+      } elseif {[regexp {^(INV|CKINV)} $master]} {
         set out [[$inst findITerm Y] getNet]
         if {$out ne "NULL"} {
           lappend waiting $out [expr {$inversions + 1}]

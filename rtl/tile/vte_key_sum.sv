@@ -26,9 +26,10 @@ module vte_key_sum (
   // ------------------------------------------------------------------------
 
   // Each K word is read and written back as two key-sum words. Reads go out
-  // on even cycles and their writes three cycles later on odd ones, so one
-  // word takes four cycles of the port. Three entries hold back-to-back
-  // bursts of two words arriving at one word in four cycles.
+  // on even cycles, and each sum is registered when its data returns and
+  // written two cycles later, on an odd cycle, so one word takes four cycles
+  // of the port. Three entries hold back-to-back bursts of two words
+  // arriving at one word in four cycles.
   logic         entry_valid [DEPTH];
   logic         entry_first [DEPTH];
   logic [6:0]   entry_token [DEPTH];
@@ -46,11 +47,22 @@ module vte_key_sum (
   logic [1:0] stage_entry [3];
   logic       stage_half  [3];
 
+  logic [DEPTH-1:0] issue_entry;
+  logic [DEPTH-1:0] retire_entry;
+  logic             issue_ready;
+  logic             issue_first;
+  logic [6:0]       issue_token;
+  logic [1:0]       issue_word;
+  logic             return_first;
+  logic [6:0]       return_token;
+  logic [1:0]       return_word;
+  logic [127:0]     return_data;
+
   function automatic logic [1:0] next_entry(input logic [1:0] pointer);
     return (pointer == 2'(DEPTH - 1)) ? 2'd0 : pointer + 2'd1;
   endfunction
 
-  assign issue  = phase && entry_valid[issue_pointer];
+  assign issue  = phase && issue_ready;
   assign retire = stage_valid[2] && stage_half[2];
 
   always_ff @(posedge clk) begin
@@ -72,23 +84,59 @@ module vte_key_sum (
         end
       end
 
-      if (retire) begin
-        entry_valid[stage_entry[2]] <= 1'b0;
+      for (int e = 0; e < DEPTH; e++) begin
+        if (retire && retire_entry[e]) begin
+          entry_valid[e] <= 1'b0;
+        end
+        if (k_valid && 2'(e) == write_pointer) begin
+          entry_valid[e] <= 1'b1;
+        end
       end
-
       if (k_valid) begin
-        entry_valid[write_pointer] <= 1'b1;
-        write_pointer              <= next_entry(write_pointer);
+        write_pointer <= next_entry(write_pointer);
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (k_valid) begin
-      entry_first[write_pointer] <= (k_head == 2'd0);
-      entry_token[write_pointer] <= k_token;
-      entry_word[write_pointer]  <= k_word;
-      entry_data[write_pointer]  <= k_data;
+    for (int e = 0; e < DEPTH; e++) begin
+      if (k_valid && 2'(e) == write_pointer) begin
+        entry_first[e] <= (k_head == 2'd0);
+        entry_token[e] <= k_token;
+        entry_word[e]  <= k_word;
+        entry_data[e]  <= k_data;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Entry selection
+  // ------------------------------------------------------------------------
+
+  always_comb begin
+    issue_ready  = 1'b0;
+    issue_first  = 1'b0;
+    issue_token  = '0;
+    issue_word   = '0;
+    return_first = 1'b0;
+    return_token = '0;
+    return_word  = '0;
+    return_data  = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      issue_entry[e]  = (issue_pointer == 2'(e));
+      retire_entry[e] = (stage_entry[2] == 2'(e));
+      if (issue_entry[e]) begin
+        issue_ready = entry_valid[e];
+        issue_first = entry_first[e];
+        issue_token = entry_token[e];
+        issue_word  = entry_word[e];
+      end
+      if (retire_entry[e]) begin
+        return_first = entry_first[e];
+        return_token = entry_token[e];
+        return_word  = entry_word[e];
+        return_data  = entry_data[e];
+      end
     end
   end
 
@@ -118,32 +166,25 @@ module vte_key_sum (
   end
 
   // ------------------------------------------------------------------------
-  // Requests
+  // Sums
   // ------------------------------------------------------------------------
 
   // Key-sum word 2*k_word+half of token t sits in bank 2*t[0]+k_word[1] at
   // address {t[6:1], k_word[0], half}.
-  logic [6:0]   read_token;
-  logic [1:0]   read_word;
-  logic [6:0]   write_token;
-  logic [1:0]   write_word;
-  logic [127:0] write_data;
-  logic [1:0]   write_bank;
+  logic [1:0]   return_bank;
   logic [63:0]  addend;
   logic [127:0] previous;
   logic [127:0] sums;
+  logic [1:0]   write_delay;
+  logic [127:0] write_data;
+  logic [1:0]   write_bank;
+  logic [7:0]   write_address;
 
-  assign read_token  = entry_token[issue_pointer];
-  assign read_word   = entry_word[issue_pointer];
-  assign write_token = entry_token[stage_entry[2]];
-  assign write_word  = entry_word[stage_entry[2]];
-  assign write_data  = entry_data[stage_entry[2]];
-  assign write_bank  = {write_token[0], write_word[1]};
+  assign return_bank = {return_token[0], return_word[1]};
+  assign addend      = stage_half[2] ? return_data[127:64] : return_data[63:0];
 
   // Head 0 starts the sums, so its reads are left out
-  assign previous = entry_first[stage_entry[2]] ? '0 : ks_rdata[write_bank];
-
-  assign addend = stage_half[2] ? write_data[127:64] : write_data[63:0];
+  assign previous = return_first ? '0 : ks_rdata[return_bank];
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
@@ -151,28 +192,50 @@ module vte_key_sum (
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_delay <= '0;
+    end else begin
+      write_delay <= {write_delay[0], stage_valid[2]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_valid[2]) begin
+      write_data    <= sums;
+      write_bank    <= return_bank;
+      write_address <= {return_token[6:1], return_word[0], stage_half[2]};
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Requests
+  // ------------------------------------------------------------------------
+
   always_comb begin
     ks_ce    = '0;
     ks_we    = 1'b0;
     ks_addr  = '0;
     ks_wdata = '0;
-    if (stage_valid[2]) begin
+    if (write_delay[1]) begin
       ks_ce[write_bank] = 1'b1;
       ks_we             = 1'b1;
-      ks_addr           = {write_token[6:1], write_word[0], stage_half[2]};
-      ks_wdata          = sums;
-    end else if (issue && !entry_first[issue_pointer]) begin
-      ks_ce[{read_token[0], read_word[1]}] = 1'b1;
-      ks_addr                              = {read_token[6:1], read_word[0], issue_half};
+      ks_addr           = write_address;
+      ks_wdata          = write_data;
+    end else if (issue && !issue_first) begin
+      ks_ce[{issue_token[0], issue_word[1]}] = 1'b1;
+      ks_addr                                = {issue_token[6:1], issue_word[0], issue_half};
     end
   end
 
-  assign busy = entry_valid[0] || entry_valid[1] || entry_valid[2];
+  assign busy = entry_valid[0] || entry_valid[1] || entry_valid[2] || (write_delay != '0);
 
   // Queue overflow
   always_ff @(posedge clk) begin
-    if (rst_n && k_valid) begin
-      assert (!entry_valid[write_pointer] || (retire && stage_entry[2] == write_pointer));
+    for (int e = 0; e < DEPTH; e++) begin
+      if (rst_n && k_valid && write_pointer == 2'(e)) begin
+        assert (!entry_valid[e] || (retire && retire_entry[e]));
+      end
     end
   end
 

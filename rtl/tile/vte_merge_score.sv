@@ -110,8 +110,6 @@ module vte_merge_score (
     logic [2:0] lane;
     logic       first;
     logic       last;
-    logic [6:0] src;
-    logic [6:0] dst;
   } tag_t;
 
   tag_t issue_tag;
@@ -129,8 +127,6 @@ module vte_merge_score (
     issue_tag.lane      = column[2:0];
     issue_tag.first     = (column == '0);
     issue_tag.last      = (column == last_column);
-    issue_tag.src       = {row + 6'd1, 1'b0};
-    issue_tag.dst       = {column, 1'b1};
   end
 
   assign pairs_done = row_open && (column == last_column) && (row == last_row);
@@ -159,7 +155,7 @@ module vte_merge_score (
       end
       PAIRS: begin
         im_ce   = 1'b1;
-        im_addr = row_open ? issue_tag.dst : issue_tag.src;
+        im_addr = row_open ? {column, 1'b1} : {row + 6'd1, 1'b0};
         if (issue_tag.new_block) begin
           wk_ce   = row[5] ? 6'b000010 : 6'b000001;
           wk_addr = {row[4:0], column[5:3]};
@@ -264,21 +260,23 @@ module vte_merge_score (
   // ------------------------------------------------------------------------
 
   // Stages after the issue cycle: three of read latency, then ratio squared,
-  // sum, product, shift and saturation, and the row minimum.
-  logic [8:0] stage_valid;
-  tag_t       stage_tag [9];
+  // sum, two for the product, shift and saturation, and the row minimum.
+  localparam int STAGES = 9;
+
+  logic [STAGES-1:0] stage_valid;
+  tag_t              stage_tag [STAGES];
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       stage_valid <= '0;
     end else begin
-      stage_valid <= {stage_valid[7:0], issue_valid};
+      stage_valid <= {stage_valid[STAGES-2:0], issue_valid};
     end
   end
 
   always_ff @(posedge clk) begin
     stage_tag[0] <= issue_tag;
-    for (int s = 1; s < 9; s++) begin
+    for (int s = 1; s < STAGES; s++) begin
       stage_tag[s] <= stage_tag[s-1];
     end
   end
@@ -292,16 +290,15 @@ module vte_merge_score (
   logic signed [15:0] term;
   logic signed [15:0] term_delayed;
   logic [16:0]        pair_sum;
+  logic signed [24:0] product_low;
+  logic signed [24:0] product_high;
   logic signed [32:0] product;
   logic signed [32:0] shifted;
   logic [15:0]        score;
-  logic [15:0]        row_minimum;
-  logic [6:0]         row_best;
-  logic               better;
 
   assign term_source = stage_tag[2].bank ? wk_rdata[1] : wk_rdata[0];
 
-  // Stage 3: data returns
+  // Data returns
   always_ff @(posedge clk) begin
     read_ratio <= im_rdata[33:26];
     if (stage_valid[2] && stage_tag[2].new_block) begin
@@ -309,7 +306,7 @@ module vte_merge_score (
     end
   end
 
-  // Stage 4: squares and term select
+  // Squares and term select
   assign ratio_square = read_ratio * read_ratio;
 
   always_ff @(posedge clk) begin
@@ -320,18 +317,20 @@ module vte_merge_score (
     term          <= term_word[16*stage_tag[3].lane +: 16];
   end
 
-  // Stage 5: sum of squares
+  // Sum of squares
   always_ff @(posedge clk) begin
     pair_sum     <= 17'(square_row) + 17'(square_column) + 17'd1;
     term_delayed <= term;
   end
 
-  // Stage 6: score product
+  // Score product, split at bit 8 of the term over two stages
   always_ff @(posedge clk) begin
-    product <= $signed({1'b0, pair_sum}) * term_delayed;
+    product_low  <= $signed({1'b0, pair_sum}) * $signed({1'b0, term_delayed[7:0]});
+    product_high <= $signed({1'b0, pair_sum}) * $signed(term_delayed[15:8]);
+    product      <= (33'(product_high) <<< 8) + 33'(product_low);
   end
 
-  // Stage 7: shift and saturate
+  // Shift and saturate
   assign shifted = product >>> 10;
 
   always_ff @(posedge clk) begin
@@ -344,13 +343,37 @@ module vte_merge_score (
     end
   end
 
-  // Stage 8: row minimum, compared as unsigned, the lower column on a tie
-  assign better = stage_tag[7].first || (score < row_minimum);
+  // Row minimum, compared as unsigned, the lower column on a tie
+  logic        minimum_valid;
+  tag_t        minimum_tag;
+  logic [15:0] row_minimum;
+  logic [5:0]  row_best;
+  logic [5:0]  score_row;
+  logic [5:0]  score_column;
+  logic        better;
+
+  assign minimum_valid = stage_valid[STAGES-1] && stage_tag[STAGES-1].pair;
+  assign minimum_tag   = stage_tag[STAGES-1];
+  assign better        = minimum_tag.first || (score < row_minimum);
 
   always_ff @(posedge clk) begin
-    if (stage_valid[7] && stage_tag[7].pair && better) begin
+    if (!rst_n || clear || start) begin
+      score_row    <= '0;
+      score_column <= '0;
+    end else if (minimum_valid) begin
+      if (minimum_tag.last) begin
+        score_row    <= score_row + 1'b1;
+        score_column <= '0;
+      end else begin
+        score_column <= score_column + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (minimum_valid && better) begin
       row_minimum <= score;
-      row_best    <= stage_tag[7].dst;
+      row_best    <= score_column;
     end
   end
 
@@ -358,14 +381,14 @@ module vte_merge_score (
     if (!rst_n || clear) begin
       insert_valid <= 1'b0;
     end else begin
-      insert_valid <= stage_valid[7] && stage_tag[7].pair && stage_tag[7].last;
+      insert_valid <= minimum_valid && minimum_tag.last;
     end
   end
 
   always_ff @(posedge clk) begin
     insert_score <= better ? score : row_minimum;
-    insert_dst   <= better ? stage_tag[7].dst : row_best;
-    insert_src   <= stage_tag[7].src;
+    insert_dst   <= {better ? score_column : row_best, 1'b1};
+    insert_src   <= {score_row + 6'd1, 1'b0};
   end
 
   assign pipeline_busy = (stage_valid != '0) || insert_valid;

@@ -96,10 +96,6 @@ module vte_similarity (
 
   logic       read_valid [3];
   logic [2:0] read_step [3];
-  logic [5:0] read_row [3];
-  logic [5:0] read_column [3];
-  logic       read_row_end [3];
-  logic       read_final [3];
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
@@ -114,45 +110,56 @@ module vte_similarity (
   end
 
   always_ff @(posedge clk) begin
-    read_step[0]    <= step;
-    read_row[0]     <= row;
-    read_column[0]  <= column;
-    read_row_end[0] <= row_end;
-    read_final[0]   <= final_pair;
-    for (int s = 1; s < 3; s++) begin
-      read_step[s]    <= read_step[s-1];
-      read_row[s]     <= read_row[s-1];
-      read_column[s]  <= read_column[s-1];
-      read_row_end[s] <= read_row_end[s-1];
-      read_final[s]   <= read_final[s-1];
-    end
+    read_step[0] <= step;
+    read_step[1] <= read_step[0];
+    read_step[2] <= read_step[1];
   end
 
   // ------------------------------------------------------------------------
-  // Operand registers
+  // Operands
   // ------------------------------------------------------------------------
 
-  // An even-token word arrives one cycle before its odd-token partner. Its
-  // upper half waits in row_next_high while the previous upper halves are
-  // still being multiplied.
-  logic [63:0] row_low;
-  logic [63:0] row_high;
-  logic [63:0] row_next_high;
-  logic [63:0] column_low;
-  logic [63:0] column_high;
+  // An even-token word arrives one cycle ahead of its odd-token partner.
+  // The multipliers take the lower halves of both in the cycle after the
+  // partner arrives and the upper halves in the cycle after that, straight
+  // from registers.
+  logic        row_arrived;
   logic        column_arrived;
+  logic [63:0] row_low_held;
+  logic [63:0] row_high_held;
+  logic [63:0] column_high_held;
+  logic [63:0] operand_row;
+  logic [63:0] operand_column;
+  logic        operand_valid;
+  logic        operand_high;
+  logic [1:0]  operand_word;
 
+  assign row_arrived    = read_valid[2] && !read_step[2][0];
   assign column_arrived = read_valid[2] && read_step[2][0];
 
   always_ff @(posedge clk) begin
-    if (read_valid[2] && !read_step[2][0]) begin
-      row_low       <= ks_rdata[0][63:0];
-      row_next_high <= ks_rdata[0][127:64];
+    if (!rst_n || clear) begin
+      operand_valid <= 1'b0;
+      operand_high  <= 1'b0;
+    end else begin
+      operand_valid <= column_arrived || (operand_valid && !operand_high);
+      operand_high  <= !column_arrived && operand_valid && !operand_high;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (row_arrived) begin
+      row_low_held  <= ks_rdata[0][63:0];
+      row_high_held <= ks_rdata[0][127:64];
     end
     if (column_arrived) begin
-      row_high    <= row_next_high;
-      column_low  <= ks_rdata[2][63:0];
-      column_high <= ks_rdata[2][127:64];
+      operand_row      <= row_low_held;
+      operand_column   <= ks_rdata[2][63:0];
+      column_high_held <= ks_rdata[2][127:64];
+      operand_word     <= read_step[2][2:1];
+    end else if (operand_valid && !operand_high) begin
+      operand_row    <= row_high_held;
+      operand_column <= column_high_held;
     end
   end
 
@@ -160,103 +167,73 @@ module vte_similarity (
   // Multiply and accumulate
   // ------------------------------------------------------------------------
 
-  typedef struct packed {
-    logic [1:0] word;
-    logic [5:0] row;
-    logic [5:0] column;
-    logic       row_end;
-    logic       final_pair;
-  } tag_t;
-
-  logic        low_valid;
-  logic        high_valid;
-  tag_t        low_tag;
-  tag_t        high_tag;
-  logic [63:0] operand_row;
-  logic [63:0] operand_column;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
-      low_valid  <= 1'b0;
-      high_valid <= 1'b0;
-    end else begin
-      low_valid  <= column_arrived;
-      high_valid <= low_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    low_tag.word       <= read_step[2][2:1];
-    low_tag.row        <= read_row[2];
-    low_tag.column     <= read_column[2];
-    low_tag.row_end    <= read_row_end[2];
-    low_tag.final_pair <= read_final[2];
-    high_tag           <= low_tag;
-  end
-
-  assign operand_row    = high_valid ? row_high : row_low;
-  assign operand_column = high_valid ? column_high : column_low;
-
+  // Each 8 x 8 product is formed as two 8 x 4 products, the odd-token byte
+  // split into an unsigned low and a signed high nibble. Two adder levels
+  // follow, then the accumulator.
   logic               product_valid;
   logic               product_first;
   logic               product_last;
-  tag_t               product_tag;
-  logic signed [15:0] product [8];
-  logic               partial_valid;
-  logic               partial_first;
-  logic               partial_last;
-  tag_t               partial_tag;
-  logic signed [17:0] partial [2];
-  logic signed [17:0] product_wide [8];
-  logic signed [20:0] partial_wide [2];
+  logic signed [11:0] product_low [8];
+  logic signed [11:0] product_high [8];
+  logic               pair_valid;
+  logic               pair_first;
+  logic               pair_last;
+  logic signed [16:0] pair_sum [4];
+  logic               quad_valid;
+  logic               quad_first;
+  logic               quad_last;
+  logic signed [17:0] quad_sum [2];
+  logic signed [16:0] lane_product [8];
   logic signed [20:0] accumulator;
   logic               cosine_valid;
-  tag_t               cosine_tag;
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       product_valid <= 1'b0;
-      partial_valid <= 1'b0;
+      pair_valid    <= 1'b0;
+      quad_valid    <= 1'b0;
       cosine_valid  <= 1'b0;
     end else begin
-      product_valid <= low_valid || high_valid;
-      partial_valid <= product_valid;
-      cosine_valid  <= partial_valid && partial_last;
+      product_valid <= operand_valid;
+      pair_valid    <= product_valid;
+      quad_valid    <= pair_valid;
+      cosine_valid  <= quad_valid && quad_last;
     end
   end
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
-      product_wide[k] = 18'(product[k]);
-    end
-    for (int h = 0; h < 2; h++) begin
-      partial_wide[h] = 21'(partial[h]);
+      lane_product[k] = 17'(product_low[k]) + (17'(product_high[k]) <<< 4);
     end
   end
 
-  // Products, then two adder levels, then the accumulator
   always_ff @(posedge clk) begin
-    product_tag   <= high_valid ? high_tag : low_tag;
-    product_first <= !high_valid && (low_tag.word == 2'd0);
-    product_last  <= high_valid && (high_tag.word == 2'd3);
+    product_first <= operand_valid && !operand_high && (operand_word == 2'd0);
+    product_last  <= operand_valid && operand_high && (operand_word == 2'd3);
     for (int k = 0; k < 8; k++) begin
-      product[k] <= $signed(operand_row[8*k +: 8]) * $signed(operand_column[8*k +: 8]);
+      product_low[k]  <= $signed(operand_row[8*k +: 8]) * $signed({1'b0, operand_column[8*k +: 4]});
+      product_high[k] <= $signed(operand_row[8*k +: 8]) * $signed(operand_column[8*k+4 +: 4]);
     end
 
-    partial_tag   <= product_tag;
-    partial_first <= product_first;
-    partial_last  <= product_last;
-    partial[0]    <= product_wide[0] + product_wide[1] + product_wide[2] + product_wide[3];
-    partial[1]    <= product_wide[4] + product_wide[5] + product_wide[6] + product_wide[7];
+    pair_first <= product_first;
+    pair_last  <= product_last;
+    for (int g = 0; g < 4; g++) begin
+      pair_sum[g] <= lane_product[2*g] + lane_product[2*g+1];
+    end
 
-    if (partial_valid) begin
-      if (partial_first) begin
-        accumulator <= partial_wide[0] + partial_wide[1];
+    quad_first <= pair_first;
+    quad_last  <= pair_last;
+    for (int h = 0; h < 2; h++) begin
+      quad_sum[h] <= 18'(pair_sum[2*h]) + 18'(pair_sum[2*h+1]);
+    end
+
+    if (quad_valid) begin
+      if (quad_first) begin
+        accumulator <= 21'(quad_sum[0]) + 21'(quad_sum[1]);
       end else begin
-        accumulator <= accumulator + partial_wide[0] + partial_wide[1];
+        accumulator <= accumulator + 21'(quad_sum[0]) + 21'(quad_sum[1]);
       end
     end
-    cosine_tag <= partial_tag;
   end
 
   // ------------------------------------------------------------------------
@@ -267,23 +244,19 @@ module vte_similarity (
   // three 10 x 10 products, and q = (c*|c|) >>> 14 is kept as the floor m of
   // c^2 / 2^14 and a flag for a non-zero fraction.
   logic        magnitude_valid;
-  tag_t        magnitude_tag;
   logic        magnitude_negative;
   logic [19:0] magnitude;
   logic        square_valid;
-  tag_t        square_tag;
   logic        square_negative;
   logic [19:0] square_high;
   logic [19:0] square_cross;
   logic [19:0] square_low;
   logic [39:0] square;
   logic        quotient_valid;
-  tag_t        quotient_tag;
   logic        quotient_negative;
   logic [25:0] quotient_floor;
   logic        quotient_fraction;
   logic        denominator_valid;
-  tag_t        denominator_tag;
   logic [26:0] denominator;
   logic [26:0] floor_wide;
 
@@ -306,22 +279,18 @@ module vte_similarity (
 
   // d = q + 16, where q = -ceil(c^2 / 2^14) for negative c
   always_ff @(posedge clk) begin
-    magnitude_tag      <= cosine_tag;
     magnitude_negative <= accumulator[20];
     magnitude          <= accumulator[20] ? 20'(-accumulator) : accumulator[19:0];
 
-    square_tag      <= magnitude_tag;
     square_negative <= magnitude_negative;
     square_high     <= magnitude[19:10] * magnitude[19:10];
     square_cross    <= magnitude[19:10] * magnitude[9:0];
     square_low      <= magnitude[9:0] * magnitude[9:0];
 
-    quotient_tag      <= square_tag;
     quotient_negative <= square_negative;
     quotient_floor    <= square[39:14];
     quotient_fraction <= (square[13:0] != '0);
 
-    denominator_tag <= quotient_tag;
     if (quotient_negative) begin
       denominator <= ~floor_wide + (quotient_fraction ? 27'd16 : 27'd17);
     end else begin
@@ -338,7 +307,6 @@ module vte_similarity (
   // every eight cycles and a division takes sixteen, so two dividers take
   // turns and finish in pair order.
   logic        inverse_valid;
-  tag_t        inverse_tag;
   logic        inverse_negative;
   logic        inverse_saturated;
   logic [20:0] inverse_divisor;
@@ -360,7 +328,6 @@ module vte_similarity (
   end
 
   always_ff @(posedge clk) begin
-    inverse_tag       <= denominator_tag;
     inverse_negative  <= denominator[26];
     inverse_saturated <= (denominator_magnitude <= 27'd32);
     if (denominator_magnitude <= 27'd32) begin
@@ -375,7 +342,6 @@ module vte_similarity (
   logic        divider_start [2];
   logic        divider_done [2];
   logic [14:0] divider_quotient [2];
-  tag_t        divider_tag [2];
   logic        divider_negative [2];
   logic        divider_saturated [2];
 
@@ -397,7 +363,6 @@ module vte_similarity (
 
     always_ff @(posedge clk) begin
       if (divider_start[n]) begin
-        divider_tag[n]       <= inverse_tag;
         divider_negative[n]  <= inverse_negative;
         divider_saturated[n] <= inverse_saturated;
       end
@@ -409,12 +374,15 @@ module vte_similarity (
   // ------------------------------------------------------------------------
 
   // Term u of row a and column b is lane b mod 8 of the word at address
-  // 8*(a mod 32) + b/8 of working bank a/32.
+  // 8*(a mod 32) + b/8 of working bank a/32. Results come in pair order, so
+  // their row and column are counted here.
   logic         result_valid;
   logic         result_select;
-  tag_t         result_tag;
   logic [15:0]  result;
   logic [14:0]  result_quotient;
+  logic [5:0]   result_row;
+  logic [5:0]   result_column;
+  logic         result_row_end;
   logic [127:0] term_word;
   logic         write_pending;
   logic [5:0]   write_row;
@@ -423,8 +391,8 @@ module vte_similarity (
 
   assign result_valid    = divider_done[0] || divider_done[1];
   assign result_select   = divider_done[1];
-  assign result_tag      = divider_tag[result_select];
   assign result_quotient = divider_quotient[result_select];
+  assign result_row_end  = (result_column == last_column);
 
   always_comb begin
     if (divider_saturated[result_select]) begin
@@ -438,6 +406,8 @@ module vte_similarity (
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
+      result_row    <= '0;
+      result_column <= '0;
       term_word     <= '0;
       write_pending <= 1'b0;
       write_row     <= '0;
@@ -446,20 +416,30 @@ module vte_similarity (
       done          <= 1'b0;
     end else begin
       done <= 1'b0;
-      if (start && tokens < 8'd3) begin
-        done <= 1'b1;
+      if (start) begin
+        result_row    <= '0;
+        result_column <= '0;
+        if (tokens < 8'd3) begin
+          done <= 1'b1;
+        end
       end
       if (write_pending) begin
         term_word     <= '0;
         write_pending <= 1'b0;
         done          <= write_final;
       end else if (result_valid) begin
-        term_word[16*result_tag.column[2:0] +: 16] <= result;
-        if (result_tag.column[2:0] == 3'd7 || result_tag.row_end) begin
+        term_word[16*result_column[2:0] +: 16] <= result;
+        if (result_row_end) begin
+          result_column <= '0;
+          result_row    <= result_row + 1'b1;
+        end else begin
+          result_column <= result_column + 1'b1;
+        end
+        if (result_column[2:0] == 3'd7 || result_row_end) begin
           write_pending <= 1'b1;
-          write_row     <= result_tag.row;
-          write_block   <= result_tag.column[5:3];
-          write_final   <= result_tag.final_pair;
+          write_row     <= result_row;
+          write_block   <= result_column[5:3];
+          write_final   <= result_row_end && (result_row == last_row);
         end
       end
     end

@@ -107,13 +107,12 @@ module vte_key_norm (
   // ------------------------------------------------------------------------
 
   logic        square_valid;
-  logic [17:0] square_next;
-  logic [17:0] square;
+  logic [14:0] square_low;
+  logic [14:0] square_high;
   logic [23:0] square_sum;
   logic [9:0]  magnitude;
 
-  assign magnitude   = lane[0][9] ? -lane[0] : lane[0];
-  assign square_next = magnitude * magnitude;
+  assign magnitude = lane[0][9] ? -lane[0] : lane[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
@@ -124,11 +123,12 @@ module vte_key_norm (
   end
 
   always_ff @(posedge clk) begin
-    square <= square_next;
+    square_low  <= magnitude * magnitude[4:0];
+    square_high <= magnitude * magnitude[9:5];
     if (state == IDLE || state == NEXT) begin
       square_sum <= '0;
     end else if (square_valid) begin
-      square_sum <= square_sum + 24'(square);
+      square_sum <= square_sum + 24'(square_low) + (24'(square_high) << 5);
     end
   end
 
@@ -174,13 +174,13 @@ module vte_key_norm (
   // Scaling
   // ------------------------------------------------------------------------
 
-  // The product is split at bit 12 of the inverse so that each half is a
-  // 10 x 12 multiply in its own stage.
+  // The product is formed from four 10 x 6 products of the inverse's
+  // slices, summed in the next stage and rounded and clamped in the one
+  // after.
   logic               scale_valid;
-  logic signed [22:0] product_low;
-  logic signed [21:0] product_high;
-  logic signed [33:0] product_high_wide;
-  logic signed [33:0] product_low_wide;
+  logic               sum_valid;
+  logic signed [16:0] part [4];
+  logic signed [33:0] part_wide [4];
   logic signed [33:0] product;
   logic signed [33:0] product_rounded;
   logic signed [18:0] rounded;
@@ -194,21 +194,29 @@ module vte_key_norm (
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       scale_valid <= 1'b0;
+      sum_valid   <= 1'b0;
     end else begin
       scale_valid <= take && (state == SCALE);
+      sum_valid   <= scale_valid;
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      part_wide[p] = 34'(part[p]);
     end
   end
 
   always_ff @(posedge clk) begin
-    product_low  <= $signed(lane[0]) * $signed({1'b0, inverse[11:0]});
-    product_high <= $signed(lane[0]) * $signed({1'b0, inverse[22:12]});
+    part[0] <= $signed(lane[0]) * $signed({1'b0, inverse[5:0]});
+    part[1] <= $signed(lane[0]) * $signed({1'b0, inverse[11:6]});
+    part[2] <= $signed(lane[0]) * $signed({1'b0, inverse[17:12]});
+    part[3] <= $signed(lane[0]) * $signed({2'b00, inverse[22:18]});
+    product <= part_wide[0] + (part_wide[1] <<< 6) + (part_wide[2] <<< 12) + (part_wide[3] <<< 18);
   end
 
-  assign product_high_wide = 34'(product_high);
-  assign product_low_wide  = 34'(product_low);
-  assign product           = (product_high_wide <<< 12) + product_low_wide;
-  assign product_rounded   = (product + 34'sd16384) >>> 15;
-  assign rounded           = product_rounded[18:0];
+  assign product_rounded = (product + 34'sd16384) >>> 15;
+  assign rounded         = product_rounded[18:0];
 
   always_comb begin
     if (rounded > 19'sd127) begin
@@ -222,7 +230,7 @@ module vte_key_norm (
 
   // Channel c goes to byte c mod 16 of word c / 16
   always_ff @(posedge clk) begin
-    if (scale_valid) begin
+    if (sum_valid) begin
       key_word <= {normalized, key_word[127:8]};
     end
   end
@@ -234,10 +242,10 @@ module vte_key_norm (
       write_word    <= '0;
       words_written <= '0;
     end else begin
-      if (scale_valid) begin
+      if (sum_valid) begin
         byte_count <= byte_count + 1'b1;
       end
-      if (scale_valid && byte_count[3:0] == 4'd15) begin
+      if (sum_valid && byte_count[3:0] == 4'd15) begin
         write_pending <= 1'b1;
         write_word    <= byte_count[5:4];
       end else if (write_pending && !read) begin

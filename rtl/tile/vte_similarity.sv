@@ -241,11 +241,15 @@ module vte_similarity (
   // ------------------------------------------------------------------------
 
   // |c| is at most 64 * 127^2, so it fits 20 bits. Its square is formed from
-  // three 10 x 10 products, and q = (c*|c|) >>> 14 is kept as the floor m of
-  // c^2 / 2^14 and a flag for a non-zero fraction.
+  // three 10 x 10 products, each as two 10 x 5 products in its own stage,
+  // and q = (c*|c|) >>> 14 is kept as the floor m of c^2 / 2^14 and a flag
+  // for a non-zero fraction.
   logic        magnitude_valid;
   logic        magnitude_negative;
   logic [19:0] magnitude;
+  logic        part_valid;
+  logic        part_negative;
+  logic [14:0] part [6];
   logic        square_valid;
   logic        square_negative;
   logic [19:0] square_high;
@@ -263,12 +267,14 @@ module vte_similarity (
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       magnitude_valid   <= 1'b0;
+      part_valid        <= 1'b0;
       square_valid      <= 1'b0;
       quotient_valid    <= 1'b0;
       denominator_valid <= 1'b0;
     end else begin
       magnitude_valid   <= cosine_valid;
-      square_valid      <= magnitude_valid;
+      part_valid        <= magnitude_valid;
+      square_valid      <= part_valid;
       quotient_valid    <= square_valid;
       denominator_valid <= quotient_valid;
     end
@@ -282,10 +288,18 @@ module vte_similarity (
     magnitude_negative <= accumulator[20];
     magnitude          <= accumulator[20] ? 20'(-accumulator) : accumulator[19:0];
 
-    square_negative <= magnitude_negative;
-    square_high     <= magnitude[19:10] * magnitude[19:10];
-    square_cross    <= magnitude[19:10] * magnitude[9:0];
-    square_low      <= magnitude[9:0] * magnitude[9:0];
+    part_negative <= magnitude_negative;
+    part[0]       <= magnitude[19:10] * magnitude[14:10];
+    part[1]       <= magnitude[19:10] * magnitude[19:15];
+    part[2]       <= magnitude[19:10] * magnitude[4:0];
+    part[3]       <= magnitude[19:10] * magnitude[9:5];
+    part[4]       <= magnitude[9:0] * magnitude[4:0];
+    part[5]       <= magnitude[9:0] * magnitude[9:5];
+
+    square_negative <= part_negative;
+    square_high     <= {5'd0, part[0]} + {part[1], 5'd0};
+    square_cross    <= {5'd0, part[2]} + {part[3], 5'd0};
+    square_low      <= {5'd0, part[4]} + {part[5], 5'd0};
 
     quotient_negative <= square_negative;
     quotient_floor    <= square[39:14];

@@ -134,6 +134,9 @@ module vte_layer_seq
   logic [7:0] layer_tokens;
   logic [7:0] mlp_tokens;
   logic [6:0] pairs;
+  logic [5:0] pair_final;
+  logic [7:0] token_final;
+  logic [5:0] group_final;
   logic [5:0] pair;
   logic [3:0] fc1_index;
   logic [1:0] fc2_block;
@@ -495,12 +498,10 @@ module vte_layer_seq
       fetch_row_ce     <= '0;
       fetch_shared_ce  <= 1'b0;
       fetch_partial_ce <= '0;
-      sum_index_valid  <= 1'b0;
     end else begin
       fetch_row_ce     <= running ? next_row_ce : 2'b00;
       fetch_shared_ce  <= running & next_shared_ce;
       fetch_partial_ce <= running ? next_partial_ce : 2'b00;
-      sum_index_valid  <= running && op == OP_SUM;
     end
   end
 
@@ -511,8 +512,12 @@ module vte_layer_seq
     fetch_shared_addr  <= next_shared_addr;
     fetch_partial_code <= next_partial_code;
     fetch_partial_addr <= next_partial_addr;
-    sum_index          <= count_inner;
   end
+
+  // The vector unit takes the key index one cycle ahead of the fetch, since
+  // its probability pipeline is one stage longer than the read latency
+  assign sum_index_valid = running && op == OP_SUM;
+  assign sum_index       = count_inner;
 
   // MAC control follows the fetch by the read latency of four cycles
   localparam int CONTROL_DELAY = 5;
@@ -561,6 +566,13 @@ module vte_layer_seq
     merged_tokens = layer_tokens - 8'(merge_count);
   end
 
+  // Last indices of the loops, kept beside their counts
+  always_ff @(posedge clk) begin
+    pair_final  <= 6'(pairs - 7'd1);
+    token_final <= layer_tokens - 8'd1;
+    group_final <= 6'(group_end - 7'd1);
+  end
+
   // Groups of near-equal pair counts for the MLP
   logic [6:0] mlp_pairs;
   logic [2:0] mlp_groups;
@@ -581,7 +593,7 @@ module vte_layer_seq
   always_comb begin
     engine_op         = OP_QKV;
     engine_pair_first = '0;
-    engine_pair_last  = 6'(pairs - 7'd1);
+    engine_pair_last  = pair_final;
     engine_out_last   = 8'd63;
     engine_inner_last = 7'd11;
     engine_sub_last   = 2'(SUBS - 1);
@@ -591,7 +603,7 @@ module vte_layer_seq
         engine_op         = OP_SCORE;
         engine_pair_first = pair;
         engine_pair_last  = pair;
-        engine_out_last   = layer_tokens - 8'd1;
+        engine_out_last   = token_final;
         engine_inner_last = 7'd3;
       end
       ST_SUM: begin
@@ -599,7 +611,7 @@ module vte_layer_seq
         engine_pair_first = pair;
         engine_pair_last  = pair;
         engine_out_last   = 8'(4 * SUBS - 1);
-        engine_inner_last = 7'(layer_tokens - 8'd1);
+        engine_inner_last = token_final[6:0];
         engine_sub_last   = 2'd0;
       end
       default: begin
@@ -612,13 +624,13 @@ module vte_layer_seq
           SLICE_FC1: begin
             engine_op         = OP_FC1;
             engine_pair_first = group_begin[5:0];
-            engine_pair_last  = 6'(group_end - 7'd1);
+            engine_pair_last  = group_final;
             engine_tokens     = mlp_tokens;
           end
           SLICE_FC2: begin
             engine_op         = OP_FC2;
             engine_pair_first = group_begin[5:0];
-            engine_pair_last  = 6'(group_end - 7'd1);
+            engine_pair_last  = group_final;
             engine_tokens     = mlp_tokens;
           end
           default: begin

@@ -159,17 +159,21 @@ module vte_mac_array
     .gated_clk   (tree_clk)
   );
 
+  // The preload is added in the second tree stage, so the accumulator
+  // stage only chooses between two sums
   always_ff @(posedge tree_clk) begin
     group_sum_q     <= group_sum_d;
     tree_sum_q      <= tree_sum_d;
-    preload_value_q <= preload_d;
+    for (int r = 0; r < 2; r++) begin
+      preload_value_q[r] <= preload_d[r] + 32'(tree_sum_d[r]);
+    end
   end
 
   always_ff @(posedge clk) begin
     for (int r = 0; r < 2; r++) begin
       if (valid_q[3]) begin
         if (first_q[3]) begin
-          accumulator[r] <= preload_value_q[r] + 32'(tree_sum_q[r]);
+          accumulator[r] <= preload_value_q[r];
         end else begin
           accumulator[r] <= accumulator[r] + 32'(tree_sum_q[r]);
         end
@@ -215,10 +219,20 @@ module vte_mac_array
     .gated_clk   (sum_clk)
   );
 
+  // The first flag is kept once per row and four lanes, since it selects
+  // every accumulator
+  localparam int FIRST_COPIES = 2 * GROUPS;
+
+  logic [FIRST_COPIES-1:0] sum_first_q;
+
+  always_ff @(posedge clk) begin
+    sum_first_q <= {FIRST_COPIES{in_first}};
+  end
+
   always_ff @(posedge sum_clk) begin
     for (int r = 0; r < 2; r++) begin
       for (int l = 0; l < LANES; l++) begin
-        if (first_q[1]) begin
+        if (sum_first_q[r * GROUPS + l / 4]) begin
           lane_sum[r][l] <= 24'(product_q[r][l]);
         end else begin
           lane_sum[r][l] <= lane_sum[r][l] + 24'(product_q[r][l]);

@@ -48,12 +48,14 @@ module vte_serial_divider #(
     end
   end
 
+  // Operands load in every idle cycle, so the start pulse drives only busy.
+  // The quotient is therefore valid only in the cycle of done.
   always_ff @(posedge clk) begin
-    if (start) begin
+    if (!busy) begin
       remainder   <= '0;
       numerator   <= dividend;
       denominator <= divisor;
-    end else if (busy) begin
+    end else begin
       numerator <= {numerator[WIDTH-2:0], ~difference[WIDTH]};
       if (!difference[WIDTH]) begin
         remainder <= difference;

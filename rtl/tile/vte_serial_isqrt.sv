@@ -48,12 +48,13 @@ module vte_serial_isqrt #(
     end
   end
 
+  // Operands load in every idle cycle, so the start pulse drives only busy
   always_ff @(posedge clk) begin
-    if (start) begin
+    if (!busy) begin
       radicand  <= value;
       remainder <= '0;
       root      <= '0;
-    end else if (busy) begin
+    end else begin
       radicand <= {radicand[2*ROOT_BITS-3:0], 2'b00};
       if (trial >= candidate) begin
         remainder <= difference;

@@ -451,23 +451,25 @@ module vte_vector_unit
     end
   end
 
-  // Probability pipeline: score, distance, exponent, product, clamp
-  logic [6:0]  prob_index_in;
+  // Probability pipeline: index, distance, exponent, four partial products,
+  // sum and clamp. The index is taken from the fetch counter one cycle ahead
+  // of the fetch, so the probability meets the V word at the MAC array.
+  logic [6:0]  prob_index_q [2];
   logic [7:0]  prob_distance [2];
   logic [15:0] prob_exp [2];
-  logic [24:0] prob_low [2];
-  logic [23:0] prob_high [2];
+  logic [19:0] prob_part [2][5];
   logic [7:0]  prob_out [2];
   logic [31:0] prob_product [2];
 
-  assign prob_index_in = sum_index_valid ? sum_index : emit_index;
-
   always_ff @(posedge clk) begin
     for (int r = 0; r < 2; r++) begin
-      prob_distance[r] <= row_max[r] - score_row[r][prob_index_in];
+      prob_index_q[r]  <= sum_index_valid ? sum_index : emit_index;
+      prob_distance[r] <= row_max[r] - score_row[r][prob_index_q[r]];
       prob_exp[r]      <= exp_value(prob_distance[r]);
-      prob_low[r]      <= prob_exp[r] * reciprocal[r][8:0];
-      prob_high[r]     <= prob_exp[r] * reciprocal[r][16:9];
+      for (int k = 0; k < 4; k++) begin
+        prob_part[r][k] <= prob_exp[r] * reciprocal[r][4*k +: 4];
+      end
+      prob_part[r][4] <= reciprocal[r][16] ? 20'(prob_exp[r]) : 20'd0;
       if (prob_product[r][31:24] > 8'd127) begin
         prob_out[r] <= 8'd127;
       end else begin
@@ -478,7 +480,9 @@ module vte_vector_unit
 
   always_comb begin
     for (int r = 0; r < 2; r++) begin
-      prob_product[r] = 32'(prob_low[r]) + {prob_high[r][22:0], 9'b0};
+      prob_product[r] = 32'(prob_part[r][0]) + (32'(prob_part[r][1]) << 4)
+                      + (32'(prob_part[r][2]) << 8) + (32'(prob_part[r][3]) << 12)
+                      + (32'(prob_part[r][4]) << 16);
     end
   end
 
@@ -571,6 +575,10 @@ module vte_vector_unit
   // LayerNorm
   // ========================================================================
 
+  // Pass one sums sixteen channels a cycle. Pass two scales four channels a
+  // cycle, so its multipliers stay small, and spends four cycles on a word.
+  localparam int NORM_LANES = 4;
+
   typedef enum logic [3:0] {
     LN_IDLE,
     LN_FIRST,
@@ -587,12 +595,15 @@ module vte_vector_unit
   logic [7:0]         norm_token;
   logic [7:0]         norm_last;
   logic [3:0]         norm_word;
+  logic [1:0]         norm_sub;
   logic [3:0]         norm_wait;
   logic               norm_read;
+  logic               norm_issue;
   logic [READ_LATENCY-1:0] norm_pass1_pipe;
-  logic [READ_LATENCY-1:0] norm_pass2_pipe;
-  logic [3:0]         norm_word_pipe [READ_LATENCY];
   logic               norm_parity;
+  logic               stats_valid;
+  logic [15:0]        pair_squares [8];
+  logic signed [9:0]  quad_sums [4];
   logic signed [11:0] word_sum;
   logic [18:0]        word_squares;
   logic               word_stats_valid;
@@ -611,7 +622,6 @@ module vte_vector_unit
 
   assign norm_parity = norm_token[0];
 
-  // Pass one: sums of a word
   logic [7:0] read_bytes [16];
 
   always_comb begin
@@ -620,24 +630,38 @@ module vte_vector_unit
     end
   end
 
+  // Pass one: squares in pairs and bytes in fours, then the word totals
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      stats_valid      <= 1'b0;
       word_stats_valid <= 1'b0;
     end else begin
-      word_stats_valid <= norm_pass1_pipe[READ_LATENCY-1];
+      stats_valid      <= norm_pass1_pipe[READ_LATENCY-1];
+      word_stats_valid <= stats_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (norm_pass1_pipe[READ_LATENCY-1]) begin
-      automatic logic signed [11:0] total   = '0;
-      automatic logic [18:0]        squares = '0;
-      for (int c = 0; c < 16; c++) begin
-        total   = total + 12'(signed'(read_bytes[c]));
-        squares = squares + 19'(16'(signed'(read_bytes[c]) * signed'(read_bytes[c])));
+      for (int k = 0; k < 8; k++) begin
+        pair_squares[k] <= 16'(unsigned'(15'(signed'(read_bytes[2*k]) * signed'(read_bytes[2*k]))))
+                         + 16'(unsigned'(15'(signed'(read_bytes[2*k+1]) * signed'(read_bytes[2*k+1]))));
       end
-      word_sum     <= total;
+      for (int k = 0; k < 4; k++) begin
+        quad_sums[k] <= 10'(signed'(read_bytes[4*k])) + 10'(signed'(read_bytes[4*k+1]))
+                      + 10'(signed'(read_bytes[4*k+2])) + 10'(signed'(read_bytes[4*k+3]));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stats_valid) begin
+      automatic logic [18:0] squares = '0;
+      for (int k = 0; k < 8; k++) begin
+        squares = squares + 19'(pair_squares[k]);
+      end
       word_squares <= squares;
+      word_sum     <= 12'(quad_sums[0]) + 12'(quad_sums[1]) + 12'(quad_sums[2]) + 12'(quad_sums[3]);
     end
   end
 
@@ -678,7 +702,11 @@ module vte_vector_unit
     .root  (root_value)
   );
 
-  assign deviation = root_value == '0 ? 15'd1 : root_value;
+  always_ff @(posedge clk) begin
+    if (root_done) begin
+      deviation <= root_value == '0 ? 15'd1 : root_value;
+    end
+  end
 
   always_comb begin
     deviation_bits = 4'd1;
@@ -689,18 +717,57 @@ module vte_vector_unit
     end
   end
 
-  // Pass two: scale and shift
+  // Pass two: centre, multiply in two halves, add, shift, round
+  localparam int NORM_STAGES = 4;
+
   logic               norm_divide_start;
-  logic signed [17:0] centred [16];
-  logic signed [25:0] scaled [16];
+  logic               element_valid [NORM_STAGES];
+  logic [3:0]         element_word  [NORM_STAGES];
+  logic [1:0]         element_sub   [NORM_STAGES];
+  logic [READ_LATENCY-1:0] issue_pipe;
+  logic [3:0]         issue_word [READ_LATENCY];
+  logic [1:0]         issue_sub  [READ_LATENCY];
+  logic signed [17:0] centred     [NORM_LANES];
+  logic signed [21:0] product_low [NORM_LANES];
+  logic signed [21:0] product_high [NORM_LANES];
+  logic signed [25:0] scaled      [NORM_LANES];
+  logic signed [25:0] shifted     [NORM_LANES];
   logic [127:0]       norm_word_out;
-  logic [READ_LATENCY+2:0] norm_write_pipe;
-  logic [3:0]         norm_write_word [3];
+  logic               norm_write;
+  logic [3:0]         norm_write_word;
   logic               norm_pass2_clk;
   logic               norm_pass2_active;
 
-  assign norm_pass2_active = norm_pass2_pipe[READ_LATENCY-1] | norm_write_pipe[READ_LATENCY]
-                           | norm_write_pipe[READ_LATENCY+1];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      norm_pass1_pipe <= '0;
+      issue_pipe      <= '0;
+      for (int e = 0; e < NORM_STAGES; e++) begin
+        element_valid[e] <= 1'b0;
+      end
+      norm_write <= 1'b0;
+    end else begin
+      norm_pass1_pipe  <= {norm_pass1_pipe[READ_LATENCY-2:0], norm_read && norm_state == LN_FIRST};
+      issue_pipe       <= {issue_pipe[READ_LATENCY-2:0], norm_issue};
+      element_valid[0] <= issue_pipe[READ_LATENCY-1];
+      for (int e = 1; e < NORM_STAGES; e++) begin
+        element_valid[e] <= element_valid[e-1];
+      end
+      norm_write <= element_valid[NORM_STAGES-1] && element_sub[NORM_STAGES-1] == 2'd3;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    issue_word[0] <= norm_word;
+    issue_sub[0]  <= norm_sub;
+    for (int d = 1; d < READ_LATENCY; d++) begin
+      issue_word[d] <= issue_word[d-1];
+      issue_sub[d]  <= issue_sub[d-1];
+    end
+  end
+
+  assign norm_pass2_active = issue_pipe[READ_LATENCY-1] | element_valid[0] | element_valid[1]
+                           | element_valid[2];
 
   vte_clk_gate u_norm_gate (
     .clk         (clk),
@@ -710,40 +777,41 @@ module vte_vector_unit
   );
 
   always_ff @(posedge norm_pass2_clk) begin
-    for (int c = 0; c < 16; c++) begin
-      centred[c] <= 18'(signed'(read_bytes[c])) * 18'sd192 - 18'(sum1);
-      scaled[c]  <= 26'(centred[c]) * signed'({1'b0, scale});
-      norm_word_out[8*c +: 8] <= saturate8(((36'(scaled[c]) >>> (5'(deviation_bits) + 5'd1))
-                                            + 36'sd1) >>> 1);
+    element_word[0] <= issue_word[READ_LATENCY-1];
+    element_sub[0]  <= issue_sub[READ_LATENCY-1];
+    for (int e = 1; e < NORM_STAGES; e++) begin
+      element_word[e] <= element_word[e-1];
+      element_sub[e]  <= element_sub[e-1];
     end
-    norm_write_word[0] <= norm_word_pipe[READ_LATENCY-1];
-    norm_write_word[1] <= norm_write_word[0];
-    norm_write_word[2] <= norm_write_word[1];
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      norm_pass1_pipe <= '0;
-      norm_pass2_pipe <= '0;
-      norm_write_pipe <= '0;
-    end else begin
-      norm_pass1_pipe <= {norm_pass1_pipe[READ_LATENCY-2:0], norm_read && norm_state == LN_FIRST};
-      norm_pass2_pipe <= {norm_pass2_pipe[READ_LATENCY-2:0], norm_read && norm_state == LN_SECOND};
-      norm_write_pipe <= {norm_write_pipe[READ_LATENCY+1:0], norm_read && norm_state == LN_SECOND};
+    for (int l = 0; l < NORM_LANES; l++) begin
+      centred[l]      <= 18'(signed'(read_bytes[NORM_LANES * issue_sub[READ_LATENCY-1] + l])) * 18'sd192
+                       - 18'(sum1);
+      product_low[l]  <= 22'(centred[l]) * signed'({1'b0, scale[3:0]});
+      product_high[l] <= 22'(centred[l]) * signed'({1'b0, scale[7:4]});
+      scaled[l]       <= 26'(product_low[l]) + (26'(product_high[l]) <<< 4);
+      shifted[l]      <= scaled[l] >>> (5'(deviation_bits) + 5'd1);
     end
   end
 
-  always_ff @(posedge clk) begin
-    norm_word_pipe[0] <= norm_word;
-    for (int d = 1; d < READ_LATENCY; d++) begin
-      norm_word_pipe[d] <= norm_word_pipe[d-1];
+  logic norm_out_clk;
+
+  vte_clk_gate u_norm_out_gate (
+    .clk         (clk),
+    .enable      (element_valid[NORM_STAGES-1]),
+    .test_enable (scan_en),
+    .gated_clk   (norm_out_clk)
+  );
+
+  always_ff @(posedge norm_out_clk) begin
+    for (int l = 0; l < NORM_LANES; l++) begin
+      norm_word_out[8 * (NORM_LANES * element_sub[NORM_STAGES-1] + l) +: 8]
+        <= saturate8((36'(shifted[l]) + 36'sd1) >>> 1);
     end
+    norm_write_word <= element_word[NORM_STAGES-1];
   end
 
-  logic norm_write;
-
-  assign norm_write = norm_write_pipe[READ_LATENCY+2];
-  assign norm_read  = (norm_state == LN_FIRST || norm_state == LN_SECOND) && norm_wait == '0;
+  assign norm_issue = norm_state == LN_SECOND && norm_wait == '0;
+  assign norm_read  = (norm_state == LN_FIRST && norm_wait == '0) || (norm_issue && norm_sub == '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -751,6 +819,7 @@ module vte_vector_unit
       norm_token        <= '0;
       norm_last         <= '0;
       norm_word         <= '0;
+      norm_sub          <= '0;
       norm_wait         <= '0;
       norm_done         <= 1'b0;
       root_start        <= 1'b0;
@@ -766,6 +835,7 @@ module vte_vector_unit
             norm_token <= norm_first;
             norm_last  <= norm_end;
             norm_word  <= '0;
+            norm_sub   <= '0;
             norm_wait  <= '0;
             norm_state <= norm_first < norm_end ? LN_FIRST : LN_DONE;
           end
@@ -778,7 +848,7 @@ module vte_vector_unit
             end
           end else if (norm_word == 4'd11) begin
             norm_word <= '0;
-            norm_wait <= 4'(READ_LATENCY + 2);
+            norm_wait <= 4'(READ_LATENCY + 3);
           end else begin
             norm_word <= norm_word + 4'd1;
           end
@@ -810,11 +880,16 @@ module vte_vector_unit
             if (norm_wait == 4'd1) begin
               norm_state <= LN_FINISH;
             end
-          end else if (norm_word == 4'd11) begin
-            norm_word <= '0;
-            norm_wait <= 4'(READ_LATENCY + 3);
           end else begin
-            norm_word <= norm_word + 4'd1;
+            norm_sub <= norm_sub + 2'd1;
+            if (norm_sub == 2'd3) begin
+              if (norm_word == 4'd11) begin
+                norm_word <= '0;
+                norm_wait <= 4'(READ_LATENCY + NORM_STAGES + 2);
+              end else begin
+                norm_word <= norm_word + 4'd1;
+              end
+            end
           end
         end
         LN_FINISH: begin
@@ -925,7 +1000,7 @@ module vte_vector_unit
         end
         CP_AVERAGE: begin
           copy_step <= copy_step + 4'd1;
-          if (copy_step == 4'd8) begin
+          if (copy_step == 4'd10) begin
             copy_state <= CP_IDLE;
           end
         end
@@ -950,33 +1025,71 @@ module vte_vector_unit
   assign copy_read  = cmd_valid && cmd_ready && cmd_op != COPY_STORE;
   assign copy_store = copy_state == CP_STORE;
 
-  // Size-weighted average, two channels a cycle
+  // Size-weighted average, two channels a cycle: numerator, the weight
+  // product in two halves, then rounding into the accumulator
+  logic signed [26:0] weighted_low [2];
+  logic signed [25:0] weighted_high [2];
+  logic               weighted_valid;
+  logic [2:0]         weighted_pair;
+  logic signed [35:0] weighted_sum [2];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       copy_numerator_valid <= 1'b0;
+      weighted_valid       <= 1'b0;
     end else begin
       copy_numerator_valid <= copy_state == CP_AVERAGE && copy_step < 4'd8;
+      weighted_valid       <= copy_numerator_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     copy_numerator_pair <= copy_step[2:0];
+    weighted_pair       <= copy_numerator_pair;
     for (int k = 0; k < 2; k++) begin
       copy_numerator[k] <= 18'(signed'({1'b0, copy_size_a})
                                * signed'(copy_acc[8 * (2 * copy_step[2:0] + k) +: 8]))
                          + 18'(signed'({1'b0, copy_size_b})
                                * signed'(rdata[copy_token[0]][8 * (2 * copy_step[2:0] + k) +: 8]));
+      weighted_low[k]  <= 27'(copy_numerator[k]) * signed'({1'b0, copy_weight[8:0]});
+      weighted_high[k] <= 26'(copy_numerator[k]) * signed'({1'b0, copy_weight[16:9]});
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      weighted_sum[k] = 36'(weighted_low[k]) + (36'(weighted_high[k]) <<< 9) + 36'sd32768;
+    end
+  end
+
+  // Load and byte enables are registered, so the wide accumulator sees
+  // short select paths
+  logic        copy_load;
+  logic [7:0]  copy_pair_enable;
+  logic [15:0] copy_bytes;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      copy_load        <= 1'b0;
+      copy_pair_enable <= '0;
+    end else begin
+      copy_load        <= copy_state == CP_WAIT && copy_wait == 3'd2 && copy_op == COPY_LOAD;
+      copy_pair_enable <= weighted_valid ? 8'(1) << weighted_pair : 8'd0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (copy_state == CP_WAIT && copy_wait == 3'd1 && copy_op == COPY_LOAD) begin
-      copy_acc <= rdata[copy_token[0]];
-    end else if (copy_numerator_valid) begin
-      for (int k = 0; k < 2; k++) begin
-        copy_acc[8 * (2 * copy_numerator_pair + k) +: 8]
-          <= saturate8(36'((36'(copy_numerator[k]) * signed'({1'b0, copy_weight})
-                            + 36'sd32768) >>> 16));
+    for (int k = 0; k < 2; k++) begin
+      copy_bytes[8*k +: 8] <= saturate8(weighted_sum[k] >>> 16);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int pair = 0; pair < 8; pair++) begin
+      if (copy_load) begin
+        copy_acc[16*pair +: 16] <= rdata[copy_token[0]][16*pair +: 16];
+      end else if (copy_pair_enable[pair]) begin
+        copy_acc[16*pair +: 16] <= copy_bytes;
       end
     end
   end
@@ -1108,8 +1221,8 @@ module vte_vector_unit
       wr_ce = write_tag.rows;
     end else if (norm_write) begin
       wr_ce    = norm_parity ? 2'b10 : 2'b01;
-      wr_code  = working_code + word_bank(norm_write_word[2]);
-      wr_addr  = word_addr(norm_token[6:0], norm_write_word[2]);
+      wr_code  = working_code + word_bank(norm_write_word);
+      wr_addr  = word_addr(norm_token[6:0], norm_write_word);
       wdata[0] = norm_word_out;
       wdata[1] = norm_word_out;
     end else if (copy_store) begin

@@ -32,8 +32,8 @@ check_placement -verbose
 
 # ---------------------------------------------------------------- reports --
 estimate_parasitics -placement
-report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} \
-  -digits 1 > [report_file place_setup.rpt]
+report_checks -path_delay max -group_path_count 20 -sort_by_slack \
+  -fields {slew cap fanout} -digits 1 > [report_file place_setup.rpt]
 report_checks -path_delay max -group_path_count 200 -format end \
   > [report_file place_setup_ends.rpt]
 report_worst_slack -max > [report_file place_summary.rpt]

@@ -602,7 +602,7 @@ module vte_vector_unit
   logic [READ_LATENCY-1:0] norm_pass1_pipe;
   logic               norm_parity;
   logic               stats_valid;
-  logic [15:0]        pair_squares [8];
+  logic [14:0]        byte_squares [16];
   logic signed [9:0]  quad_sums [4];
   logic signed [11:0] word_sum;
   logic [18:0]        word_squares;
@@ -630,7 +630,7 @@ module vte_vector_unit
     end
   end
 
-  // Pass one: squares in pairs and bytes in fours, then the word totals
+  // Pass one: squares and sums of four bytes, then the word totals
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stats_valid      <= 1'b0;
@@ -643,9 +643,8 @@ module vte_vector_unit
 
   always_ff @(posedge clk) begin
     if (norm_pass1_pipe[READ_LATENCY-1]) begin
-      for (int k = 0; k < 8; k++) begin
-        pair_squares[k] <= 16'(unsigned'(15'(signed'(read_bytes[2*k]) * signed'(read_bytes[2*k]))))
-                         + 16'(unsigned'(15'(signed'(read_bytes[2*k+1]) * signed'(read_bytes[2*k+1]))));
+      for (int c = 0; c < 16; c++) begin
+        byte_squares[c] <= unsigned'(15'(signed'(read_bytes[c]) * signed'(read_bytes[c])));
       end
       for (int k = 0; k < 4; k++) begin
         quad_sums[k] <= 10'(signed'(read_bytes[4*k])) + 10'(signed'(read_bytes[4*k+1]))
@@ -657,8 +656,8 @@ module vte_vector_unit
   always_ff @(posedge clk) begin
     if (stats_valid) begin
       automatic logic [18:0] squares = '0;
-      for (int k = 0; k < 8; k++) begin
-        squares = squares + 19'(pair_squares[k]);
+      for (int c = 0; c < 16; c++) begin
+        squares = squares + 19'(byte_squares[c]);
       end
       word_squares <= squares;
       word_sum     <= 12'(quad_sums[0]) + 12'(quad_sums[1]) + 12'(quad_sums[2]) + 12'(quad_sums[3]);
@@ -1000,7 +999,7 @@ module vte_vector_unit
         end
         CP_AVERAGE: begin
           copy_step <= copy_step + 4'd1;
-          if (copy_step == 4'd10) begin
+          if (copy_step == 4'd11) begin
             copy_state <= CP_IDLE;
           end
         end
@@ -1025,40 +1024,49 @@ module vte_vector_unit
   assign copy_read  = cmd_valid && cmd_ready && cmd_op != COPY_STORE;
   assign copy_store = copy_state == CP_STORE;
 
-  // Size-weighted average, two channels a cycle: numerator, the weight
-  // product in two halves, then rounding into the accumulator
-  logic signed [26:0] weighted_low [2];
-  logic signed [25:0] weighted_high [2];
+  // Size-weighted average, two channels a cycle: operand select, numerator,
+  // the weight product in three parts, then rounding into the accumulator
+  logic [7:0]         average_a [2];
+  logic [7:0]         average_b [2];
+  logic               average_valid;
+  logic [2:0]         average_pair;
+  logic signed [24:0] weighted_part [2][3];
   logic               weighted_valid;
   logic [2:0]         weighted_pair;
   logic signed [35:0] weighted_sum [2];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      average_valid        <= 1'b0;
       copy_numerator_valid <= 1'b0;
       weighted_valid       <= 1'b0;
     end else begin
-      copy_numerator_valid <= copy_state == CP_AVERAGE && copy_step < 4'd8;
+      average_valid        <= copy_state == CP_AVERAGE && copy_step < 4'd8;
+      copy_numerator_valid <= average_valid;
       weighted_valid       <= copy_numerator_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    copy_numerator_pair <= copy_step[2:0];
+    average_pair        <= copy_step[2:0];
+    copy_numerator_pair <= average_pair;
     weighted_pair       <= copy_numerator_pair;
     for (int k = 0; k < 2; k++) begin
-      copy_numerator[k] <= 18'(signed'({1'b0, copy_size_a})
-                               * signed'(copy_acc[8 * (2 * copy_step[2:0] + k) +: 8]))
-                         + 18'(signed'({1'b0, copy_size_b})
-                               * signed'(rdata[copy_token[0]][8 * (2 * copy_step[2:0] + k) +: 8]));
-      weighted_low[k]  <= 27'(copy_numerator[k]) * signed'({1'b0, copy_weight[8:0]});
-      weighted_high[k] <= 26'(copy_numerator[k]) * signed'({1'b0, copy_weight[16:9]});
+      average_a[k] <= copy_acc[8 * (2 * copy_step[2:0] + k) +: 8];
+      average_b[k] <= rdata[copy_token[0]][8 * (2 * copy_step[2:0] + k) +: 8];
+      copy_numerator[k] <= 18'(signed'({1'b0, copy_size_a}) * signed'(average_a[k]))
+                         + 18'(signed'({1'b0, copy_size_b}) * signed'(average_b[k]));
+      for (int part = 0; part < 3; part++) begin
+        weighted_part[k][part] <= 25'(copy_numerator[k])
+                                * signed'({1'b0, 6'(copy_weight >> (6 * part))});
+      end
     end
   end
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
-      weighted_sum[k] = 36'(weighted_low[k]) + (36'(weighted_high[k]) <<< 9) + 36'sd32768;
+      weighted_sum[k] = 36'(weighted_part[k][0]) + (36'(weighted_part[k][1]) <<< 6)
+                      + (36'(weighted_part[k][2]) <<< 12) + 36'sd32768;
     end
   end
 

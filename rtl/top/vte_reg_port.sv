@@ -44,6 +44,7 @@ module vte_reg_port (
   logic [15:0] hold_addr;
   logic [31:0] hold_wdata;
   logic        ack_q;
+  logic        ack_shown;
   logic        core_ack;
   logic        ack_sync;
   logic        ack_sample;
@@ -89,12 +90,16 @@ module vte_reg_port (
 
   // Handshake
   // The crossing request falls as reg_ack rises, so a core reset after the
-  // acknowledge finds no request and cannot repeat the access.
+  // host has seen the acknowledge finds no request and cannot repeat the
+  // access. A core reset that masks reg_ack before the first edge at which
+  // the host could sample it leaves the access unacknowledged, so the
+  // request is raised again and served after the reset.
   always_ff @(posedge clk_reg) begin
     if (!reg_rst_sync_n) begin
       port_state <= PORT_IDLE;
       cross_req  <= 1'b0;
       ack_q      <= 1'b0;
+      ack_shown  <= 1'b0;
       reg_rdata  <= '0;
     end else begin
       case (port_state)
@@ -109,14 +114,20 @@ module vte_reg_port (
             port_state <= PORT_ACK;
             cross_req  <= 1'b0;
             ack_q      <= 1'b1;
+            ack_shown  <= 1'b0;
             reg_rdata  <= access_rdata;
           end
         end
         default: begin
-          if (!reg_req) begin
+          if (!ack_shown && !core_up_n) begin
+            port_state <= PORT_REQUEST;
+            cross_req  <= 1'b1;
+            ack_q      <= 1'b0;
+          end else if (!reg_req) begin
             port_state <= PORT_IDLE;
             ack_q      <= 1'b0;
           end
+          ack_shown <= 1'b1;
         end
       endcase
     end

@@ -50,8 +50,10 @@ RTL_TOP      := $(filter-out %_pkg.sv,$(sort $(wildcard rtl/top/*.sv)))
 vte_tile_RTL := $(RTL_PACKAGES) $(RTL_COMMON) $(RTL_TILE)
 vte_top_RTL  := $(RTL_PACKAGES) rtl/top/vte_top_pkg.sv $(RTL_COMMON) $(RTL_TILE) $(RTL_TOP)
 
+# The functional constraints source the others, so all of them are hashed.
 vte_tile_SDC ?= constraints/vte_tile.func.sdc
 vte_top_SDC  ?= constraints/vte_top.func.sdc
+CONSTRAINTS  := $(wildcard constraints/*.sdc)
 
 TILE_VIEWS := $(BUILD)/$(TILE)/views
 TILE_ABSTRACT := $(TILE_VIEWS)/$(TILE).lef
@@ -66,16 +68,18 @@ vte_top_MACRO_LEF  := $(SRAM_LEF) $(TILE_ABSTRACT)
 vte_tile_LIBERTY   := $(SLOW_LIB) $(SRAM_LIB)
 vte_top_LIBERTY    := $(SLOW_LIB) $(SRAM_LIB) $(TILE_TIMING)
 
-FLOW_COMMON = flow/lib.tcl flow/$(1)/settings.tcl tools/tools.mk Makefile
-SCAN_SWAP   := $(wildcard flow/scan_swap.tcl scripts/scan_swap*)
-SCAN_STITCH := $(wildcard flow/scan_stitch.tcl scripts/scan_stitch*)
+FLOW_COMMON = flow/lib.tcl flow/$(1)/settings.tcl tools/tools.mk
+SCAN_SWAP   := flow/scan_swap.tcl
+SCAN_STITCH := flow/scan_stitch.tcl
 
 # ------------------------------------------------------------ hash stamps --
 # A stage reads a stamp that holds the hashes of its inputs. The stamp is
 # rewritten only when a hash changes, so a stage reruns on content alone.
+shell_quote = '$(subst ','\'',$(1))'
+
 define write_stamp
 	@mkdir -p $(dir $(1))
-	@{ sha256sum $(sort $(2)); echo '$(3)'; echo '$(TOOL_VERSIONS)'; } > $(1).new
+	@{ sha256sum $(sort $(2)); echo $(call shell_quote,$(3)); echo $(call shell_quote,$(TOOL_VERSIONS)); } > $(1).new
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
@@ -97,7 +101,7 @@ layout_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) \
 # -------------------------------------------------------------- synthesis --
 define synth_rules
 $(BUILD)/$(1)/synth/inputs.sha: FORCE $(filter $(BUILD)/%,$($(1)_SYNTH_LIB))
-	$$(call write_stamp,$$@,$($(1)_RTL) $($(1)_SDC) $($(1)_SYNTH_LIB) $(SYNTH_SCRIPT) tools/tools.mk,$(SYNTH_DONT_USE) $($(1)_BLACKBOX) $(THREADS))
+	$$(call write_stamp,$$@,$($(1)_RTL) $($(1)_SDC) $(CONSTRAINTS) $($(1)_SYNTH_LIB) $(SYNTH_SCRIPT) tools/tools.mk,$(SYNTH_DONT_USE) $($(1)_BLACKBOX) $(THREADS))
 
 $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/inputs.sha
 	$$(call timed,$(1),synth,SYNTH_TOP=$(1) SYNTH_OUT=$(BUILD)/$(1)/synth SYNTH_THREADS=$(THREADS) \
@@ -111,7 +115,7 @@ endef
 # $(call layout_rules,LEVEL,STAGE,PREVIOUS,EXTRA_INPUTS)
 define layout_rules
 $(BUILD)/$(1)/$(2)/inputs.sha: FORCE $(3) $(filter $(BUILD)/%,$(4))
-	$$(call write_stamp,$$@,$(3) $(4) flow/$(2).tcl $(call FLOW_COMMON,$(1)) $($(1)_SDC) $(TECH_LEF) $(CELL_LEF) $($(1)_MACRO_LEF) $($(1)_LIBERTY),$(LAYOUT_DONT_USE) $(THREADS))
+	$$(call write_stamp,$$@,$(3) $(4) flow/$(2).tcl $(call FLOW_COMMON,$(1)) $($(1)_SDC) $(CONSTRAINTS) $(TECH_LEF) $(CELL_LEF) $($(1)_MACRO_LEF) $($(1)_LIBERTY),$(call layout_env,$(1)))
 
 $(BUILD)/$(1)/$(2)/$(1).odb: $(BUILD)/$(1)/$(2)/inputs.sha
 	$$(call timed,$(1),$(2),$(call layout_env,$(1)) $$(call run_layout,flow/$(2).tcl,$(BUILD)/$(1)/logs/$(2).log))
@@ -128,7 +132,7 @@ $(foreach level,$(TILE) $(TOP), \
 # Each corner's timing view is written in a session of its own, because a
 # session with several corners loaded mixes their clock-to-output delays.
 $(TILE_VIEWS)/inputs.sha: FORCE $(BUILD)/$(TILE)/place/$(TILE).odb
-	$(call write_stamp,$@,$(BUILD)/$(TILE)/place/$(TILE).odb flow/views.tcl $(call FLOW_COMMON,$(TILE)) $(vte_tile_SDC) $(SLOW_LIB) $(FAST_LIB) $(TYPICAL_LIB) $(SRAM_LIB),$(THREADS))
+	$(call write_stamp,$@,$(BUILD)/$(TILE)/place/$(TILE).odb flow/views.tcl $(call FLOW_COMMON,$(TILE)) $(vte_tile_SDC) $(CONSTRAINTS) $(SLOW_LIB) $(FAST_LIB) $(TYPICAL_LIB) $(SRAM_LIB),$(call layout_env,$(TILE)))
 
 $(TILE_ABSTRACT) $(TILE_TIMING) &: $(TILE_VIEWS)/inputs.sha
 	$(call timed,$(TILE),views_slow,$(call layout_env,$(TILE)) CORNER=slow \

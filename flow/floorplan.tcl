@@ -112,6 +112,8 @@ if {$level eq "vte_tile"} {
   lappend excluded -exclude bottom:$start-$width
   set pin_options [list -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer {*}$excluded]
 
+  set areas {}
+
   puts [format "tile outline %.3f x %.3f um, pin channels %.3f um" $width $height $channel]
 }
 
@@ -146,10 +148,16 @@ if {$level eq "vte_top"} {
   }
   set spine_low  [expr {$south_y + $tile_height}]
   set spine_high $north_y
+  set centre     [expr {$width / 2}]
+
+  # Areas that hold groups of cells
+  set areas [dict create \
+    spine_centre [list [expr {$centre - $spine_centre_width / 2}] $spine_low \
+                       [expr {$centre + $spine_centre_width / 2}] $spine_high] \
+    north_strip  [list 0 [expr {$north_y + $tile_height}] $width $height]]
 
   # ------------------------------------------------------------- pins --
   set spine_mid [expr {($spine_low + $spine_high) / 2}]
-  set centre    [expr {$width / 2}]
   set edge_span   [list [expr {$spine_mid - $edge_pin_span / 2}] [expr {$spine_mid + $edge_pin_span / 2}]]
   set centre_span [list [expr {$centre - $clock_pin_span / 2}] [expr {$centre + $clock_pin_span / 2}]]
   foreach {side patterns} $pin_sides {
@@ -178,8 +186,24 @@ puts "taps placed: [place_row_taps $tap_master $tap_pitch]"
 place_pins {*}$pin_options
 
 # ------------------------------------------------------------- scan --
-if {[file exists flow/scan_swap.tcl]} {
-  source flow/scan_swap.tcl
+source flow/scan_swap.tcl
+
+# ----------------------------------------------------------- regions --
+# Each group is held to its area, which other cells may share. The groups
+# are made after the scan swap, which rebuilds the flops.
+foreach {name expression area} $placement_regions {
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}[lmap value [dict get $areas $area] {expr {round($value * $dbu)}}]
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[regexp -- $expression [string map {\\ {}} [$inst getName]]]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  puts "region $name: $members cells in the $area"
 }
 
 # ------------------------------------------------------------- save --

@@ -14,9 +14,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 global_placement -skip_io -density $place_density
 
 # ------------------------------------------------------------ scan chains --
-if {[file exists flow/scan_stitch.tcl]} {
-  source flow/scan_stitch.tcl
-}
+source flow/scan_stitch.tcl
 
 # --------------------------------------------------------- timed placement --
 global_placement -timing_driven -skip_initial_place -density $place_density

@@ -39,6 +39,8 @@ set south_row_banks {
   {g_bank\[2[01]\]\.}
 }
 
+set placement_regions {}
+
 set tap_master       TAPCELL_ASAP7_75t_L
 set tap_pitch        40.0
 

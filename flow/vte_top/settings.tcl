@@ -19,6 +19,16 @@ set west_strip       6.0
 set east_strip       6.0
 set macro_halo       1.0
 
+# The clock controller stays at the middle of the spine. Only named cells
+# join a group, while the logic and repair buffers between them go free, so
+# a group is kept to a small cluster. A north-strip group for the register
+# port spread its registers along the die's width and lost 2.6 ns.
+#                   group          instances          area
+set placement_regions {
+                    clock_control  {^u_clk_ctrl\.}     spine_centre
+}
+set spine_centre_width 60.0
+
 set tap_master       TAPCELL_ASAP7_75t_L
 set tap_pitch        40.0
 

@@ -85,7 +85,7 @@ module vte_layer_seq
 
   // Cycles from the last operand fetch until every result is in its bank
   localparam int DRAIN_CYCLES = 20;
-  localparam int SUB_BITS     = (SUBS > 1) ? $clog2(SUBS) : 1;
+  localparam int SUB_BITS     = (SUBS == 4) ? 2 : 1;
 
   // ------------------------------------------------------------------------
   // Frame configuration
@@ -370,8 +370,8 @@ module vte_layer_seq
   result_tag_t  next_tag;
 
   always_comb begin
-    rows[0] = {count_pair, 1'b0} < 7'(row_tokens);
-    rows[1] = {count_pair, 1'b1} < 7'(row_tokens);
+    rows[0] = {1'b0, count_pair, 1'b0} < row_tokens;
+    rows[1] = {1'b0, count_pair, 1'b1} < row_tokens;
     group_pair  = count_pair - pair_first;
     pair_base   = {count_pair, 2'b00};
     inner_mod3  = 4'(count_inner[3:0] % 4'd3);
@@ -379,7 +379,7 @@ module vte_layer_seq
     key         = count_out[6:0];
     work_code   = residual_set ? CODE_SET0 : CODE_SET1;
     residual_code = residual_set ? CODE_SET1 : CODE_SET0;
-    sum_word    = 2'(count_out >> (SUB_BITS * (SUBS > 1 ? 1 : 0)));
+    sum_word    = (SUBS > 1) ? 2'(count_out >> SUB_BITS) : 2'(count_out);
     sum_sub     = (SUBS > 1) ? 2'(count_out[SUB_BITS-1:0]) : 2'd0;
 
     // Residual word of an output projection or of the second MLP layer
@@ -893,7 +893,7 @@ module vte_layer_seq
   assign stream_owns_im = state == ST_INIT || state == ST_COPY;
   assign tokens         = layer_tokens;
   assign final_tokens   = layer_tokens;
-  assign softmax_rows   = {{pair, 1'b1} < 7'(layer_tokens), 1'b1};
+  assign softmax_rows   = {{1'b0, pair, 1'b1} < layer_tokens, 1'b1};
   assign softmax_pair   = pair;
 
   // Norm token range: the whole layer, or the tokens of one MLP group

@@ -15,7 +15,7 @@ module vte_serial_divider #(
   output logic [WIDTH-1:0] quotient
 );
 
-  localparam int COUNT_BITS = $clog2(WIDTH + 1);
+  localparam int COUNT_BITS = 6;
 
   logic [COUNT_BITS-1:0] count;
   logic                  busy;

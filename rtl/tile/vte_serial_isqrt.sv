@@ -14,7 +14,7 @@ module vte_serial_isqrt #(
   output logic [ROOT_BITS-1:0]   root
 );
 
-  localparam int COUNT_BITS = $clog2(ROOT_BITS + 1);
+  localparam int COUNT_BITS = 5;
 
   logic [COUNT_BITS-1:0]  count;
   logic                   busy;

@@ -358,7 +358,7 @@ module vte_vector_unit
   always_ff @(posedge clk) begin
     for (int r = 0; r < 2; r++) begin
       if (score_write && r2_tag.rows[r]) begin
-        if (r2_tag.word_first || $signed(r2_value[r][7:0]) > $signed(row_max[r])) begin
+        if (r2_tag.word_first || signed'(r2_value[r][7:0]) > signed'(row_max[r])) begin
           row_max[r] <= r2_value[r][7:0];
         end
       end

@@ -19,6 +19,7 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 Pad V0 V1 V2 V3 V4 V5 V6 V7 V8 V9} {
   lappend hidden -display_option [list Layers/$layer false]
 }
 
+# Four pixels a micron keep the top's channels of cells visible.
 set block [ord::get_db_block]
 set width [expr {double([[$block getDieArea] dx]) / [$block getDbUnitsPerMicron]}]
-save_image -width 2000 {*}$hidden $build_dir/$level.png
+save_image -width [expr {round(4 * $width)}] {*}$hidden $build_dir/$level.png

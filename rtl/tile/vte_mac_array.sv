@@ -50,14 +50,19 @@ module vte_mac_array
   logic signed [15:0] product_d   [2][LANES];
   logic signed [15:0] product_q   [2][LANES];
 
+  // Only the sub-word indexes that exist at this lane count are decoded
+  logic [1:0] sub;
+
+  assign sub = in_sub & 2'(SUBS - 1);
+
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      shared_lane[l] = shared_operand[(in_sub * LANES + l) * 8 +: 8];
+      shared_lane[l] = shared_operand[(32'(sub) * LANES + l) * 8 +: 8];
       for (int r = 0; r < 2; r++) begin
         if (in_weighted) begin
           row_lane[r][l] = row_scalar[r];
         end else begin
-          row_lane[r][l] = row_operand[r][(in_sub * LANES + l) * 8 +: 8];
+          row_lane[r][l] = row_operand[r][(32'(sub) * LANES + l) * 8 +: 8];
         end
         product_d[r][l] = row_lane[r][l] * shared_lane[l];
       end

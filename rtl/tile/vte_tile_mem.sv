@@ -360,13 +360,41 @@ module vte_tile_mem
   logic [127:0] vector_select  [2];
   logic [127:0] shared_select;
 
+  // Each network selects among the banks that can reach it: row operands
+  // from the token sets and Q, K, V, partial sums from the key-sum banks,
+  // vector reads from the token sets, shared operands from weights, K and V
   always_comb begin
     for (int q = 0; q < 2; q++) begin
-      row_select[q]     = bank_rdata[pair_bank(row_code[READ_DELAY-1], q[0])];
-      partial_select[q] = bank_rdata[pair_bank(partial_code[READ_DELAY-1], q[0])];
-      vector_select[q]  = bank_rdata[pair_bank(vector_code[READ_DELAY-1], q[0])];
+      row_select[q]     = '0;
+      partial_select[q] = '0;
+      vector_select[q]  = '0;
+      for (int code = 0; code < 9; code++) begin
+        if (row_code[READ_DELAY-1] == 4'(code)) begin
+          row_select[q] = row_select[q] | bank_rdata[pair_bank(4'(code), q[0])];
+        end
+      end
+      for (int code = 9; code < 11; code++) begin
+        if (partial_code[READ_DELAY-1] == 4'(code)) begin
+          partial_select[q] = partial_select[q] | bank_rdata[pair_bank(4'(code), q[0])];
+        end
+      end
+      for (int code = 0; code < 6; code++) begin
+        if (vector_code[READ_DELAY-1] == 4'(code)) begin
+          vector_select[q] = vector_select[q] | bank_rdata[pair_bank(4'(code), q[0])];
+        end
+      end
     end
-    shared_select = bank_rdata[shared_bank[READ_DELAY-1]];
+    shared_select = '0;
+    for (int bank = BANK_K; bank < BANK_KS; bank++) begin
+      if (shared_bank[READ_DELAY-1] == 5'(bank)) begin
+        shared_select = shared_select | bank_rdata[bank];
+      end
+    end
+    for (int bank = BANK_W; bank < BANKS; bank++) begin
+      if (shared_bank[READ_DELAY-1] == 5'(bank)) begin
+        shared_select = shared_select | bank_rdata[bank];
+      end
+    end
   end
 
   for (genvar q = 0; q < 2; q++) begin : g_network

@@ -999,7 +999,7 @@ module vte_vector_unit
         end
         CP_AVERAGE: begin
           copy_step <= copy_step + 4'd1;
-          if (copy_step == 4'd11) begin
+          if (copy_step == 4'd12) begin
             copy_state <= CP_IDLE;
           end
         end
@@ -1024,12 +1024,17 @@ module vte_vector_unit
   assign copy_read  = cmd_valid && cmd_ready && cmd_op != COPY_STORE;
   assign copy_store = copy_state == CP_STORE;
 
-  // Size-weighted average, two channels a cycle: operand select, numerator,
-  // the weight product in three parts, then rounding into the accumulator
+  // Size-weighted average, two channels a cycle: operand select, size
+  // products, numerator, the weight product in three parts, then rounding
+  // into the accumulator
   logic [7:0]         average_a [2];
   logic [7:0]         average_b [2];
   logic               average_valid;
   logic [2:0]         average_pair;
+  logic signed [16:0] product_a [2];
+  logic signed [16:0] product_b [2];
+  logic               product_valid;
+  logic [2:0]         product_pair;
   logic signed [24:0] weighted_part [2][3];
   logic               weighted_valid;
   logic [2:0]         weighted_pair;
@@ -1038,24 +1043,28 @@ module vte_vector_unit
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       average_valid        <= 1'b0;
+      product_valid        <= 1'b0;
       copy_numerator_valid <= 1'b0;
       weighted_valid       <= 1'b0;
     end else begin
       average_valid        <= copy_state == CP_AVERAGE && copy_step < 4'd8;
-      copy_numerator_valid <= average_valid;
+      product_valid        <= average_valid;
+      copy_numerator_valid <= product_valid;
       weighted_valid       <= copy_numerator_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     average_pair        <= copy_step[2:0];
-    copy_numerator_pair <= average_pair;
+    product_pair        <= average_pair;
+    copy_numerator_pair <= product_pair;
     weighted_pair       <= copy_numerator_pair;
     for (int k = 0; k < 2; k++) begin
       average_a[k] <= copy_acc[8 * (2 * copy_step[2:0] + k) +: 8];
       average_b[k] <= rdata[copy_token[0]][8 * (2 * copy_step[2:0] + k) +: 8];
-      copy_numerator[k] <= 18'(signed'({1'b0, copy_size_a}) * signed'(average_a[k]))
-                         + 18'(signed'({1'b0, copy_size_b}) * signed'(average_b[k]));
+      product_a[k]      <= 17'(signed'({1'b0, copy_size_a}) * signed'(average_a[k]));
+      product_b[k]      <= 17'(signed'({1'b0, copy_size_b}) * signed'(average_b[k]));
+      copy_numerator[k] <= 18'(product_a[k]) + 18'(product_b[k]);
       for (int part = 0; part < 3; part++) begin
         weighted_part[k][part] <= 25'(copy_numerator[k])
                                 * signed'({1'b0, 6'(copy_weight >> (6 * part))});

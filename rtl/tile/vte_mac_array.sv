@@ -5,9 +5,7 @@
 
 module vte_mac_array
   import vte_tile_pkg::*;
-#(
-  parameter int TAG_WIDTH = 24
-) (
+(
   input  logic                    clk,
   input  logic                    rst_n,
   input  logic                    scan_en,

@@ -293,9 +293,7 @@ module vte_tile
   logic signed [23:0]      sum_result [2][LANES];
   logic [7:0]              row_scalar [2];
 
-  vte_mac_array #(
-    .TAG_WIDTH (TAG_WIDTH)
-  ) u_mac (
+  vte_mac_array u_mac (
     .clk             (clk),
     .rst_n           (reset_n),
     .scan_en         (scan_en),

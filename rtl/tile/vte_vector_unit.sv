@@ -380,7 +380,6 @@ module vte_vector_unit
   logic           sum_stage1_valid;
   logic           sum_stage2_valid;
   logic [3:0]     sum_stage1_chunk;
-  logic [3:0]     sum_stage2_chunk;
   logic [7:0]     sum_scores [2][8];
   logic [15:0]    sum_terms [2][8];
   logic [22:0]    exp_sum [2];
@@ -408,7 +407,6 @@ module vte_vector_unit
 
   always_ff @(posedge clk) begin
     sum_stage1_chunk <= sum_chunk[3:0];
-    sum_stage2_chunk <= sum_stage1_chunk;
     for (int r = 0; r < 2; r++) begin
       for (int e = 0; e < 8; e++) begin
         sum_scores[r][e] <= score_row[r][8 * sum_chunk[3:0] + e];

@@ -39,6 +39,7 @@ module vte_reg_port (
   port_state_t port_state;
   logic        reg_rst_sync_n;
   logic        core_up_n;
+  logic        core_live;
   logic        cross_req;
   logic        hold_write;
   logic [15:0] hold_addr;
@@ -50,6 +51,7 @@ module vte_reg_port (
   logic        ack_sample;
   logic        ack_taken;
   logic        ack_clear;
+  logic        ack_missed;
 
   // Port reset
   vte_rst_sync u_reg_rst_sync (
@@ -85,15 +87,33 @@ module vte_reg_port (
     end
   end
 
-  assign ack_taken = ack_sync & ack_sample & core_up_n;
-  assign ack_clear = !ack_sync & !ack_sample;
+  // The raw reset joins the synchronizer's output, so the port sees a core
+  // reset at the same moment as the host.
+  assign core_live = core_up_n & rst_n;
+
+  // Each signal that a core reset can change between two edges is sampled
+  // by one flop before the handshake acts on it, so no state register of the
+  // handshake sees an asynchronous change.
+  always_ff @(posedge clk_reg) begin
+    ack_taken <= ack_sync & ack_sample & core_live;
+    ack_clear <= !ack_sync & !ack_sample;
+  end
+
+  // Whether the host missed the acknowledge at its first sampling edge
+  always_ff @(posedge clk_reg) begin
+    if (!reg_rst_sync_n) begin
+      ack_missed <= 1'b0;
+    end else begin
+      ack_missed <= (port_state == PORT_ACK) & !ack_shown & !core_live;
+    end
+  end
 
   // Handshake
   // The crossing request falls as reg_ack rises, so a core reset after the
   // host has seen the acknowledge finds no request and cannot repeat the
-  // access. A core reset that masks reg_ack before the first edge at which
-  // the host could sample it leaves the access unacknowledged, so the
-  // request is raised again and served after the reset.
+  // access. A core reset that hides reg_ack at the first edge at which the
+  // host could sample it leaves the access unacknowledged, so the request is
+  // raised again and served after the reset.
   always_ff @(posedge clk_reg) begin
     if (!reg_rst_sync_n) begin
       port_state <= PORT_IDLE;
@@ -119,15 +139,15 @@ module vte_reg_port (
           end
         end
         default: begin
-          if (!ack_shown && !core_up_n) begin
+          ack_shown <= 1'b1;
+          if (ack_missed) begin
             port_state <= PORT_REQUEST;
             cross_req  <= 1'b1;
             ack_q      <= 1'b0;
-          end else if (!reg_req) begin
+          end else if (ack_shown && !reg_req) begin
             port_state <= PORT_IDLE;
             ack_q      <= 1'b0;
           end
-          ack_shown <= 1'b1;
         end
       endcase
     end
@@ -143,7 +163,7 @@ module vte_reg_port (
   end
 
   // Neither reset lets the acknowledge stand
-  assign reg_ack = ack_q & reg_rst_sync_n & core_up_n;
+  assign reg_ack = ack_q & !ack_missed & reg_rst_sync_n & core_live;
 
   // ------------------------------------------------------------------------
   // Core clock domain

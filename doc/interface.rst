@@ -182,7 +182,10 @@ Reset                  Effect
 
 No port accepts a transfer while the logic behind it is in reset. A request
 that ``reg_ack`` has acknowledged is never performed again, even when a core
-reset follows before ``reg_req`` falls.
+reset follows before ``reg_req`` falls. A request counts as acknowledged once
+``reg_ack`` has been high at a rising edge of ``reg_clk``. If a core reset
+hides ``reg_ack`` before that edge, the request is raised to the core again
+and served after the reset, so the host sees exactly one acknowledge for it.
 
 6 Tile ports
 ============

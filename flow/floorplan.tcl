@@ -158,19 +158,14 @@ if {$level eq "vte_top"} {
 
   # ------------------------------------------------------------- pins --
   set spine_mid [expr {($spine_low + $spine_high) / 2}]
-  set edge_span   [list [expr {$spine_mid - $edge_pin_span / 2}] [expr {$spine_mid + $edge_pin_span / 2}]]
-  set centre_span [list [expr {$centre - $clock_pin_span / 2}] [expr {$centre + $clock_pin_span / 2}]]
-  foreach {side patterns} $pin_sides {
-    set names {}
-    foreach name [ports_matching $patterns] {
-      if {$name ni $centre_pins} {
-        lappend names $name
-      }
+  foreach {side patterns span span_width} $pin_groups {
+    switch $span {
+      spine   { set range [list [expr {$spine_mid - $span_width / 2}] [expr {$spine_mid + $span_width / 2}]] }
+      centre  { set range [list [expr {$centre - $span_width / 2}] [expr {$centre + $span_width / 2}]] }
+      default { set range [list 0 [expr {$side in {left right} ? $height : $width}]] }
     }
-    set span [expr {$side eq "top" ? [list 0 $width] : $edge_span}]
-    set_io_pin_constraint -pin_names $names -region $side:[join $span -]
+    set_io_pin_constraint -pin_names [ports_matching $patterns] -region $side:[join $range -]
   }
-  set_io_pin_constraint -pin_names [ports_matching $centre_pins] -region top:[join $centre_span -]
   set pin_options [list -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -exclude bottom:*]
 
   puts [format "top outline %.3f x %.3f um, channels %.3f um" $width $height $channel]

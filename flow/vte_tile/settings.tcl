@@ -47,7 +47,6 @@ set tap_pitch        40.0
 # Pins enter through the mouths of the south row's pin channels.
 set pin_hor_layer    M4
 set pin_ver_layer    M5
-set pin_sides        {bottom *}
 
 # --------------------------------------------------------------------- pdn --
 # M5 straps run over the SRAMs and pick up their M4 rails. The M6 straps

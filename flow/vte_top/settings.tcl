@@ -32,18 +32,19 @@ set spine_centre_width 60.0
 set tap_master       TAPCELL_ASAP7_75t_L
 set tap_pitch        40.0
 
-# Stream pins sit on the west and east edges across the spine, the clock
-# and reset at the middle of the north edge.
+# Stream pins sit on the west and east edges across the spine. The clock
+# and reset sit at the middle of the north edge, inside the register port's
+# span, and the scan pins take the rest of that edge.
 set pin_hor_layer    M4
 set pin_ver_layer    M5
-set pin_sides {
-  left   {wgt_* tok_*}
-  right  {res_*}
-  top    {clk rst_n reg_* scan_* test_mode}
+#                side   ports                 span   width
+set pin_groups {
+                 left   {wgt_* tok_*}         spine  120.0
+                 right  {res_*}               spine  120.0
+                 top    {clk rst_n}           centre  20.0
+                 top    {reg_*}               centre 240.0
+                 top    {scan_* test_mode}    edge       -
 }
-set centre_pins      {clk rst_n}
-set edge_pin_span    120.0
-set clock_pin_span   20.0
 
 # --------------------------------------------------------------------- pdn --
 # M7 straps cross the tiles and pick up their M6 supply pins. M8 and M9

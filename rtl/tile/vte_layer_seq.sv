@@ -556,12 +556,15 @@ module vte_layer_seq
   // ------------------------------------------------------------------------
 
   logic [4:0] layer_merges;
+  logic [6:0] merge_candidates;
   logic [7:0] merged_tokens;
 
   always_comb begin
-    layer_merges  = 5'(({1'b0, layer_tokens} - 9'd1) >> 1);
-    if (cfg.merge < layer_merges) begin
+    merge_candidates = 7'((layer_tokens - 8'd1) >> 1);
+    if (7'(cfg.merge) < merge_candidates) begin
       layer_merges = cfg.merge;
+    end else begin
+      layer_merges = 5'(merge_candidates);
     end
     merged_tokens = layer_tokens - 8'(merge_count);
   end

@@ -114,7 +114,7 @@ endef
 # ----------------------------------------------------------------- layout --
 # $(call layout_rules,LEVEL,STAGE,PREVIOUS,EXTRA_INPUTS)
 define layout_rules
-$(BUILD)/$(1)/$(2)/inputs.sha: FORCE $(3) $(filter $(BUILD)/%,$(4))
+$(BUILD)/$(1)/$(2)/inputs.sha: FORCE $(3) $(filter $(BUILD)/%,$(4) $($(1)_MACRO_LEF) $($(1)_LIBERTY))
 	$$(call write_stamp,$$@,$(3) $(4) flow/$(2).tcl $(call FLOW_COMMON,$(1)) $($(1)_SDC) $(CONSTRAINTS) $(TECH_LEF) $(CELL_LEF) $($(1)_MACRO_LEF) $($(1)_LIBERTY),$(call layout_env,$(1)))
 
 $(BUILD)/$(1)/$(2)/$(1).odb: $(BUILD)/$(1)/$(2)/inputs.sha

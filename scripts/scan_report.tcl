@@ -262,8 +262,8 @@ if {[catch {
   puts $report [format "spread_pct  %.2f" [expr {100 * $spread}]]
   puts $report ""
   puts $report "#     index  length  own_flops  inverting  shift_clock"
-  dict for {index chain} $chains {
-    lassign $chain length flops inverting clocks
+  foreach index [lsort -integer [dict keys $chains]] {
+    lassign [dict get $chains $index] length flops inverting clocks
     puts $report [format "chain %5d  %6d  %9d  %9d  %s" $index $length $flops $inverting $clocks]
   }
   puts $report ""

@@ -569,8 +569,12 @@ module vte_layer_seq
     merged_tokens = layer_tokens - 8'(merge_count);
   end
 
-  // Last indices of the loops, kept beside their counts
+  // Last indices of the loops and the size of the next MLP group, kept
+  // beside their counts
+  logic [6:0] group_step;
+
   always_ff @(posedge clk) begin
+    group_step  <= 7'(group_base) + ((group + 3'd1) < 3'(group_extra) ? 7'd1 : 7'd0);
     pair_final  <= 6'(pairs - 7'd1);
     token_final <= layer_tokens - 8'd1;
     group_final <= 6'(group_end - 7'd1);
@@ -797,8 +801,7 @@ module vte_layer_seq
                         state       <= ST_DRAIN;
                       end
                     end else begin
-                      group_end  <= group_end + 7'(group_base)
-                                  + ((group + 3'd1) < 3'(group_extra) ? 7'd1 : 7'd0);
+                      group_end  <= group_end + group_step;
                       norm_start <= 1'b1;
                     end
                   end

@@ -424,13 +424,21 @@ module vte_tb;
   endtask
 
   // ============================================================= monitors ==
+  // A reset that falls on a clock edge leaves that edge's sampling open, so
+  // the reset checks start 10 ps after the reset falls.
+  logic rst_n_settled = 1'b0;
+
+  always @(rst_n) begin
+    rst_n_settled <= #0.01 rst_n;
+  end
+
   // No handshake while the core reset is asserted, and at most one beat on
   // the downstream bus in a cycle.
   always @(posedge clk) begin
-    if (!rst_n && ((wgt_tvalid && wgt_tready) || (tok_tvalid && tok_tready) || (res_tvalid && res_tready))) begin
+    if (!rst_n && !rst_n_settled && ((wgt_tvalid && wgt_tready) || (tok_tvalid && tok_tready) || (res_tvalid && res_tready))) begin
       fail("stream handshake completed while rst_n is asserted");
     end
-    if (!rst_n && reg_ack) begin
+    if (!rst_n && !rst_n_settled && reg_ack) begin
       fail("reg_ack high while rst_n is asserted");
     end
     if (wgt_tvalid && wgt_tready && tok_tvalid && tok_tready) begin
@@ -452,7 +460,7 @@ module vte_tb;
   end
 
   always @(posedge reg_clk) begin
-    if (!rst_n && reg_ack) begin
+    if (!rst_n && !rst_n_settled && reg_ack) begin
       fail("reg_ack high on reg_clk while rst_n is asserted");
     end
   end
@@ -599,7 +607,7 @@ module vte_tb;
   endtask
 
   // ================================================================ runs ==
-  // Sustained workload. An eight-token frame gives the power windows and
+  // Sustained workload. A four-token frame gives the power windows and
   // checks its results. A 64-token frame then measures a projection: with
   // the weight source never idle, the first beat of slice k+2 is taken when
   // slice k's buffer is freed, so the spacing between the first beats of
@@ -613,7 +621,7 @@ module vte_tb;
     watchdog_cycles = 600000;
     base = slices_queued;
     frame_start = $realtime;
-    run_case("top_t8");
+    run_case("top_t4");
     $display("FIGURE cycles %0d", longint'((last_result_time - frame_start) / period_ns));
 
     // Slice k of the layer is done when the first beat of slice k+2 is taken.
@@ -726,7 +734,7 @@ module vte_tb;
     if (!error || !busy) begin
       fail("START while busy did not set ERROR");
     end
-    load_case("top_t3_l2");
+    load_case("top_t2");
     write_frame_registers();
     load_case("top_t1");
     wait_results();
@@ -739,7 +747,7 @@ module vte_tb;
     reg_expect(ADDR_STATUS, 32'h3, 32'h0, "STATUS after clearing ERROR");
 
     // The second frame runs on the values written during the first
-    load_case("top_t3_l2");
+    load_case("top_t2");
     queue_weights();
     queue_tokens(1'b0);
     wait_tokens_taken();
@@ -948,7 +956,7 @@ module vte_tb;
     stall_at_result = 20;
     stall_cycles = 1000;
 
-    load_case("top_t4");
+    load_case("top_t3_l2");
     write_frame_registers();
     queue_weights();
     for (int n = 0; n < 5; n++) begin

@@ -347,10 +347,13 @@ module vte_tile_tb;
   end
 
   // ============================================================== frames ==
+  int token_delay = 0;
+
   task automatic start_case(input string name);
     longint limit;
     load_case(name);
     queue_weights();
+    repeat (token_delay) @(posedge clk);
     queue_tokens();
     wait_tokens_sent();
     send_config();
@@ -431,6 +434,7 @@ module vte_tile_tb;
       weight_gap_percent = gaps;
       token_gap_percent = gaps;
     end
+    void'($value$plusargs("token_delay=%d", token_delay));
     if ($value$plusargs("credits=%d", credits)) begin
       credit_percent = credits;
     end

@@ -26,6 +26,16 @@ sdc  = ["constraints/vte_tile.shift.sdc"]
 name = "capture"
 sdc  = ["constraints/vte_tile.capture.sdc"]
 
+# ----------------------------------------------------------------- ports --
+# Every tile port is registered beside its pin, so the top gets 60% of the
+# period for its own register and the wire to the pin.
+[[timing.port]]
+name       = "*"
+input_pct  = [0, 60]
+output_pct = [0, 60]
+driver     = "BUFx2_ASAP7_75t_R"
+load_ff    = 5
+
 # ---------------------------------------------------------------- macros --
 [[macro]]
 name = "fakeram_256x128"

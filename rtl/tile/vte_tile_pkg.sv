@@ -5,8 +5,8 @@
 
 package vte_tile_pkg;
 
-  // MAC lanes per row: 16 planned, 4 and 8 also built
-  parameter int LANES = 16;
+  // MAC lanes per row: 4, nearest the cell estimate (8 and 16 also build)
+  parameter int LANES = 4;
 
   // Model sizes
   parameter int CHANNELS  = 192;

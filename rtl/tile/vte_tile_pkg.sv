@@ -99,7 +99,7 @@ package vte_tile_pkg;
   parameter logic [1:0] COPY_STORE = 2'd2;
 
   // Scan chains per tile
-  parameter int SCAN_CHAINS = 8;
+  parameter int SCAN_CHAINS = 13;
 
   // Frame configuration, carried by the configuration beat
   typedef struct packed {

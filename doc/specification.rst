@@ -43,9 +43,10 @@ Layers, channels, heads         up to 12, 192, 3 of 64
 Tokens per tile                 1 to 128, class token included
 Merges per layer                0 to 16
 MAC array                       2 rows of ``LANES`` INT8 multipliers
-``LANES``                       16 (the RTL accepts 4, 8 and 16)
+``LANES``                       4, from the first synthesis (the RTL accepts 4, 8 and 16)
 Memories per tile               28 x 256x128 and 1 x 128x64, single-port
-Projection of 64 tokens         24,576 cycles for a 192x64 slice
+Projection of 64 tokens         98,304 cycles for a 192x64 slice at 4 lanes
+                                (24,576 x 16 / ``LANES``)
 ==============================  ===========================================
 
 2 Number formats and operators
@@ -193,10 +194,12 @@ token stream generator, the weight stream and the model use the one rule
 4. The token stream generator writes the merged and renumbered tokens from
    the residual set into the other set, which becomes the residual set. This
    copy runs in every layer, also when ``r_l = 0``.
-5. LayerNorm 2 and the MLP run in ``G = ceil(T/32)`` groups. The first
-   ``T - G*floor(T/G)`` groups hold ``floor(T/G) + 1`` tokens and the rest
-   ``floor(T/G)``. Each group runs LayerNorm 2, twelve FC1 slices and twelve
-   FC2 slices, with the MLP weights streamed once for each group.
+5. LayerNorm 2 and the MLP run in ``G = ceil(T/32)`` groups. Since the MAC
+   rows work on token pairs, the ``ceil(T/2)`` pairs are shared out over the
+   ``G`` groups as evenly as possible, the first groups taking one pair more.
+   Each group runs LayerNorm 2, twelve FC1 slices and twelve FC2 slices,
+   with the MLP weights streamed once for each group. The grouping changes
+   only the timing, never a result.
 
 After the last layer the tile sends its ``T_L`` tokens on its result port.
 
@@ -266,6 +269,21 @@ Unit                   Function
 The two MAC rows work on an even and an odd token, so row 0 reads the even
 banks and row 1 the odd banks of a set in the same cycle. The shared operand
 comes from the weight banks, or from the K and V banks during attention.
+
+The vector unit is 16 lanes wide where its rate sets the layer time. Steps
+that run once a token or once a row take fewer lanes, to save area, as the
+following table gives. None of them is on the path of a projection.
+
+=====================================  ==================================
+Step                                   Channels a cycle
+=====================================  ==================================
+LayerNorm, sums (pass one)             16
+LayerNorm, normalization (pass two)    4
+Softmax, exponent sum                  8 per row
+Softmax, probabilities                 1 per row, as the MAC uses them
+Residual add                           16
+Size-weighted average (merge copy)     2
+=====================================  ==================================
 
 6.1 Memory map
 --------------

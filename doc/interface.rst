@@ -120,21 +120,21 @@ the table reads 0 and ignores writes.
 The registers are listed in the following table. A frame uses the values
 that its start found. Writes during a frame are held for the next start.
 
-=========  ==============  ======  ======  ======================================
-Address    Name            Access  Reset   Fields
-=========  ==============  ======  ======  ======================================
-0x0000     ``ID``          RO      —       0x5654_4531
-0x0004     ``LANES``       RO      —       [4:0] MAC lanes per row
-0x0008     ``CONTROL``     WO      0       [0] START, [1] clear ERROR
-0x000C     ``STATUS``      RO      0       [0] BUSY, [1] ERROR, [13:8] tile busy,
-                                           [31:16] frames completed
-0x0010     ``TOKENS``      RW      128     [7:0] ``T``, 1 to 128
-0x0014     ``LAYERS``      RW      12      [3:0] ``L``, 1 to 12
-0x0018     ``MERGE``       RW      16      [4:0] ``r``, 0 to 16
-0x001C     ``SHIFT_QKV``   RW      0x70707 [4:0] ``S_Q``, [12:8] ``S_K``, [20:16] ``S_V``
-0x0020     ``SHIFT_ATTN``  RW      0x0707  [4:0] ``S_SCORE``, [12:8] ``S_O``
-0x0024     ``SHIFT_MLP``   RW      0x0707  [4:0] ``S_FC1``, [12:8] ``S_FC2``
-=========  ==============  ======  ======  ======================================
+=========  ==============  ======  ========  ======================================
+Address    Name            Access  Reset     Fields
+=========  ==============  ======  ========  ======================================
+0x0000     ``ID``          RO      —         0x5654_4531
+0x0004     ``LANES``       RO      —         [4:0] MAC lanes per row
+0x0008     ``CONTROL``     WO      0         [0] START, [1] clear ERROR
+0x000C     ``STATUS``      RO      0         [0] BUSY, [1] ERROR, [13:8] tile busy,
+                                             [31:16] frames completed
+0x0010     ``TOKENS``      RW      128       [7:0] ``T``, 1 to 128
+0x0014     ``LAYERS``      RW      12        [3:0] ``L``, 1 to 12
+0x0018     ``MERGE``       RW      16        [4:0] ``r``, 0 to 16
+0x001C     ``SHIFT_QKV``   RW      0x70707   [4:0] ``S_Q``, [12:8] ``S_K``, [20:16] ``S_V``
+0x0020     ``SHIFT_ATTN``  RW      0x0707    [4:0] ``S_SCORE``, [12:8] ``S_O``
+0x0024     ``SHIFT_MLP``   RW      0x0707    [4:0] ``S_FC1``, [12:8] ``S_FC2``
+=========  ==============  ======  ========  ======================================
 
 Writing START while BUSY is high, or while ``TOKENS``, ``LAYERS`` or
 ``MERGE`` holds a value out of its range, starts nothing and sets ERROR.

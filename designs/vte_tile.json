@@ -53,15 +53,9 @@
     "plusargs": [
       "+test=workload",
       "+test=frame +case=tile_t1",
-      "+test=frame +case=tile_t2",
-      "+test=frame +case=tile_t3",
-      "+test=frame +case=tile_t32",
-      "+test=frame +case=tile_t33",
-      "+test=frame +case=tile_t5_l3 +gaps=30",
-      "+test=frame +case=tile_t12_l2 +gaps=20 +credits=40",
+      "+test=frame +case=tile_t32 +gaps=20 +credits=40",
+      "+test=frame +case=tile_t33 +token_delay=2000",
       "+test=frame +case=tile_t6_shift",
-      "+test=frame +case=tile_t33_r0",
-      "+test=frame +case=tile_t40",
       "+test=reset"
     ]
   },

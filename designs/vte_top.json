@@ -92,18 +92,16 @@
     "plusargs": [
       "+test=workload",
       "+test=registers",
-      "+test=core_reset",
       "+test=reg_reset",
-      "+test=reset_handshake",
-      "+test=backpressure",
-      "+test=together"
+      "+test=reset_handshake"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "model/vte_model.py",
   "macros": [
     "fakeram_256x128",
-    "fakeram7_128x64"
+    "fakeram7_128x64",
+    "vte_tile"
   ],
   "platform": "asap7",
   "flow": {

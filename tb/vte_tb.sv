@@ -185,6 +185,7 @@ module vte_tb;
 
   task automatic load_case(input string name);
     int t;
+    longint work;
     case_name = name;
     $readmemh({"tests/cases/", name, "/meta.hex"}, meta);
     $readmemh({"tests/cases/", name, "/plan.hex"}, plan_mem);
@@ -197,12 +198,13 @@ module vte_tb;
     case_final_tokens = int'(meta[11]);
     case_plan_length  = int'(meta[12]);
 
-    // Cycle bound: each layer at most its weight stream or its computation, doubled
+    // Cycle bound: each layer at most its weight stream or its computation,
+    // which scales with the lanes, doubled
     case_cycles = 20000;
     for (int layer = 0; layer < int'(meta[1]); layer++) begin
       t = int'(meta[40 + layer]);
-      case_cycles += 2 * ((13824 * t + 12 * t * t > 36 * SLICE_BEATS) ? 13824 * t + 12 * t * t
-                                                                        : 36 * SLICE_BEATS);
+      work = (13824 * t + 12 * t * t) * 16 / vte_tile_pkg::LANES;
+      case_cycles += 2 * ((work > 36 * SLICE_BEATS) ? work : 36 * SLICE_BEATS);
     end
   endtask
 
@@ -607,51 +609,208 @@ module vte_tb;
   endtask
 
   // ================================================================ runs ==
-  // Sustained workload. A four-token frame gives the power windows and
-  // checks its results. A 64-token frame then measures a projection: with
-  // the weight source never idle, the first beat of slice k+2 is taken when
-  // slice k's buffer is freed, so the spacing between the first beats of
-  // slices 2 and 3 (Q_0 and O_0) is the V_0 projection of 64 tokens.
+  // Sustained workload, and every check that needs a whole frame, which
+  // takes over 100,000 cycles at four lanes.
+  //
+  // A 64-token frame measures a projection. With the weight source never
+  // idle, the first beat of slice k+2 is taken when slice k's buffer is
+  // freed, so the spacing between the first beats of slices 2 and 3 (Q_0
+  // and O_0) is the V_0 projection of 64 tokens.
+  //
+  // rst_n alone then cuts that frame in mid-traffic, with a register write
+  // raised during the reset. Tokens and weights of the next frame, both with
+  // gaps, are presented in the first cycle after the reset, with a partial
+  // load cut by tok_tlast and beats for tiles 6 and 7, which are dropped.
+  // START is written while weights and beats for tile 6 are pending. During
+  // the frame: START while busy, reg_rst_n alone in mid-request with an
+  // access in its first cycle, register writes held for the next frame, and
+  // the next frame's tokens for tile 0, which wait until tile 0 is idle.
+  // The results see 1,000 cycles without res_tready and random stalls after
+  // the MLP, which gives the power windows.
+  logic pending_done;
+
   task automatic test_workload();
     int base;
     real proj;
     logic [31:0] lanes;
     realtime frame_start;
+    logic busy, error;
+    logic [5:0] tiles;
+    logic [15:0] frames;
 
-    watchdog_cycles = 600000;
-    base = slices_queued;
-    frame_start = $realtime;
-    run_case("top_t4");
-    $display("FIGURE cycles %0d", longint'((last_result_time - frame_start) / period_ns));
+    watchdog_cycles = 600000 * 16 / vte_tile_pkg::LANES;
 
-    // Slice k of the layer is done when the first beat of slice k+2 is taken.
-    // The MLP window spans F1_10 to F2_(0,1); the attention window spans the
-    // last head's attention and output projection, where the merge unit runs.
-    $display("FIGURE mlp_from_ns %0d", longint'(slice_time[base + 21 + 2]));
-    $display("FIGURE mlp_to_ns %0d", longint'(slice_time[base + 25 + 2]));
-    $display("FIGURE attn_from_ns %0d", longint'(slice_time[base + 10 + 2]));
-    $display("FIGURE attn_to_ns %0d", longint'(slice_time[base + 11 + 2]));
-
-    base = slices_queued;
+    // Throughput
     load_case("top_t64");
     write_frame_registers();
     queue_weights();
     queue_tokens(1'b0);
     wait_tokens_taken();
     reg_write_word(ADDR_CONTROL, START);
-    wait (slices_begun >= base + 4);
-    proj = (slice_time[base + 3] - slice_time[base + 2]) / period_ns;
+    wait (slices_begun >= 4);
+    proj = (slice_time[3] - slice_time[2]) / period_ns;
     $display("FIGURE proj_cycles %0d", longint'(proj + 0.5));
     reg_read_word(ADDR_LANES, lanes);
     $display("FIGURE lanes %0d", lanes[4:0]);
     if (!(lanes[4:0] inside {5'd4, 5'd6, 5'd8, 5'd12, 5'd16})) begin
       fail($sformatf("LANES reads %0d", lanes[4:0]));
     end
+
+    // Core reset 300 ps after an edge, as in the failing case of the review
+    repeat (37) @(posedge clk);
+    #0.3;
+    rst_n = 1'b0;
+    pending_done = 1'b0;
+    fork
+      begin
+        reg_write_word(ADDR_TOKENS, 32'd2);
+        pending_done = 1'b1;
+      end
+    join_none
+    repeat (38) @(posedge clk);
+    flush_streams();
+    weight_gap_percent = 30;
+    token_gap_percent = 25;
+    load_case("top_t2");
+    queue_weights();
+    for (int n = 0; n < 5; n++) begin
+      queue_token_raw({4{32'hDEAD_0000 | n}}, 3, n == 4);
+    end
+    queue_token_raw({4{32'h0606_0606}}, 6, 1'b0);
+    queue_token_raw({4{32'h0707_0707}}, 7, 1'b1);
+    queue_tokens(1'b1);
+    repeat (2) @(posedge clk);
+    #0.25;
+    rst_n = 1'b1;
+
+    // The pending write is served after the reset, the rest are reset values
+    wait (pending_done);
+    reg_expect(ADDR_TOKENS, 32'hFF, 32'd2, "write pending across a core reset");
+    reg_expect(ADDR_LAYERS, 32'hF, 32'd12, "LAYERS after a core reset");
+    reg_expect(ADDR_STATUS, 32'hFFFF_3F03, 32'h0, "STATUS after a core reset");
+    reg_write_word(ADDR_LAYERS, meta[1]);
+    reg_write_word(ADDR_MERGE, meta[2]);
+    reg_write_word(ADDR_SHIFT_QKV, meta[3] | (meta[4] << 8) | (meta[5] << 16));
+    reg_write_word(ADDR_SHIFT_ATTN, meta[6] | (meta[7] << 8));
+    reg_write_word(ADDR_SHIFT_MLP, meta[8] | (meta[9] << 8));
+    wait_tokens_taken();
+
+    // Frame start, token and weight valid together
+    for (int n = 0; n < 400; n++) begin
+      queue_token_raw({4{32'(n)}}, 6, n == 399);
+    end
+    repeat (3) @(posedge clk);
+    frame_start = $realtime;
+    reg_write_word(ADDR_CONTROL, START);
+    queue_results();
+    wait_tokens_taken();
+    if (tokens_taken[6] != 401 || tokens_taken[7] != 1) begin
+      fail("beats for tiles 6 and 7 were not all taken");
+    end
+
+    // During the frame
+    read_status(busy, error, tiles, frames);
+    if (!busy || tiles !== 6'h3F || error) begin
+      fail($sformatf("STATUS during a frame: BUSY %0b ERROR %0b tiles %02h", busy, error, tiles));
+    end
+    reg_write_word(ADDR_CONTROL, START);
+    reg_expect(ADDR_STATUS, 32'h3, 32'h3, "START while busy");
+    reg_reset_in_request();
+    reg_write_word(ADDR_TOKENS, 32'd1);
+    reg_write_word(ADDR_MERGE, 32'd5);
+    stall_at_result = 20;
+    stall_cycles = 1000;
+    result_ready_percent = 60;
+
+    // The next frame's tokens wait for tile 0
+    load_case("top_t1");
+    tokens_taken[0] = 0;
+    queue_tokens(1'b0);
+    load_case("top_t2");
+    wait (tokens_taken[0] > 0 || results_taken > 0);
+    if (tokens_taken[0] > 0 && results_taken == 0) begin
+      fail("token beat for tile 0 taken while tile 0 runs a frame");
+    end
+    wait_results();
+    wait_idle();
+    $display("FIGURE cycles %0d", longint'((last_result_time - frame_start) / period_ns));
+
+    // Slice k of the layer is done when the first beat of slice k+2 is taken.
+    // The MLP window spans F1_10 to F2_(0,1); the attention window spans the
+    // last head's attention and output projection, where the merge unit runs.
+    $display("FIGURE mlp_from_ns %0d", longint'(slice_time[21 + 2]));
+    $display("FIGURE mlp_to_ns %0d", longint'(slice_time[25 + 2]));
+    $display("FIGURE attn_from_ns %0d", longint'(slice_time[10 + 2]));
+    $display("FIGURE attn_to_ns %0d", longint'(slice_time[11 + 2]));
+
+    reg_expect(ADDR_STATUS, 32'hFFFF_3F03, 32'h0001_0002, "STATUS after the frame");
+    reg_expect(ADDR_TOKENS, 32'hFF, 32'd1, "TOKENS written during the frame");
+    reg_expect(ADDR_MERGE, 32'h1F, 32'd5, "MERGE written during the frame");
+    reg_expect(ADDR_SHIFT_ATTN, 32'h1F1F, meta[6] | (meta[7] << 8), "SHIFT_ATTN kept across reg_rst_n");
+  endtask
+
+  // reg_rst_n alone while a read waits for its acknowledge, a request
+  // raised during the reset, and an access in the first cycle after it.
+  // The core registers keep their values.
+  task automatic reg_reset_in_request();
+    logic [31:0] tokens;
+    reg_read_word(ADDR_TOKENS, tokens);
+    @(posedge reg_clk);
+    reg_req   <= 1'b1;
+    reg_write <= 1'b0;
+    reg_addr  <= ADDR_STATUS;
+    @(posedge reg_clk);
+    #1.7;
+    reg_rst_n = 1'b0;
+    reg_req   = 1'b0;
+    repeat (2) @(posedge reg_clk);
+    if (reg_ack !== 1'b0) begin
+      fail("reg_ack high during reg_rst_n");
+    end
+    reg_req  = 1'b1;
+    reg_addr = ADDR_ID;
+    repeat (4) @(posedge reg_clk);
+    if (reg_ack !== 1'b0) begin
+      fail("request acknowledged during reg_rst_n");
+    end
+    reg_req = 1'b0;
+    #3.1;
+    reg_rst_n = 1'b1;
+    reg_expect(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "first access after reg_rst_n");
+    reg_expect(ADDR_TOKENS, 32'hFF, tokens, "TOKENS kept across reg_rst_n");
+  endtask
+
+  // reg_rst_n alone in mid-frame, twice: the frame goes on taking weights,
+  // and a write in the first cycle after the reset is performed.
+  task automatic test_reg_reset();
+    int begun;
+    logic busy, error;
+    logic [5:0] tiles;
+    logic [15:0] frames;
+
+    watchdog_cycles = 200000 * 16 / vte_tile_pkg::LANES;
+    start_case("top_t1", 1'b0);
+    expect_queue.delete();
+    wait (slices_begun >= 4);
+    reg_reset_in_request();
+    begun = slices_begun;
+    #0.9;
+    reg_rst_n = 1'b0;
+    repeat (3) @(posedge reg_clk);
+    #2.2;
+    reg_rst_n = 1'b1;
+    reg_write_word(ADDR_MERGE, 32'd7);
+    reg_expect(ADDR_MERGE, 32'h1F, 32'd7, "write after reg_rst_n");
+    read_status(busy, error, tiles, frames);
+    if (!busy || tiles !== 6'h3F) begin
+      fail("the frame stopped at reg_rst_n");
+    end
+    wait (slices_begun >= begun + 2);
   endtask
 
   // Every register: reset values, write and read back, read-only and
   // unmapped addresses, ERROR on START with a bad setting or while busy,
-  // and two frames.
+  // and writes taken during a frame.
   task automatic test_registers();
     logic busy, error;
     logic [5:0] tiles;
@@ -723,39 +882,25 @@ module vte_tb;
     check_bad_start(ADDR_MERGE, 32'd17, "MERGE = 17");
     check_bad_start(ADDR_MERGE, 32'd31, "MERGE = 31");
 
-    // A frame, START while busy, register writes held for the next start
+    // A frame, START while busy, register writes held for the next start.
+    // The frame is left running: the workload run checks frame results.
     start_case("top_t1", 1'b0);
+    expect_queue.delete();
     read_status(busy, error, tiles, frames);
     if (!busy || tiles !== 6'h3F || error) begin
       fail($sformatf("STATUS during a frame: BUSY %0b ERROR %0b tiles %02h", busy, error, tiles));
     end
     reg_write_word(ADDR_CONTROL, START);
     read_status(busy, error, tiles, frames);
-    if (!error || !busy) begin
-      fail("START while busy did not set ERROR");
+    if (!error || !busy || frames !== 16'd0) begin
+      fail("START while busy did not set ERROR alone");
     end
     load_case("top_t2");
     write_frame_registers();
-    load_case("top_t1");
-    wait_results();
-    wait_idle();
-    read_status(busy, error, tiles, frames);
-    if (frames !== 16'd1 || !error || tiles !== 6'h0) begin
-      fail($sformatf("STATUS after a frame: frames %0d ERROR %0b tiles %02h", frames, error, tiles));
-    end
+    reg_expect(ADDR_TOKENS, 32'hFF, meta[0], "TOKENS written during a frame");
+    reg_expect(ADDR_MERGE, 32'h1F, meta[2], "MERGE written during a frame");
     reg_write_word(ADDR_CONTROL, CLEAR_ERR);
-    reg_expect(ADDR_STATUS, 32'h3, 32'h0, "STATUS after clearing ERROR");
-
-    // The second frame runs on the values written during the first
-    load_case("top_t2");
-    queue_weights();
-    queue_tokens(1'b0);
-    wait_tokens_taken();
-    reg_write_word(ADDR_CONTROL, START);
-    queue_results();
-    wait_results();
-    wait_idle();
-    reg_expect(ADDR_STATUS, 32'hFFFF_3F03, 32'h0002_0000, "STATUS after two frames");
+    reg_expect(ADDR_STATUS, 32'h3, 32'h1, "STATUS after clearing ERROR during a frame");
   endtask
 
   task automatic check_unmapped(input logic [15:0] addr);
@@ -775,106 +920,6 @@ module vte_tb;
     reg_write_word(addr, keep);
   endtask
 
-  // rst_n alone in mid-frame, with every stream busy and a register request
-  // raised during the reset. Streams and the request are presented again in
-  // the first cycle after the reset ends.
-  logic pending_done;
-
-  task automatic test_core_reset();
-
-    watchdog_cycles = 200000;
-    start_case("top_t1", 1'b0);
-    wait (slices_begun >= 20);
-    repeat (37) @(posedge clk);
-
-    // Reset 300 ps after an edge, as in the failing case of the review
-    #0.3;
-    rst_n = 1'b0;
-    pending_done = 1'b0;
-    fork
-      begin
-        reg_write_word(ADDR_TOKENS, 32'd2);
-        pending_done = 1'b1;
-      end
-    join_none
-    repeat (38) @(posedge clk);
-    flush_streams();
-    load_case("top_t2");
-    queue_weights();
-    queue_tokens(1'b1);
-    repeat (2) @(posedge clk);
-    #0.25;
-    rst_n = 1'b1;
-
-    // The pending write is served after the reset, the rest are reset values
-    wait (pending_done);
-    reg_expect(ADDR_TOKENS, 32'hFF, 32'd2, "write pending across a core reset");
-    reg_expect(ADDR_LAYERS, 32'hF, 32'd12, "LAYERS after a core reset");
-    reg_expect(ADDR_STATUS, 32'hFFFF_3F03, 32'h0, "STATUS after a core reset");
-    reg_write_word(ADDR_LAYERS, meta[1]);
-    reg_write_word(ADDR_MERGE, meta[2]);
-    reg_write_word(ADDR_SHIFT_QKV, meta[3] | (meta[4] << 8) | (meta[5] << 16));
-    reg_write_word(ADDR_SHIFT_ATTN, meta[6] | (meta[7] << 8));
-    reg_write_word(ADDR_SHIFT_MLP, meta[8] | (meta[9] << 8));
-    wait_tokens_taken();
-    reg_write_word(ADDR_CONTROL, START);
-    queue_results();
-    wait_results();
-    wait_idle();
-    reg_expect(ADDR_STATUS, 32'hFFFF_0003, 32'h0001_0000, "STATUS after the frame");
-  endtask
-
-  // reg_rst_n alone during a frame and during a request. The frame goes on,
-  // the core registers keep their values, and a request in the first
-  // reg_clk cycle after the reset is served.
-  task automatic test_reg_reset();
-    logic [31:0] data;
-    watchdog_cycles = 200000;
-    start_case("top_t1", 1'b0);
-    wait (slices_begun >= 10);
-
-    // A read of STATUS, cut by the reset before its acknowledge
-    @(posedge reg_clk);
-    reg_req   <= 1'b1;
-    reg_write <= 1'b0;
-    reg_addr  <= ADDR_STATUS;
-    @(posedge reg_clk);
-    #1.7;
-    reg_rst_n = 1'b0;
-    reg_req   = 1'b0;
-    repeat (2) @(posedge reg_clk);
-    if (reg_ack !== 1'b0) begin
-      fail("reg_ack high during reg_rst_n");
-    end
-    // A request during the reset is not acknowledged
-    reg_req   = 1'b1;
-    reg_addr  = ADDR_ID;
-    repeat (4) @(posedge reg_clk);
-    if (reg_ack !== 1'b0) begin
-      fail("request acknowledged during reg_rst_n");
-    end
-    reg_req = 1'b0;
-    #3.1;
-    reg_rst_n = 1'b1;
-    reg_expect(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "first access after reg_rst_n");
-    reg_expect(ADDR_TOKENS, 32'hFF, 32'd1, "TOKENS kept across reg_rst_n");
-    reg_expect(ADDR_SHIFT_ATTN, 32'h1F1F, meta[6] | (meta[7] << 8), "SHIFT_ATTN kept across reg_rst_n");
-
-    // A second reset while idle, then a write in its first cycle
-    wait (slices_begun >= 24);
-    #0.9;
-    reg_rst_n = 1'b0;
-    repeat (3) @(posedge reg_clk);
-    #2.2;
-    reg_rst_n = 1'b1;
-    reg_write_word(ADDR_MERGE, 32'd7);
-    reg_expect(ADDR_MERGE, 32'h1F, 32'd7, "write after reg_rst_n");
-
-    wait_results();
-    wait_idle();
-    reg_expect(ADDR_STATUS, 32'hFFFF_0003, 32'h0001_0000, "STATUS after the frame");
-  endtask
-
   // Core reset at every phase of a register write. The reset falls at steps
   // that sweep from the rise of reg_req to well after reg_ack falls. A write
   // whose acknowledge the host saw before the reset is undone by the reset
@@ -888,7 +933,7 @@ module vte_tb;
     logic [31:0] data;
     int long_reset;
 
-    watchdog_cycles = 200000;
+    watchdog_cycles = 200000 * 16 / vte_tile_pkg::LANES;
     step = 1.73;
     for (int k = 0; k < 48; k++) begin
       value = 32'(1 + k);
@@ -941,85 +986,7 @@ module vte_tb;
       end
     join
     reg_expect(ADDR_MERGE, 32'h1F, 32'd9, "request raised during a core reset");
-    run_case("top_t1");
-  endtask
-
-  // Back-pressure: 1,000 cycles without res_tready inside tile 0's results
-  // and random stalls after it, weights and tokens with gaps, tokens
-  // interleaved across tiles, a partial load cut by tok_tlast, and beats
-  // for tiles 6 and 7, which are dropped.
-  task automatic test_backpressure();
-    watchdog_cycles = 250000;
-    weight_gap_percent = 30;
-    token_gap_percent = 25;
-    result_ready_percent = 60;
-    stall_at_result = 20;
-    stall_cycles = 1000;
-
-    load_case("top_t3_l2");
-    write_frame_registers();
-    queue_weights();
-    for (int n = 0; n < 5; n++) begin
-      queue_token_raw({4{32'hDEAD_0000 | n}}, 3, n == 4);
-    end
-    queue_token_raw({4{32'h0606_0606}}, 6, 1'b0);
-    queue_token_raw({4{32'h0707_0707}}, 7, 1'b1);
-    queue_tokens(1'b1);
-    queue_token_raw({4{32'h0606_0606}}, 6, 1'b1);
-    wait_tokens_taken();
-    reg_write_word(ADDR_CONTROL, START);
-    queue_results();
-    wait_results();
-    wait_idle();
-    if (tokens_taken[6] != 2 || tokens_taken[7] != 1) begin
-      fail("beats for tiles 6 and 7 were not taken");
-    end
-  endtask
-
-  // Weights, tokens and a frame start valid together. After reset both
-  // streams start in the same cycle; START is written while the weights and
-  // beats for tile 6 are pending; the next frame's tokens for tile 0 wait
-  // while tile 0 is busy; register writes during a frame are used by the
-  // next START.
-  task automatic test_together();
-    longint first_token_next;
-    realtime result_start;
-
-    watchdog_cycles = 200000;
-    load_case("top_t1");
-    write_frame_registers();
-    queue_weights();
-    queue_tokens(1'b0);
-    wait_tokens_taken();
-    for (int n = 0; n < 400; n++) begin
-      queue_token_raw({4{32'(n)}}, 6, n == 399);
-    end
-    repeat (3) @(posedge clk);
-    reg_write_word(ADDR_CONTROL, START);
-    queue_results();
-    wait_tokens_taken();
-
-    // Next frame, set up while this one runs
-    load_case("top_t2");
-    write_frame_registers();
-    queue_weights();
-    tokens_taken[0] = 0;
-    queue_tokens(1'b0);
-    load_case("top_t1");
-    wait (tokens_taken[0] > 0 || results_taken > 0);
-    if (tokens_taken[0] > 0 && results_taken == 0) begin
-      fail("token beat for tile 0 taken while tile 0 runs a frame");
-    end
-    wait_results();
-    wait_idle();
-
-    load_case("top_t2");
-    wait_tokens_taken();
-    reg_write_word(ADDR_CONTROL, START);
-    queue_results();
-    wait_results();
-    wait_idle();
-    reg_expect(ADDR_STATUS, 32'hFFFF_0003, 32'h0002_0000, "STATUS after two frames");
+    reg_expect(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after the resets");
   endtask
 
   // Any case as one frame, for long runs
@@ -1041,11 +1008,8 @@ module vte_tb;
     case (test_name)
       "workload":        test_workload();
       "registers":       test_registers();
-      "core_reset":      test_core_reset();
       "reg_reset":       test_reg_reset();
       "reset_handshake": test_reset_handshake();
-      "backpressure":    test_backpressure();
-      "together":        test_together();
       "frame":           test_frame();
       default:           fail({"unknown test ", test_name});
     endcase

@@ -129,6 +129,7 @@ module vte_tile_tb;
 
   task automatic load_case(input string name);
     int t;
+    longint work;
     case_name = name;
     $readmemh({"tests/cases/", name, "/meta.hex"}, meta);
     $readmemh({"tests/cases/", name, "/plan.hex"}, plan_mem);
@@ -145,8 +146,8 @@ module vte_tile_tb;
     case_cycles = 20000;
     for (int layer = 0; layer < int'(meta[1]); layer++) begin
       t = int'(meta[40 + layer]);
-      case_cycles += 2 * ((13824 * t + 12 * t * t > 36 * SLICE_BEATS) ? 13824 * t + 12 * t * t
-                                                                        : 36 * SLICE_BEATS);
+      work = (13824 * t + 12 * t * t) * 16 / vte_tile_pkg::LANES;
+      case_cycles += 2 * ((work > 36 * SLICE_BEATS) ? work : 36 * SLICE_BEATS);
     end
   endtask
 
@@ -391,18 +392,19 @@ module vte_tile_tb;
   endtask
 
   // ================================================================ runs ==
-  // Sustained workload: an eight-token frame gives the power windows and is
-  // checked against the model; a 64-token frame then measures a projection
-  // as the spacing of the slice credits of K_0 and V_0.
+  // Sustained workload: a three-layer frame from five tokens (5, 3 and 2
+  // tokens, merges in the first two layers) gives the power windows from
+  // its first layer and is checked against the model; a 64-token frame then
+  // measures a projection as the spacing of the slice credits of K_0 and V_0.
   task automatic test_workload();
     longint base;
     real proj;
     realtime frame_start;
 
-    watchdog_cycles = 500000;
+    watchdog_cycles = 500000 * 16 / vte_tile_pkg::LANES;
     base = slices_queued;
     frame_start = $realtime;
-    run_case("tile_t8");
+    run_case("tile_t5_l3");
     $display("FIGURE cycles %0d", longint'((last_word_time - frame_start) / period_ns));
 
     // Credit k marks the end of slice k. The MLP window spans F1_10 to
@@ -445,7 +447,7 @@ module vte_tile_tb;
 
   // A core reset in mid-frame, then a frame from a clean start
   task automatic test_reset();
-    watchdog_cycles = 300000;
+    watchdog_cycles = 300000 * 16 / vte_tile_pkg::LANES;
     start_case("tile_t3");
     wait (credits_seen >= 14);
     repeat (123) @(posedge clk);

@@ -44,7 +44,6 @@ CASES = [
     ("tile_t20_r0",   1,  20,  1,  0, [0],       SHIFTS, 18),
     ("tile_t6_shift", 1,   6,  1,  2, [1],       CORNER_SHIFTS, 19),
     ("tile_t33_r0",   1,  33,  1,  0, [1],       SHIFTS, 20),
-    ("tile_t8",       1,   8,  1,  2, [1],       SHIFTS, 24),
     ("tile_t64",      1,  64,  1, 16, [0],       SHIFTS, 25),
     ("tile_t40",      1,  40,  1, 16, [0],       SHIFTS, 22),
     ("tile_t128_l1",  1, 128,  1, 16, [1],       SHIFTS, 23),
@@ -53,7 +52,6 @@ CASES = [
     ("top_t1",        6,   1,  1, 16, [0],       SHIFTS, 31),
     ("top_t2",        6,   2,  1,  1, [1],       SHIFTS, 32),
     ("top_t3_l2",     6,   3,  2, 16, [1, 0],    SHIFTS, 33),
-    ("top_t4",        6,   4,  1,  1, [0],       SHIFTS, 34),
     ("top_t64",       6,  64,  1, 16, [0],       SHIFTS, 36),
 ]
 

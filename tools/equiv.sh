@@ -1,0 +1,78 @@
+#!/bin/bash
+# ==========================================================================
+# equiv.sh
+# Equivalence of a level's last netlist with its RTL
+# ==========================================================================
+# Usage: tools/equiv.sh LEVEL NETLIST WORK_DIR
+# Environment: EQUIV_SOURCES, EQUIV_LIBERTY, EQUIV_BLACKBOX, EQUIV_CLOCKS,
+# EQUIV_STAGES, EQUIV_WALL_S, THREADS
+set -euo pipefail
+
+level=$1
+netlist=$2
+work=$(realpath -m "$3")
+
+# The checker refuses paths through links and inputs in its own folder, so
+# it runs in the real folder with every input one level below.
+rm -rf "$work"
+mkdir -p "$work/ref" "$work/net"
+cp -r "$EQUIV_STAGES" "$work/stages"
+
+# ------------------------------------------------------------- reference --
+# The RTL ties the scan outputs low and the chains drive them in the
+# netlist, so both sides are compared without them.
+lib_options=()
+for lib in $EQUIV_LIBERTY; do
+  lib_options+=(--lib "$lib")
+done
+box_options=()
+for box in $EQUIV_BLACKBOX; do
+  box_options+=(--blackbox "$box")
+done
+gatesyn ref --top "$level" "${lib_options[@]}" "${box_options[@]}" --remove-port scan_out \
+  --findings "$work/ref/findings.txt" -o "$work/ref/ref.v" $EQUIV_SOURCES
+
+python3 - "$netlist" "$work/net/net.v" "$level" <<'PYTHON'
+import re, sys
+text = open(sys.argv[1]).read()
+header_end = text.index(";", text.index(f"module {sys.argv[3]}"))
+header = re.sub(r"\s*\bscan_out\b\s*,", "", text[:header_end])
+header = re.sub(r",\s*\bscan_out\b\s*\)", ")", header)
+body = re.sub(r"^(\s*)output(\s*\[\d+:\d+\])?\s+scan_out;", r"\1wire\2 scan_out;", text[header_end:], count=1, flags=re.M)
+open(sys.argv[2], "w").write(header + body)
+PYTHON
+
+# ------------------------------------------------------------------- job --
+quote_list() {
+  local items=()
+  for item in "$@"; do
+    items+=("'$item'")
+  done
+  local IFS=,
+  echo "[${items[*]}]"
+}
+clock_count=$(wc -w <<< "$EQUIV_CLOCKS")
+{
+  echo "input_paths:"
+  echo "  - ['ref/ref.v', 'ref/ref.v.boxes']"
+  echo "  - ['net/net.v', 'ref/ref.v.boxes']"
+  echo "verilog_design1_top: '$level'"
+  echo "verilog_design2_top: '$level'"
+  echo "liberty_files: $(quote_list $EQUIV_LIBERTY)"
+  echo "mode: replace"
+  echo "golden_x: free"
+  echo "coarse_cells: true"
+  echo "clock: $(quote_list $EQUIV_CLOCKS)"
+  echo "constants: {scan_en: 0}"
+  echo "hints: ['stages']"
+  if [ "$clock_count" -gt 1 ]; then
+    echo "control_rule: off"
+  fi
+  echo "budget_wall_s: $EQUIV_WALL_S"
+  echo "threads: $THREADS"
+  echo "report_json: 'equiv.json'"
+  echo "log_file: 'equiv.log'"
+} > "$work/job.yaml"
+
+cd "$work"
+eqcheck --config job.yaml

@@ -5,7 +5,7 @@
 # ==========================================================================
 # Usage: tools/equiv.sh LEVEL NETLIST WORK_DIR
 # Environment: EQUIV_SOURCES, EQUIV_LIBERTY, EQUIV_BLACKBOX, EQUIV_CLOCKS,
-# EQUIV_STAGES, EQUIV_WALL_S, THREADS
+# EQUIV_RESETS (NAME=VALUE ...), EQUIV_STAGES, EQUIV_WALL_S, THREADS
 set -euo pipefail
 
 level=$1
@@ -64,6 +64,14 @@ clock_count=$(wc -w <<< "$EQUIV_CLOCKS")
   echo "coarse_cells: true"
   echo "clock: $(quote_list $EQUIV_CLOCKS)"
   echo "constants: {scan_en: 0}"
+  if [ -n "${EQUIV_RESETS:-}" ]; then
+    resets=()
+    for reset in $EQUIV_RESETS; do
+      resets+=("${reset%=*}: ${reset#*=}")
+    done
+    (IFS=,; echo "reset: {${resets[*]}}")
+    echo "reset_cycles: $EQUIV_RESET_CYCLES"
+  fi
   echo "hints: ['stages']"
   if [ "$clock_count" -gt 1 ]; then
     echo "control_rule: off"

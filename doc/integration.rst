@@ -32,7 +32,8 @@ weights are sent once for each group of tokens. With ``T_0`` tokens and
 merge setting ``r``:
 
 * ``r_l = min(r, ceil(T_l/2) - 1)`` and ``T_(l+1) = T_l - r_l``
-* ``G_l = ceil(T_l/32)`` MLP groups in layer ``l``
+* ``G_l = ceil(T_(l+1)/32)`` MLP groups in layer ``l``, since the MLP runs
+  after the merge
 * layer ``l`` takes ``12 + 24*G_l`` slices of 768 beats
 
 The slice order and beat layout are in the specification (section 5). The

@@ -214,6 +214,11 @@ Port              Dir    Width   Function
 ``sts_busy``      out    1       a frame is running or its results are unsent
 ================  =====  ======  ================================================
 
+A tile starts every frame with no result credits. Each ``res_credit``
+pulse allows one more word, and the top never has more than 255 credits
+outstanding at a tile. Four consecutive result words form one 128-bit
+result beat, word ``k`` in bits ``32k+31 .. 32k``.
+
 The configuration word of ``cfg_valid`` holds ``T`` in [7:0], ``L`` in
 [11:8], ``r`` in [20:16], then ``S_Q``, ``S_K``, ``S_V``, ``S_SCORE``,
 ``S_O``, ``S_FC1`` and ``S_FC2`` in bits [28:24], [36:32], [44:40], [52:48],

@@ -194,7 +194,8 @@ token stream generator, the weight stream and the model use the one rule
 4. The token stream generator writes the merged and renumbered tokens from
    the residual set into the other set, which becomes the residual set. This
    copy runs in every layer, also when ``r_l = 0``.
-5. LayerNorm 2 and the MLP run in ``G = ceil(T/32)`` groups. Since the MAC
+5. LayerNorm 2 and the MLP run on the ``T = T_l - r_l`` merged tokens in
+   ``G = ceil(T/32)`` groups. Since the MAC
    rows work on token pairs, the ``ceil(T/2)`` pairs are shared out over the
    ``G`` groups as evenly as possible, the first groups taking one pair more.
    Each group runs LayerNorm 2, twelve FC1 slices and twelve FC2 slices,

@@ -131,25 +131,49 @@ module vte_tile_mem
   // Bank requests
   // ------------------------------------------------------------------------
 
-  logic [BANKS-1:0] bank_ce;
-  logic [BANKS-1:0] bank_we;
-  logic [7:0]       bank_addr [BANKS];
+  // The merge unit's request is the default of each bank, taken whenever no
+  // engine source hits it, so its late signals pass one multiplexer only.
+  logic [BANKS-1:0]   bank_ce;
+  logic [BANKS-1:0]   bank_we;
+  logic [7:0]         bank_addr [BANKS];
   logic [SOURCES-1:0] bank_sources [BANKS];
+  logic [BANKS-1:0]   engine_hit;
+  logic [BANKS-1:0]   merge_hit;
+  logic [7:0]         engine_addr [BANKS];
+  logic [7:0]         merge_addr [BANKS];
+  logic               merge_we [BANKS];
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       bank_sources[b] = {hit_wk[b], hit_ks[b], hit_vector_wr[b], hit_vector_rd[b],
                          hit_beat[b], hit_partial[b], hit_shared[b], hit_row[b]};
-      bank_ce[b] = |bank_sources[b];
-      bank_we[b] = hit_beat[b] | hit_vector_wr[b] | (hit_ks[b] & ks_we) | (hit_wk[b] & wk_we);
-      bank_addr[b] = ({8{hit_row[b]}}       & fetch_row_addr)
-                   | ({8{hit_shared[b]}}    & fetch_shared_addr)
-                   | ({8{hit_partial[b]}}   & fetch_partial_addr)
-                   | ({8{hit_beat[b]}}      & beat_addr)
-                   | ({8{hit_vector_rd[b]}} & vector_rd_addr)
-                   | ({8{hit_vector_wr[b]}} & vector_wr_addr)
-                   | ({8{hit_ks[b]}}        & ks_addr)
-                   | ({8{hit_wk[b]}}        & wk_addr);
+      engine_hit[b] = hit_row[b] | hit_shared[b] | hit_partial[b] | hit_beat[b]
+                    | hit_vector_rd[b] | hit_vector_wr[b];
+      merge_hit[b]  = hit_ks[b] | hit_wk[b];
+      engine_addr[b] = ({8{hit_row[b]}}       & fetch_row_addr)
+                     | ({8{hit_shared[b]}}    & fetch_shared_addr)
+                     | ({8{hit_partial[b]}}   & fetch_partial_addr)
+                     | ({8{hit_beat[b]}}      & beat_addr)
+                     | ({8{hit_vector_rd[b]}} & vector_rd_addr)
+                     | ({8{hit_vector_wr[b]}} & vector_wr_addr);
+      if (b >= BANK_KS && b < BANK_W) begin
+        merge_addr[b] = ks_addr;
+        merge_we[b]   = ks_we;
+      end else if (b < 12) begin
+        merge_addr[b] = wk_addr;
+        merge_we[b]   = wk_we;
+      end else begin
+        merge_addr[b] = '0;
+        merge_we[b]   = 1'b0;
+      end
+      bank_ce[b] = engine_hit[b] | merge_hit[b];
+      if (engine_hit[b]) begin
+        bank_we[b]   = hit_beat[b] | hit_vector_wr[b];
+        bank_addr[b] = engine_addr[b];
+      end else begin
+        bank_we[b]   = merge_we[b];
+        bank_addr[b] = merge_addr[b];
+      end
     end
   end
 
@@ -176,6 +200,8 @@ module vte_tile_mem
   logic [127:0]     bus_data_q [BUSES];
   logic [2:0]       bus_writers [BUSES];
 
+  // Only the engine's writers select the data, and the merge unit's data is
+  // the default, since a bus register loads only for a writer.
   always_comb begin
     for (int s = 0; s < 2; s++) begin
       for (int q = 0; q < 2; q++) begin
@@ -188,9 +214,13 @@ module vte_tile_mem
         merge_write  = wk_we & (|hit_wk[6*s + 3*q +: 3]);
         bus_writers[bus] = {merge_write, vector_write, beat_write};
         bus_load[bus]    = beat_write | vector_write | merge_write;
-        bus_data_d[bus]  = ({128{beat_write}} & beat_data)
-                         | ({128{vector_write}} & vector_wdata[q])
-                         | ({128{merge_write}} & wk_wdata);
+        if (vector_write) begin
+          bus_data_d[bus] = vector_wdata[q];
+        end else if (beat_write) begin
+          bus_data_d[bus] = beat_data;
+        end else begin
+          bus_data_d[bus] = wk_wdata;
+        end
       end
     end
     for (int q = 0; q < 2; q++) begin
@@ -204,8 +234,7 @@ module vte_tile_mem
       merge_write  = ks_we & (|hit_ks[BANK_KS + 2*q +: 2]);
       bus_writers[6 + q] = {1'b0, merge_write, vector_write};
       bus_load[6 + q]    = vector_write | merge_write;
-      bus_data_d[6 + q]  = ({128{vector_write}} & vector_wdata[q])
-                         | ({128{merge_write}} & ks_wdata);
+      bus_data_d[6 + q]  = vector_write ? vector_wdata[q] : ks_wdata;
     end
     bus_writers[8] = {2'b00, |hit_beat[BANK_W +: 6]};
     bus_load[8]    = |hit_beat[BANK_W +: 6];
@@ -307,18 +336,29 @@ module vte_tile_mem
   // Read networks, registered once beside the banks
   // ------------------------------------------------------------------------
 
-  // Request fields are delayed to the cycle in which the bank registers hold
-  // the read data.
+  // Request fields are delayed to the cycle before the bank registers hold
+  // the read data, then decoded into one select per candidate bank.
   localparam int READ_DELAY = 3;
 
+  // Selects are kept once per row and half word to bound their fanout
+  localparam int HALVES    = 2;
+  localparam int HALF_BITS = 128 / HALVES;
+
+  // Candidate banks of the shared operand: K, V and the weights
+  localparam int SHARED_BANKS = 10;
+
+  function automatic int shared_candidate(input int index);
+    return index < 4 ? BANK_K + index : BANK_W + index - 4;
+  endfunction
+
   logic [1:0] row_valid     [READ_DELAY];
-  logic [3:0] row_code      [READ_DELAY];
+  logic [3:0] row_code      [READ_DELAY-1];
   logic       shared_valid  [READ_DELAY];
-  logic [4:0] shared_bank   [READ_DELAY];
+  logic [4:0] shared_bank   [READ_DELAY-1];
   logic [1:0] partial_valid [READ_DELAY];
-  logic [3:0] partial_code  [READ_DELAY];
+  logic [3:0] partial_code  [READ_DELAY-1];
   logic [1:0] vector_valid  [READ_DELAY];
-  logic [3:0] vector_code   [READ_DELAY];
+  logic [3:0] vector_code   [READ_DELAY-1];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -347,11 +387,38 @@ module vte_tile_mem
     shared_bank[0]  <= fetch_shared_bank;
     partial_code[0] <= fetch_partial_code;
     vector_code[0]  <= vector_rd_code;
-    for (int d = 1; d < READ_DELAY; d++) begin
+    for (int d = 1; d < READ_DELAY - 1; d++) begin
       row_code[d]     <= row_code[d-1];
       shared_bank[d]  <= shared_bank[d-1];
       partial_code[d] <= partial_code[d-1];
       vector_code[d]  <= vector_code[d-1];
+    end
+  end
+
+  // One-hot selects: row operands from the token sets and Q, K, V (codes
+  // 0-8), partial sums from the key-sum banks (codes 9-10), vector reads
+  // from the token sets (codes 0-5)
+  logic [8:0]              row_pick     [2][HALVES];
+  logic [1:0]              partial_pick [2][HALVES];
+  logic [5:0]              vector_pick  [2][HALVES];
+  logic [SHARED_BANKS-1:0] shared_pick  [HALVES];
+
+  always_ff @(posedge clk) begin
+    for (int h = 0; h < HALVES; h++) begin
+      for (int q = 0; q < 2; q++) begin
+        for (int code = 0; code < 9; code++) begin
+          row_pick[q][h][code] <= row_code[READ_DELAY-2] == 4'(code);
+        end
+        for (int code = 0; code < 2; code++) begin
+          partial_pick[q][h][code] <= partial_code[READ_DELAY-2] == 4'(CODE_KS + code);
+        end
+        for (int code = 0; code < 6; code++) begin
+          vector_pick[q][h][code] <= vector_code[READ_DELAY-2] == 4'(code);
+        end
+      end
+      for (int k = 0; k < SHARED_BANKS; k++) begin
+        shared_pick[h][k] <= shared_bank[READ_DELAY-2] == 5'(shared_candidate(k));
+      end
     end
   end
 
@@ -360,39 +427,32 @@ module vte_tile_mem
   logic [127:0] vector_select  [2];
   logic [127:0] shared_select;
 
-  // Each network selects among the banks that can reach it: row operands
-  // from the token sets and Q, K, V, partial sums from the key-sum banks,
-  // vector reads from the token sets, shared operands from weights, K and V
   always_comb begin
-    for (int q = 0; q < 2; q++) begin
-      row_select[q]     = '0;
-      partial_select[q] = '0;
-      vector_select[q]  = '0;
-      for (int code = 0; code < 9; code++) begin
-        if (row_code[READ_DELAY-1] == 4'(code)) begin
-          row_select[q] = row_select[q] | bank_rdata[pair_bank(4'(code), q[0])];
+    for (int h = 0; h < HALVES; h++) begin
+      for (int q = 0; q < 2; q++) begin
+        row_select[q][HALF_BITS*h +: HALF_BITS]     = '0;
+        partial_select[q][HALF_BITS*h +: HALF_BITS] = '0;
+        vector_select[q][HALF_BITS*h +: HALF_BITS]  = '0;
+        for (int code = 0; code < 9; code++) begin
+          row_select[q][HALF_BITS*h +: HALF_BITS] |=
+            {HALF_BITS{row_pick[q][h][code]}}
+            & bank_rdata[pair_bank(4'(code), q[0])][HALF_BITS*h +: HALF_BITS];
+        end
+        for (int code = 0; code < 2; code++) begin
+          partial_select[q][HALF_BITS*h +: HALF_BITS] |=
+            {HALF_BITS{partial_pick[q][h][code]}}
+            & bank_rdata[pair_bank(4'(CODE_KS + code), q[0])][HALF_BITS*h +: HALF_BITS];
+        end
+        for (int code = 0; code < 6; code++) begin
+          vector_select[q][HALF_BITS*h +: HALF_BITS] |=
+            {HALF_BITS{vector_pick[q][h][code]}}
+            & bank_rdata[pair_bank(4'(code), q[0])][HALF_BITS*h +: HALF_BITS];
         end
       end
-      for (int code = 9; code < 11; code++) begin
-        if (partial_code[READ_DELAY-1] == 4'(code)) begin
-          partial_select[q] = partial_select[q] | bank_rdata[pair_bank(4'(code), q[0])];
-        end
-      end
-      for (int code = 0; code < 6; code++) begin
-        if (vector_code[READ_DELAY-1] == 4'(code)) begin
-          vector_select[q] = vector_select[q] | bank_rdata[pair_bank(4'(code), q[0])];
-        end
-      end
-    end
-    shared_select = '0;
-    for (int bank = BANK_K; bank < BANK_KS; bank++) begin
-      if (shared_bank[READ_DELAY-1] == 5'(bank)) begin
-        shared_select = shared_select | bank_rdata[bank];
-      end
-    end
-    for (int bank = BANK_W; bank < BANKS; bank++) begin
-      if (shared_bank[READ_DELAY-1] == 5'(bank)) begin
-        shared_select = shared_select | bank_rdata[bank];
+      shared_select[HALF_BITS*h +: HALF_BITS] = '0;
+      for (int k = 0; k < SHARED_BANKS; k++) begin
+        shared_select[HALF_BITS*h +: HALF_BITS] |=
+          {HALF_BITS{shared_pick[h][k]}} & bank_rdata[shared_candidate(k)][HALF_BITS*h +: HALF_BITS];
       end
     end
   end

@@ -188,11 +188,38 @@ views:     tile-views
 images:    tile-image top-image
 check-floorplan: tile-check top-check
 
+# ----------------------------------------------------------- scan report --
+$(BUILD)/$(TILE)/reports/scan.rpt: $(BUILD)/$(TILE)/place/$(TILE).def scripts/scan_report.tcl
+	SCAN_DEF=$< SCAN_REPORT=$@.tmp openroad -exit scripts/scan_report.tcl > $@.log 2>&1
+	mv $@.tmp $@
+	mkdir -p build/dft && cp $@ build/dft/$(TILE).scan.rpt
+
+$(BUILD)/$(TOP)/reports/scan.rpt: $(BUILD)/$(TOP)/place/$(TOP).def $(BUILD)/$(TILE)/reports/scan.rpt \
+    $(TILE_ABSTRACT) $(TILE_TIMING) scripts/scan_report.tcl
+	SCAN_DEF=$< SCAN_REPORT=$@.tmp SCAN_TILE_REPORT=$(BUILD)/$(TILE)/reports/scan.rpt \
+	  SCAN_LEF=$(TILE_ABSTRACT) SCAN_LIB=$(TILE_TIMING) openroad -exit scripts/scan_report.tcl > $@.log 2>&1
+	mv $@.tmp $@
+
+scan-report: $(BUILD)/$(TILE)/reports/scan.rpt $(BUILD)/$(TOP)/reports/scan.rpt
+
+# -------------------------------------------------------------- testing --
+# Bench runs too long for the sign-off budget, in the four-state simulator
+long-runs:
+	tools/long_runs.sh $(BUILD)/long_runs tests/long_runs.txt
+
+# The layout part of continuous integration: every level as far as the
+# flow goes, with the project's own floorplan and scan checks.
+ci-flow: place scan-report
+
+ci:
+	scripts/ci.sh
+
 clean:
 	rm -rf $(BUILD)/$(TILE) $(BUILD)/$(TOP)
 
 FORCE:
 
 .PHONY: FORCE clean synth floorplan pdn place views images check-floorplan \
+        scan-report long-runs ci-flow ci \
         tile-synth tile-floorplan tile-pdn tile-place tile-views tile-image tile-check \
         top-synth top-floorplan top-pdn top-place top-image top-check

@@ -1,0 +1,55 @@
+#!/bin/bash
+# ==========================================================================
+# ci.sh
+# Checks run on every landing
+# ==========================================================================
+set -uo pipefail
+
+OUT=build/ci
+mkdir -p $OUT
+failed=()
+
+run() {
+  local name=$1
+  shift
+  echo "[ci] $name: $*"
+  if "$@" > $OUT/$name.log 2>&1; then
+    echo "[ci] $name: pass ($(tail -1 $OUT/$name.log))"
+  else
+    echo "[ci] $name: FAIL ($(tail -1 $OUT/$name.log))"
+    failed+=("$name")
+    return 1
+  fi
+}
+
+# ------------------------------------------------------ function, both --
+# The benches and mutants run beside the layout, four cores each.
+run vte_tile.function signoff run signoff/vte_tile.toml -j 4 \
+  --only lock,design,bench,mutants --out $OUT/vte_tile.function &
+tile_function=$!
+run vte_top.function signoff run signoff/vte_top.toml -j 4 \
+  --only lock,design,bench,mutants --out $OUT/vte_top.function &
+top_function=$!
+
+# ---------------------------------------------------------------- layout --
+run flow make -j 2 ci-flow
+
+# ------------------------------------------------ constraints and taps --
+run vte_tile.early signoff run signoff/vte_tile.toml -j 4 \
+  --early build/vte_tile/place/vte_tile.def --out $OUT/vte_tile.early
+run vte_top.early signoff run signoff/vte_top.toml -j 4 \
+  --early build/vte_top/place/vte_top.def --out $OUT/vte_top.early
+
+wait $tile_function || failed+=(vte_tile.function)
+wait $top_function || failed+=(vte_top.function)
+
+# ---------------------------------------------------------------- result --
+for log in $OUT/*.log; do
+  echo "==== $log"
+  tail -25 "$log"
+done
+if [ ${#failed[@]} -ne 0 ]; then
+  echo "CI FAIL: ${failed[*]}"
+  exit 1
+fi
+echo "CI PASS"

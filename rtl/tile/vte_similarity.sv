@@ -442,7 +442,14 @@ module vte_similarity (
         write_pending <= 1'b0;
         done          <= write_final;
       end else if (result_valid) begin
-        term_word[16*result_column[2:0] +: 16] <= result;
+        // Constant slices: a variable part-select on the left reaches the
+        // mutation check's netlist as a negative shift, which the
+        // simulator evaluates as a shift by zero
+        for (int c = 0; c < 8; c++) begin
+          if (result_column[2:0] == 3'(c)) begin
+            term_word[16 * c +: 16] <= result;
+          end
+        end
         if (result_row_end) begin
           result_column <= '0;
           result_row    <= result_row + 1'b1;

@@ -224,16 +224,29 @@ module vte_vector_unit
     .gated_clk   (gather_clk)
   );
 
+  // Every slice written here has a constant index. A variable part-select
+  // on the left reaches the mutation check's netlist as a shift by a
+  // negative amount, which the simulator evaluates as a shift by zero.
   always_ff @(posedge gather_clk) begin
     for (int r = 0; r < 2; r++) begin
       if (sum_valid) begin
-        for (int l = 0; l < LANES; l++) begin
-          gather[r][(32'(sum_result_tag.position[1:0]) * LANES + l) * 8 +: 8] <= sum_byte[r][l];
+        for (int b = 0; b < 16; b++) begin
+          if (32'(sum_result_tag.position[1:0]) == b / LANES) begin
+            gather[r][8 * b +: 8] <= sum_byte[r][b % LANES];
+          end
         end
       end else if (r2_tag.kind == KIND_PARTIAL) begin
-        gather[r][r2_tag.position[1:0] * 32 +: 32] <= r2_value[r];
+        for (int w = 0; w < 4; w++) begin
+          if (r2_tag.position[1:0] == 2'(w)) begin
+            gather[r][32 * w +: 32] <= r2_value[r];
+          end
+        end
       end else begin
-        gather[r][r2_tag.position[3:0] * 8 +: 8] <= result_byte[r];
+        for (int b = 0; b < 16; b++) begin
+          if (r2_tag.position[3:0] == 4'(b)) begin
+            gather[r][8 * b +: 8] <= result_byte[r];
+          end
+        end
       end
     end
   end
@@ -799,10 +812,12 @@ module vte_vector_unit
     .gated_clk   (norm_out_clk)
   );
 
+  // Constant slices, as in the gather registers
   always_ff @(posedge norm_out_clk) begin
-    for (int l = 0; l < NORM_LANES; l++) begin
-      norm_word_out[8 * (NORM_LANES * element_sub[NORM_STAGES-1] + l) +: 8]
-        <= saturate8((36'(shifted[l]) + 36'sd1) >>> 1);
+    for (int b = 0; b < 16; b++) begin
+      if (32'(element_sub[NORM_STAGES-1]) == b / NORM_LANES) begin
+        norm_word_out[8 * b +: 8] <= saturate8((36'(shifted[b % NORM_LANES]) + 36'sd1) >>> 1);
+      end
     end
     norm_write_word <= element_word[NORM_STAGES-1];
   end

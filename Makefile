@@ -223,3 +223,6 @@ FORCE:
         scan-report long-runs ci-flow ci \
         tile-synth tile-floorplan tile-pdn tile-place tile-views tile-image tile-check \
         top-synth top-floorplan top-pdn top-place top-image top-check
+
+# ---------------------------------------------------------------- checks --
+include scripts/checks.mk

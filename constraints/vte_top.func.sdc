@@ -21,13 +21,16 @@ source [file join [file dirname [info script]] vte_top.common.sdc]
 functional_port_delays [at_mean_arrival clk] [at_mean_arrival reg_clk]
 
 # ---------------------------------------------------------------- resets --
-# rst_n is asserted asynchronously, so its paths into the synchronizers and
-# the ready and valid gates are bounded rather than clocked. One core
-# period from the pin leaves wgt_tready, tok_tready and res_tvalid their
-# own port budget inside it, so the stream partner sees the drop by its
-# next edge.
+# rst_n is asserted asynchronously, so its paths into the synchronizers
+# are bounded rather than clocked, by one core period.
 set_max_delay 740 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
+
+# The ready and valid gates sit at the west and east edges, some 760 um of
+# wire from the rst_n pin at the north centre, which one period cannot
+# cover with the partners' port budgets. They get two periods, budgets
+# included, and the interface specification states that window.
+set_max_delay 1480 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {wgt_tready tok_tready res_tvalid}]
 
 # rst_n also clears the register port's copy of the core reset at once, so
 # reg_ack falls without a reg_clk edge. The host samples it on reg_clk, so

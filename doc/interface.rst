@@ -171,7 +171,10 @@ Reset                  Effect
 ``rst_n`` low          Tiles, buses and core registers return to their reset
                        values, and the weight order restarts at slice 0.
                        ``wgt_tready``, ``tok_tready`` and ``res_tvalid``
-                       fall at once, without waiting for a clock edge.
+                       fall without waiting for a clock edge, within
+                       1.48 ns of ``rst_n`` with the port budgets included.
+                       A beat taken inside that window is discarded by the
+                       reset like any data in flight.
                        ``reg_ack`` stays low, and a request is held until the
                        reset ends and then served.
 ``reg_rst_n`` low      The handshake logic in the ``reg_clk`` domain returns

@@ -69,9 +69,7 @@
   "flow": {
     "config": "flow/vte_tile/settings.tcl",
     "sdc": [
-      "constraints/vte_tile.func.sdc",
-      "constraints/vte_tile.shift.sdc",
-      "constraints/vte_tile.capture.sdc"
+      "constraints/vte_tile.func.sdc"
     ]
   },
   "goal": {

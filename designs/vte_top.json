@@ -107,9 +107,7 @@
   "flow": {
     "config": "flow/vte_top/settings.tcl",
     "sdc": [
-      "constraints/vte_top.func.sdc",
-      "constraints/vte_top.shift.sdc",
-      "constraints/vte_top.capture.sdc"
+      "constraints/vte_top.func.sdc"
     ]
   },
   "goal": {

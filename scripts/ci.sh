@@ -36,10 +36,14 @@ run flow make -j 2 ci-flow
 
 # ------------------------------------------------ constraints and taps --
 run vte_tile.early signoff run signoff/vte_tile.toml -j 4 \
-  --early build/vte_tile/place/vte_tile.def --out $OUT/vte_tile.early
-run vte_top.early signoff run signoff/vte_top.toml -j 4 \
-  --early build/vte_top/place/vte_top.def --out $OUT/vte_top.early
+  --early build/vte_tile/place/vte_tile.def --out $OUT/vte_tile.early &
+tile_early=$!
+run vte_top.early signoff run signoff/vte_top.toml -j 2 \
+  --early build/vte_top/place/vte_top.def --out $OUT/vte_top.early &
+top_early=$!
 
+wait $tile_early || failed+=(vte_tile.early)
+wait $top_early || failed+=(vte_top.early)
 wait $tile_function || failed+=(vte_tile.function)
 wait $top_function || failed+=(vte_top.function)
 

@@ -21,3 +21,6 @@ SYNTH_SCRIPT := tools/synth.tcl
 # ----------------------------------------------------------------- layout --
 # $(call run_layout,SCRIPT,LOG): one stage script in a fresh session.
 run_layout = laypnr -exit $(1) > $(2) 2>&1
+
+# Options of the layout tool that OpenROAD lacks, sourced by the stages
+LAYOUT_OPTIONS := tools/layout_options.tcl

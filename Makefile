@@ -17,7 +17,8 @@ include tools/tools.mk
 KIT        := $(FLOW_HOME)/platforms/asap7
 KIT_LIB    := $(KIT)/lib/NLDM
 TECH_LEF   := $(KIT)/lef/asap7_tech_1x_201209.lef
-CELL_LEF   := $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+CELL_LEF   := $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+              $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 SRAM_LEF   := $(KIT)/lef/fakeram_256x128.lef $(KIT)/lef/fakeram7_128x64.lef
 SRAM_LIB   := $(KIT_LIB)/fakeram_256x128.lib $(KIT_LIB)/fakeram7_128x64.lib
 KIT_RC     := $(KIT)/setRC.tcl
@@ -33,6 +34,12 @@ cell_lib = $(foreach vt,$(2),$(addprefix $(KIT_LIB)/asap7sc7p5t_,$(call cell_gro
 SLOW_LIB    := $(call cell_lib,SS,LVT RVT)
 FAST_LIB    := $(call cell_lib,FF,LVT RVT)
 TYPICAL_LIB := $(call cell_lib,TT,LVT RVT)
+
+# Layout adds SLVT, which only timing repair may take.
+LAYOUT_VT          := LVT RVT SLVT
+LAYOUT_SLOW_LIB    := $(call cell_lib,SS,$(LAYOUT_VT))
+LAYOUT_FAST_LIB    := $(call cell_lib,FF,$(LAYOUT_VT))
+LAYOUT_TYPICAL_LIB := $(call cell_lib,TT,$(LAYOUT_VT))
 
 # DFFHQx4 and DFFLQx4 have no scan twin, and scan flops come in by layout.
 SYNTH_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4*
@@ -58,6 +65,7 @@ CONSTRAINTS  := $(wildcard constraints/*.sdc)
 TILE_VIEWS := $(BUILD)/$(TILE)/views
 TILE_ABSTRACT := $(TILE_VIEWS)/$(TILE).lef
 TILE_TIMING   := $(TILE_VIEWS)/$(TILE)_slow.lib
+TILE_TIMING_FAST := $(TILE_VIEWS)/$(TILE)_fast.lib
 
 vte_tile_BLACKBOX  :=
 vte_top_BLACKBOX   := $(TILE)
@@ -65,10 +73,12 @@ vte_tile_SYNTH_LIB := $(SLOW_LIB) $(SRAM_LIB)
 vte_top_SYNTH_LIB  := $(SLOW_LIB) $(SRAM_LIB) $(TILE_TIMING)
 vte_tile_MACRO_LEF := $(SRAM_LEF)
 vte_top_MACRO_LEF  := $(SRAM_LEF) $(TILE_ABSTRACT)
-vte_tile_LIBERTY   := $(SLOW_LIB) $(SRAM_LIB)
-vte_top_LIBERTY    := $(SLOW_LIB) $(SRAM_LIB) $(TILE_TIMING)
+vte_tile_LIBERTY   := $(LAYOUT_SLOW_LIB) $(SRAM_LIB)
+vte_top_LIBERTY    := $(LAYOUT_SLOW_LIB) $(SRAM_LIB) $(TILE_TIMING)
+vte_tile_FAST_LIBERTY := $(LAYOUT_FAST_LIB) $(SRAM_LIB)
+vte_top_FAST_LIBERTY  := $(LAYOUT_FAST_LIB) $(SRAM_LIB) $(TILE_TIMING_FAST)
 
-FLOW_COMMON = flow/lib.tcl flow/$(1)/settings.tcl tools/tools.mk
+FLOW_COMMON = flow/lib.tcl flow/$(1)/settings.tcl tools/tools.mk $(LAYOUT_OPTIONS)
 SCAN_SWAP   := flow/scan_swap.tcl
 SCAN_STITCH := flow/scan_stitch.tcl
 
@@ -95,8 +105,8 @@ endef
 layout_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) \
   NETLIST=$(BUILD)/$(1)/synth/$(1).v SDC=$($(1)_SDC) \
   TECH_LEF="$(TECH_LEF)" CELL_LEF="$(CELL_LEF)" MACRO_LEF="$($(1)_MACRO_LEF)" \
-  LIBERTY="$($(1)_LIBERTY)" KIT_RC=$(KIT_RC) KIT_TRACKS=$(KIT_TRACKS) \
-  DONT_USE='$(LAYOUT_DONT_USE)'
+  LIBERTY="$($(1)_LIBERTY)" FAST_LIBERTY="$($(1)_FAST_LIBERTY)" KIT_RC=$(KIT_RC) KIT_TRACKS=$(KIT_TRACKS) \
+  DONT_USE='$(LAYOUT_DONT_USE)' LAYOUT_OPTIONS=$(LAYOUT_OPTIONS)
 
 # -------------------------------------------------------------- synthesis --
 define synth_rules
@@ -114,8 +124,8 @@ endef
 # ----------------------------------------------------------------- layout --
 # $(call layout_rules,LEVEL,STAGE,PREVIOUS,EXTRA_INPUTS)
 define layout_rules
-$(BUILD)/$(1)/$(2)/inputs.sha: FORCE $(3) $(filter $(BUILD)/%,$(4) $($(1)_MACRO_LEF) $($(1)_LIBERTY))
-	$$(call write_stamp,$$@,$(3) $(4) flow/$(2).tcl $(call FLOW_COMMON,$(1)) $($(1)_SDC) $(CONSTRAINTS) $(TECH_LEF) $(CELL_LEF) $($(1)_MACRO_LEF) $($(1)_LIBERTY),$(call layout_env,$(1)))
+$(BUILD)/$(1)/$(2)/inputs.sha: FORCE $(3) $(filter $(BUILD)/%,$(4) $($(1)_MACRO_LEF) $($(1)_LIBERTY) $($(1)_FAST_LIBERTY))
+	$$(call write_stamp,$$@,$(3) $(4) flow/$(2).tcl $(call FLOW_COMMON,$(1)) $($(1)_SDC) $(CONSTRAINTS) $(TECH_LEF) $(CELL_LEF) $($(1)_MACRO_LEF) $($(1)_LIBERTY) $($(1)_FAST_LIBERTY),$(call layout_env,$(1)))
 
 $(BUILD)/$(1)/$(2)/$(1).odb: $(BUILD)/$(1)/$(2)/inputs.sha
 	$$(call timed,$(1),$(2),$(call layout_env,$(1)) $$(call run_layout,flow/$(2).tcl,$(BUILD)/$(1)/logs/$(2).log))
@@ -132,14 +142,14 @@ $(foreach level,$(TILE) $(TOP), \
 # Each corner's timing view is written in a session of its own, because a
 # session with several corners loaded mixes their clock-to-output delays.
 $(TILE_VIEWS)/inputs.sha: FORCE $(BUILD)/$(TILE)/place/$(TILE).odb
-	$(call write_stamp,$@,$(BUILD)/$(TILE)/place/$(TILE).odb flow/views.tcl $(call FLOW_COMMON,$(TILE)) $(vte_tile_SDC) $(CONSTRAINTS) $(SLOW_LIB) $(FAST_LIB) $(TYPICAL_LIB) $(SRAM_LIB),$(call layout_env,$(TILE)))
+	$(call write_stamp,$@,$(BUILD)/$(TILE)/place/$(TILE).odb flow/views.tcl $(call FLOW_COMMON,$(TILE)) $(vte_tile_SDC) $(CONSTRAINTS) $(LAYOUT_SLOW_LIB) $(LAYOUT_FAST_LIB) $(LAYOUT_TYPICAL_LIB) $(SRAM_LIB),$(call layout_env,$(TILE)))
 
-$(TILE_ABSTRACT) $(TILE_TIMING) &: $(TILE_VIEWS)/inputs.sha
-	$(call timed,$(TILE),views_slow,$(call layout_env,$(TILE)) CORNER=slow \
+$(TILE_ABSTRACT) $(TILE_TIMING) $(TILE_TIMING_FAST) &: $(TILE_VIEWS)/inputs.sha
+	$(call timed,$(TILE),views_slow,$(call layout_env,$(TILE)) CORNER=slow FAST_LIBERTY= \
 	  $(call run_layout,flow/views.tcl,$(BUILD)/$(TILE)/logs/views_slow.log))
-	$(call timed,$(TILE),views_fast,$(call layout_env,$(TILE)) CORNER=fast LIBERTY="$(FAST_LIB) $(SRAM_LIB)" \
+	$(call timed,$(TILE),views_fast,$(call layout_env,$(TILE)) CORNER=fast LIBERTY="$(LAYOUT_FAST_LIB) $(SRAM_LIB)" FAST_LIBERTY= \
 	  $(call run_layout,flow/views.tcl,$(BUILD)/$(TILE)/logs/views_fast.log))
-	$(call timed,$(TILE),views_typical,$(call layout_env,$(TILE)) CORNER=typical LIBERTY="$(TYPICAL_LIB) $(SRAM_LIB)" \
+	$(call timed,$(TILE),views_typical,$(call layout_env,$(TILE)) CORNER=typical LIBERTY="$(LAYOUT_TYPICAL_LIB) $(SRAM_LIB)" FAST_LIBERTY= \
 	  $(call run_layout,flow/views.tcl,$(BUILD)/$(TILE)/logs/views_typical.log))
 
 # --------------------------------------------------------------- pictures --

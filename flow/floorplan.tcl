@@ -75,16 +75,17 @@ if {$level eq "vte_tile"} {
   set width   [expr {$row_banks * $bank_width + $pairs * $channel}]
   set height  [expr {$core_area / $width}]
   set height  [expr {max($height, 2 * $bank_height + $central_band_min)}]
-  set height  [expr {ceil($height / $row_height - 1e-9) * $row_height}]
+  set height  [expr {ceil($height / $macro_grid - 1e-9) * $macro_grid}]
 
   initialize_floorplan -die_area "0 0 $width $height" -core_area "0 0 $width $height" -site $site_name
   source $::env(KIT_TRACKS)
 
   # ----------------------------------------------------------- macros --
   # Each pair faces its pin channel: the west bank mirrored, the east one
-  # upright. The rows are flush with the core's north and south edges.
+  # upright. The rows are flush with the core's north and south edges, and
+  # every macro stands on the pin track grid, so its M4 pins lie on tracks.
   set pair_pitch [expr {2 * $bank_width + $channel}]
-  set north_y    [snap [expr {$height - $bank_height}] $row_height]
+  set north_y    [snap [expr {$height - $bank_height}] $pin_track_pitch]
   set mouths {}
   for {set pair 0} {$pair < $pairs} {incr pair} {
     set west_x [expr {$pair * $pair_pitch}]
@@ -97,7 +98,7 @@ if {$level eq "vte_tile"} {
   }
 
   # The small SRAM closes the east end of the central band, pins west.
-  set small_y [snap [expr {($height - $small_height) / 2}] $row_height]
+  set small_y [snap [expr {($height - $small_height) / 2}] $pin_track_pitch]
   foreach inst [macros_of $small_master] {
     place_fixed $inst [expr {$width - $small_width}] $small_y R0
   }
@@ -141,8 +142,9 @@ if {$level eq "vte_top"} {
   # upright, the south row mirrored about the x axis.
   set south_y [snap $south_strip $row_height]
   set north_y [snap [expr {$south_strip + $tile_height + $spine_channel}] $row_height]
+  set tile_pitch [snap [expr {$tile_width + $channel}] $macro_grid]
   foreach column {0 1 2} {
-    set x [snap [expr {$west_strip + $column * ($tile_width + $channel)}] $site_width]
+    set x [expr {[snap $west_strip $macro_grid] + $column * $tile_pitch}]
     place_fixed [lindex $tiles $column]               $x $north_y R0
     place_fixed [lindex $tiles [expr {$column + 3}]]  $x $south_y MX
   }
@@ -178,6 +180,9 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 puts "taps placed: [place_row_taps $tap_master $tap_pitch]"
 
 # -------------------------------------------------------------- pins --
+if {$pin_min_distance ne "-"} {
+  lappend pin_options -min_distance $pin_min_distance
+}
 place_pins {*}$pin_options
 
 # ------------------------------------------------------------- scan --

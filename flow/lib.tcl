@@ -10,10 +10,33 @@ set_thread_count $::env(THREADS)
 
 source flow/$level/settings.tcl
 
+# Options that only the layout tool takes
+proc tool_cts_options {} {
+  return {}
+}
+proc tool_repair_design_options {} {
+  return {}
+}
+if {[info exists ::env(LAYOUT_OPTIONS)] && $::env(LAYOUT_OPTIONS) ne ""} {
+  source $::env(LAYOUT_OPTIONS)
+}
+
 # ----------------------------------------------------------------- loading --
+# With fast views given, the session times both corners, setup and hold
+# alike, so that hold is repaired where it is tightest.
 proc read_libraries {} {
-  foreach lib $::env(LIBERTY) {
-    read_liberty $lib
+  if {[info exists ::env(FAST_LIBERTY)] && $::env(FAST_LIBERTY) ne ""} {
+    define_corners slow fast
+    foreach lib $::env(LIBERTY) {
+      read_liberty -corner slow $lib
+    }
+    foreach lib $::env(FAST_LIBERTY) {
+      read_liberty -corner fast $lib
+    }
+  } else {
+    foreach lib $::env(LIBERTY) {
+      read_liberty $lib
+    }
   }
 }
 
@@ -41,6 +64,20 @@ proc read_timing_setup {} {
     set_layer_rc -layer $layer -resistance $resistance
   }
   set_dont_use $::env(DONT_USE)
+  set_dont_use [get_lib_cells $::repair_only_cells]
+}
+
+# SLVT cells are left to timing repair alone, where the level allows them.
+# The flow's own bar is set again after, since it covers some SLVT cells.
+proc free_repair_cells {} {
+  if {$::repair_uses_slvt} {
+    unset_dont_use [get_lib_cells $::repair_only_cells]
+    set_dont_use $::env(DONT_USE)
+  }
+}
+
+proc bar_repair_cells {} {
+  set_dont_use [get_lib_cells $::repair_only_cells]
 }
 
 # ------------------------------------------------------------------ saving --
@@ -146,3 +183,64 @@ proc report_utilization {file} {
   puts $out [format "%-18s %12.1f" utilization_pct [expr {100.0 * ($cells + $macros) / $core_area}]]
   close $out
 }
+
+# ----------------------------------------------------------------- summary --
+# One line a figure, name and value, for the run tables. Times are in ps
+# and areas in um2. Extra figures of a stage come in as a dict.
+proc cell_figures {} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set cells 0
+  set area  0.0
+  set slvt  0
+  set hold_area 0.0
+  set macros 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set size [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+      set macros [expr {$macros + $size}]
+      continue
+    }
+    if {[$master getType] ne "CORE"} {
+      continue
+    }
+    incr cells
+    set area [expr {$area + $size}]
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
+    if {[regexp {^hold[0-9]+$} [$inst getName]] || [regexp {^HB[0-9]} [$master getName]]} {
+      set hold_area [expr {$hold_area + $size}]
+    }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+  return [dict create \
+    cells                $cells \
+    cell_area_um2        [format %.1f $area] \
+    utilization_pct      [format %.1f [expr {100.0 * ($area + $macros) / $core_area}]] \
+    slvt_pct             [format %.1f [expr {100.0 * $slvt / max($cells, 1)}]] \
+    hold_buffer_area_um2 [format %.1f $hold_area] \
+    hold_buffer_pct      [format %.2f [expr {100.0 * $hold_area / max($area, 1e-9)}]]]
+}
+
+proc write_summary {stage {extra {}}} {
+  set figures [dict create stage $stage]
+  foreach scene [sta::scenes] {
+    set corner [$scene name]
+    foreach {check min_max} {setup max hold min} {
+      set worst [sta::worst_slack_scene $scene $min_max]
+      set total [sta::total_negative_slack_scene_cmd $scene $min_max]
+      dict set figures ${check}_wns_${corner}_ps [format %.1f [expr {min(0.0, $worst) * 1e12}]]
+      dict set figures ${check}_tns_${corner}_ps [format %.1f [expr {$total * 1e12}]]
+    }
+  }
+  set figures [dict merge $figures [cell_figures] $extra]
+  set out [open [report_file $stage.summary] w]
+  dict for {name value} $figures {
+    puts $out [format "%-22s %s" $name $value]
+  }
+  close $out
+}
+

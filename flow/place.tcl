@@ -22,8 +22,14 @@ global_placement -timing_driven -skip_initial_place -density $place_density
 # Every port that switches gets a buffer of its own.
 buffer_ports
 
+# scan_en is held by case analysis, so its net is buffered only on request.
 estimate_parasitics -placement
-repair_design
+repair_design {*}[tool_repair_design_options]
+
+# ---------------------------------------------------------- timing repair --
+free_repair_cells
+repair_timing -setup
+bar_repair_cells
 
 detailed_placement
 check_placement -verbose
@@ -40,5 +46,6 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators \
   > [report_file place_electrical.rpt]
 report_utilization [report_file place_utilization.rpt]
 report_design_area
+write_summary place
 
 save_stage place

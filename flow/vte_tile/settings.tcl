@@ -13,6 +13,12 @@ set site_width       0.054
 set bank_master      fakeram_256x128
 set small_master     fakeram7_128x64
 set macro_halo       2.0
+
+# The SRAMs' M4 pins sit on the M4 track pitch from the macro's origin. The
+# core height is a whole number of rows and of these tracks, so the north
+# row can stay flush with the core's edge and keep its pins on tracks.
+set pin_track_pitch  0.048
+set macro_grid       2.160
 set central_band_min 30.0
 
 # Banks west to east, in face-to-face pairs. Each expression finds one pair,
@@ -44,9 +50,12 @@ set placement_regions {}
 set tap_master       TAPCELL_ASAP7_75t_L
 set tap_pitch        40.0
 
-# Pins enter through the mouths of the south row's pin channels.
+# Pins enter through the mouths of the south row's pin channels. Their
+# spacing spreads them over every mouth, since each channel also carries
+# the wires of its two SRAMs.
 set pin_hor_layer    M4
 set pin_ver_layer    M5
+set pin_min_distance 0.35
 
 # --------------------------------------------------------------------- pdn --
 # M5 straps run over the SRAMs and pick up their M4 rails. The M6 straps
@@ -75,4 +84,9 @@ set supply_layer_rc {}
 # ------------------------------------------------------------------- place --
 set signal_layers    M2-M6
 set clock_layers     M4-M6
-set place_density    0.60
+set place_density    0.50
+
+# Synthesis maps to LVT and RVT. SLVT is kept for timing repair.
+set repair_only_cells {*_ASAP7_75t_SL}
+set repair_uses_slvt  1
+

@@ -19,6 +19,10 @@ set west_strip       6.0
 set east_strip       6.0
 set macro_halo       1.0
 
+# Tiles stand on a whole number of sites and of M5 tracks, so that their
+# M5 pins lie on the top's tracks.
+set macro_grid       0.432
+
 # The clock controller stays at the middle of the spine. Only named cells
 # join a group, while the logic and repair buffers between them go free, so
 # a group is kept to a small cluster. A north-strip group for the register
@@ -37,6 +41,7 @@ set tap_pitch        40.0
 # span, and the scan pins take the rest of that edge.
 set pin_hor_layer    M4
 set pin_ver_layer    M5
+set pin_min_distance -
 #                side   ports                 span   width
 set pin_groups {
                  left   {wgt_* tok_*}         spine  120.0
@@ -83,3 +88,9 @@ set supply_layer_rc {M8 8.4e-3 M9 8.9e-3}
 set signal_layers    M2-M7
 set clock_layers     M4-M7
 set place_density    0.60
+
+# Synthesis maps to LVT and RVT. SLVT is kept for timing repair, which at
+# the top only buys speed on paths that wires dominate, so the top uses none.
+set repair_only_cells {*_ASAP7_75t_SL}
+set repair_uses_slvt  0
+

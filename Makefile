@@ -136,7 +136,8 @@ $(foreach level,$(TILE) $(TOP),$(eval $(call synth_rules,$(level))))
 $(foreach level,$(TILE) $(TOP), \
   $(eval $(call layout_rules,$(level),floorplan,$(BUILD)/$(level)/synth/$(level).v,$(SCAN_SWAP))) \
   $(eval $(call layout_rules,$(level),pdn,$(BUILD)/$(level)/floorplan/$(level).odb,)) \
-  $(eval $(call layout_rules,$(level),place,$(BUILD)/$(level)/pdn/$(level).odb,$(SCAN_STITCH))))
+  $(eval $(call layout_rules,$(level),place,$(BUILD)/$(level)/pdn/$(level).odb,$(SCAN_STITCH))) \
+  $(eval $(call layout_rules,$(level),cts,$(BUILD)/$(level)/place/$(level).odb,)))
 
 # ------------------------------------------------------------ tile views --
 # Each corner's timing view is written in a session of its own, because a
@@ -179,6 +180,7 @@ tile-synth:     $(BUILD)/$(TILE)/synth/$(TILE).v
 tile-floorplan: $(BUILD)/$(TILE)/floorplan/$(TILE).odb
 tile-pdn:       $(BUILD)/$(TILE)/pdn/$(TILE).odb
 tile-place:     $(BUILD)/$(TILE)/place/$(TILE).odb
+tile-cts:       $(BUILD)/$(TILE)/cts/$(TILE).odb
 tile-views:     $(TILE_ABSTRACT) $(TILE_TIMING)
 tile-image:     $(BUILD)/$(TILE)/$(TILE).png
 tile-check:     $(BUILD)/$(TILE)/reports/check_floorplan.rpt
@@ -187,6 +189,7 @@ top-synth:      $(BUILD)/$(TOP)/synth/$(TOP).v
 top-floorplan:  $(BUILD)/$(TOP)/floorplan/$(TOP).odb
 top-pdn:        $(BUILD)/$(TOP)/pdn/$(TOP).odb
 top-place:      $(BUILD)/$(TOP)/place/$(TOP).odb
+top-cts:        $(BUILD)/$(TOP)/cts/$(TOP).odb
 top-image:      $(BUILD)/$(TOP)/$(TOP).png
 top-check:      $(BUILD)/$(TOP)/reports/check_floorplan.rpt
 
@@ -194,6 +197,7 @@ synth:     tile-synth top-synth
 floorplan: tile-floorplan top-floorplan
 pdn:       tile-pdn top-pdn
 place:     tile-place top-place tile-check top-check
+cts:       tile-cts top-cts
 views:     tile-views
 images:    tile-image top-image
 check-floorplan: tile-check top-check
@@ -229,10 +233,10 @@ clean:
 
 FORCE:
 
-.PHONY: FORCE clean synth floorplan pdn place views images check-floorplan \
+.PHONY: FORCE clean synth floorplan pdn place cts views images check-floorplan \
         scan-report long-runs ci-flow ci \
-        tile-synth tile-floorplan tile-pdn tile-place tile-views tile-image tile-check \
-        top-synth top-floorplan top-pdn top-place top-image top-check
+        tile-synth tile-floorplan tile-pdn tile-place tile-cts tile-views tile-image tile-check \
+        top-synth top-floorplan top-pdn top-place top-cts top-image top-check
 
 # ---------------------------------------------------------------- checks --
 include scripts/checks.mk

@@ -90,3 +90,16 @@ set place_density    0.50
 set repair_only_cells {*_ASAP7_75t_SL}
 set repair_uses_slvt  1
 
+# --------------------------------------------------------------------- cts --
+set clock_buffers     BUFx12f_ASAP7_75t_L
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew    25
+
+# Each SRAM's clock gate moves this many tree buffers up from where the
+# tree builder balanced it, so that the macro leads the registers at its
+# pins by about 20 ps at FF.
+set sram_clock_lift   2
+
+# Hold inside the tile reads a few ps worse in flat timing at the top.
+set hold_margin       8
+

@@ -94,3 +94,9 @@ set place_density    0.60
 set repair_only_cells {*_ASAP7_75t_SL}
 set repair_uses_slvt  0
 
+# --------------------------------------------------------------------- cts --
+set clock_buffers     BUFx12f_ASAP7_75t_L
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew    25
+set hold_margin       5
+

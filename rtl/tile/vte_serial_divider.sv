@@ -4,29 +4,31 @@
 // ==========================================================================
 
 module vte_serial_divider #(
-  parameter int WIDTH = 32
+  parameter int WIDTH         = 32,
+  parameter int DIVISOR_WIDTH = WIDTH
 ) (
-  input  logic             clk,
-  input  logic             rst_n,
-  input  logic             start,
-  input  logic [WIDTH-1:0] dividend,
-  input  logic [WIDTH-1:0] divisor,
-  output logic             done,
-  output logic [WIDTH-1:0] quotient
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     start,
+  input  logic [WIDTH-1:0]         dividend,
+  input  logic [DIVISOR_WIDTH-1:0] divisor,
+  output logic                     done,
+  output logic [WIDTH-1:0]         quotient
 );
 
   localparam int COUNT_BITS = 6;
 
-  logic [COUNT_BITS-1:0] count;
-  logic                  busy;
-  logic [WIDTH:0]        remainder;
-  logic [WIDTH-1:0]      numerator;
-  logic [WIDTH-1:0]      denominator;
-  logic [WIDTH:0]        trial;
-  logic [WIDTH:0]        difference;
+  // The remainder stays below the divisor, so it needs the divisor's width
+  logic [COUNT_BITS-1:0]    count;
+  logic                     busy;
+  logic [DIVISOR_WIDTH-1:0] remainder;
+  logic [WIDTH-1:0]         numerator;
+  logic [DIVISOR_WIDTH-1:0] denominator;
+  logic [DIVISOR_WIDTH:0]   trial;
+  logic [DIVISOR_WIDTH+1:0] difference;
 
-  assign trial      = {remainder[WIDTH-1:0], numerator[WIDTH-1]};
-  assign difference = trial - {1'b0, denominator};
+  assign trial      = {remainder, numerator[WIDTH-1]};
+  assign difference = {1'b0, trial} - {2'b00, denominator};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -56,11 +58,11 @@ module vte_serial_divider #(
       numerator   <= dividend;
       denominator <= divisor;
     end else begin
-      numerator <= {numerator[WIDTH-2:0], ~difference[WIDTH]};
-      if (!difference[WIDTH]) begin
-        remainder <= difference;
+      numerator <= {numerator[WIDTH-2:0], ~difference[DIVISOR_WIDTH+1]};
+      if (!difference[DIVISOR_WIDTH+1]) begin
+        remainder <= difference[DIVISOR_WIDTH-1:0];
       end else begin
-        remainder <= trial;
+        remainder <= trial[DIVISOR_WIDTH-1:0];
       end
     end
   end

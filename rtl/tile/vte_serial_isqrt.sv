@@ -22,11 +22,14 @@ module vte_serial_isqrt #(
   logic [ROOT_BITS+1:0]   remainder;
   logic [ROOT_BITS+1:0]   trial;
   logic [ROOT_BITS+1:0]   candidate;
-  logic [ROOT_BITS+1:0]   difference;
+  logic [ROOT_BITS+2:0]   difference;
+  logic                   fits;
 
+  // The borrow of one subtraction decides the bit
   assign trial      = {remainder[ROOT_BITS-1:0], radicand[2*ROOT_BITS-1 -: 2]};
   assign candidate  = {root, 2'b01};
-  assign difference = trial - candidate;
+  assign difference = {1'b0, trial} - {1'b0, candidate};
+  assign fits       = !difference[ROOT_BITS+2];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -56,8 +59,8 @@ module vte_serial_isqrt #(
       root      <= '0;
     end else begin
       radicand <= {radicand[2*ROOT_BITS-3:0], 2'b00};
-      if (trial >= candidate) begin
-        remainder <= difference;
+      if (fits) begin
+        remainder <= difference[ROOT_BITS+1:0];
         root      <= {root[ROOT_BITS-2:0], 1'b1};
       end else begin
         remainder <= trial;

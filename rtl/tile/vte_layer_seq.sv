@@ -24,19 +24,22 @@ module vte_layer_seq
   output logic                 stream_owns_im,
 
   // Token and weight beats
-  output logic                 beat_we,
-  output logic [4:0]           beat_bank,
-  output logic [7:0]           beat_addr,
+  output logic [BANKS-1:0]     beat_banks,
+  output logic [7:0]           beat_token_addr,
+  output logic [7:0]           beat_weight_addr,
 
   // Operand fetch
   output logic [1:0]           fetch_row_ce,
   output logic [3:0]           fetch_row_code,
+  output logic [BANKS-1:0]     fetch_row_banks,
   output logic [7:0]           fetch_row_addr,
   output logic                 fetch_shared_ce,
   output logic [4:0]           fetch_shared_bank,
+  output logic [BANKS-1:0]     fetch_shared_banks,
   output logic [7:0]           fetch_shared_addr,
   output logic [1:0]           fetch_partial_ce,
   output logic [3:0]           fetch_partial_code,
+  output logic [BANKS-1:0]     fetch_partial_banks,
   output logic [7:0]           fetch_partial_addr,
 
   // MAC control, aligned with the operand registers
@@ -104,6 +107,7 @@ module vte_layer_seq
     ST_SUM,
     ST_MERGE,
     ST_COPY,
+    ST_SIZES,
     ST_GROUPS,
     ST_NORM2,
     ST_DRAIN
@@ -155,9 +159,24 @@ module vte_layer_seq
 
   logic       fill_buffer;
   logic [9:0] fill_beat;
+  logic       fill_buffer_next;
+  logic [9:0] fill_beat_next;
   logic [1:0] buffer_full;
   logic       use_buffer;
   logic       release_buffer;
+
+  always_comb begin
+    fill_buffer_next = fill_buffer;
+    fill_beat_next   = fill_beat;
+    if (wgt_valid) begin
+      if (fill_beat == 10'(SLICE_BEATS - 1)) begin
+        fill_beat_next   = '0;
+        fill_buffer_next = ~fill_buffer;
+      end else begin
+        fill_beat_next = fill_beat + 10'd1;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -167,15 +186,9 @@ module vte_layer_seq
       use_buffer  <= 1'b0;
       wgt_credit  <= 1'b0;
     end else begin
-      wgt_credit <= release_buffer;
-      if (wgt_valid) begin
-        if (fill_beat == 10'(SLICE_BEATS - 1)) begin
-          fill_beat <= '0;
-          fill_buffer <= ~fill_buffer;
-        end else begin
-          fill_beat <= fill_beat + 10'd1;
-        end
-      end
+      wgt_credit  <= release_buffer;
+      fill_buffer <= fill_buffer_next;
+      fill_beat   <= fill_beat_next;
       for (int b = 0; b < 2; b++) begin
         if (wgt_valid && fill_beat == 10'(SLICE_BEATS - 1) && fill_buffer == b[0]) begin
           buffer_full[b] <= 1'b1;
@@ -202,44 +215,63 @@ module vte_layer_seq
   // Token load
   // ------------------------------------------------------------------------
 
-  logic [6:0] load_token;
-  logic [3:0] load_word;
-  logic       token_write;
+  logic [6:0]       load_token;
+  logic [3:0]       load_word;
+  logic [6:0]       load_token_next;
+  logic [3:0]       load_word_next;
+  logic             token_write;
+  logic [11:0]      token_banks;
+  logic [7:0]       token_addr;
+  logic [5:0]       weight_banks;
 
   assign token_write = tok_valid & ~sts_busy;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      load_token <= '0;
-      load_word  <= '0;
-    end else if (state == ST_IDLE && cfg_valid) begin
-      load_token <= '0;
-      load_word  <= '0;
+  always_comb begin
+    load_token_next = load_token;
+    load_word_next  = load_word;
+    if (state == ST_IDLE && cfg_valid) begin
+      load_token_next = '0;
+      load_word_next  = '0;
     end else if (token_write) begin
       if (tok_last) begin
-        load_token <= '0;
-        load_word  <= '0;
+        load_token_next = '0;
+        load_word_next  = '0;
       end else if (load_word == 4'd11) begin
-        load_word  <= '0;
-        load_token <= load_token + 7'd1;
+        load_word_next  = '0;
+        load_token_next = load_token + 7'd1;
       end else begin
-        load_word <= load_word + 4'd1;
+        load_word_next = load_word + 4'd1;
       end
     end
   end
 
-  // Beat writes: a weight beat goes to the filling buffer, a token beat to
-  // the residual set
-  always_comb begin
-    beat_we = wgt_valid | token_write;
-    if (wgt_valid) begin
-      beat_bank = 5'(BANK_W) + (fill_buffer ? 5'd3 : 5'd0) + 5'(fill_beat[9:8]);
-      beat_addr = fill_beat[7:0];
+  // The banks and address of the next beats are decoded from the counters'
+  // next values, so a beat write starts from registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      load_token   <= '0;
+      load_word    <= '0;
+      token_banks  <= '0;
+      token_addr   <= '0;
+      weight_banks <= '0;
     end else begin
-      beat_bank = (residual_set ? 5'd6 : 5'd0) + (load_token[0] ? 5'd3 : 5'd0)
-                + 5'(load_word % 4'd3);
-      beat_addr = {load_token[6:1], 2'b00} + 8'(load_word / 4'd3);
+      load_token   <= load_token_next;
+      load_word    <= load_word_next;
+      token_banks  <= 12'(1) << ((residual_set ? 4'd6 : 4'd0) + (load_token_next[0] ? 4'd3 : 4'd0)
+                                 + 4'(load_word_next % 4'd3));
+      token_addr   <= {load_token_next[6:1], 2'b00} + 8'(load_word_next / 4'd3);
+      weight_banks <= 6'(1) << ((fill_buffer_next ? 3'd3 : 3'd0) + 3'(fill_beat_next[9:8]));
     end
+  end
+
+  // Beat writes: a weight beat goes to the filling buffer, a token beat to
+  // the residual set. The two never come in one cycle.
+  always_comb begin
+    beat_banks                = '0;
+    beat_banks[11:0]          = token_write ? token_banks : 12'd0;
+    beat_banks[BANK_W +: 6]   = wgt_valid ? weight_banks : 6'd0;
+    beat_token_addr           = token_addr;
+    beat_weight_addr          = fill_beat[7:0];
   end
 
   // ------------------------------------------------------------------------
@@ -492,35 +524,74 @@ module vte_layer_seq
     endcase
   end
 
-  // Fetch registers
+  // Fetch registers in two stages: the request of the count, then the
+  // request with its banks decoded, so the bank multiplexers start from
+  // registers
+  logic [1:0] early_row_ce;
+  logic [3:0] early_row_code;
+  logic [7:0] early_row_addr;
+  logic       early_shared_ce;
+  logic [4:0] early_shared_bank;
+  logic [7:0] early_shared_addr;
+  logic [1:0] early_partial_ce;
+  logic [3:0] early_partial_code;
+  logic [7:0] early_partial_addr;
+
+  function automatic logic [BANKS-1:0] pair_banks(input logic [1:0] ce, input logic [3:0] code);
+    logic [BANKS-1:0] banks;
+    for (int b = 0; b < BANKS; b++) begin
+      banks[b] = (ce[0] && pair_bank(code, 1'b0) == 5'(b)) || (ce[1] && pair_bank(code, 1'b1) == 5'(b));
+    end
+    return banks;
+  endfunction
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fetch_row_ce     <= '0;
-      fetch_shared_ce  <= 1'b0;
-      fetch_partial_ce <= '0;
+      early_row_ce        <= '0;
+      early_shared_ce     <= 1'b0;
+      early_partial_ce    <= '0;
+      fetch_row_ce        <= '0;
+      fetch_shared_ce     <= 1'b0;
+      fetch_partial_ce    <= '0;
+      fetch_row_banks     <= '0;
+      fetch_shared_banks  <= '0;
+      fetch_partial_banks <= '0;
     end else begin
-      fetch_row_ce     <= running ? next_row_ce : 2'b00;
-      fetch_shared_ce  <= running & next_shared_ce;
-      fetch_partial_ce <= running ? next_partial_ce : 2'b00;
+      early_row_ce        <= running ? next_row_ce : 2'b00;
+      early_shared_ce     <= running & next_shared_ce;
+      early_partial_ce    <= running ? next_partial_ce : 2'b00;
+      fetch_row_ce        <= early_row_ce;
+      fetch_shared_ce     <= early_shared_ce;
+      fetch_partial_ce    <= early_partial_ce;
+      fetch_row_banks     <= pair_banks(early_row_ce, early_row_code);
+      fetch_shared_banks  <= early_shared_ce ? BANKS'(1) << early_shared_bank : '0;
+      fetch_partial_banks <= pair_banks(early_partial_ce, early_partial_code);
     end
   end
 
   always_ff @(posedge clk) begin
-    fetch_row_code     <= next_row_code;
-    fetch_row_addr     <= next_row_addr;
-    fetch_shared_bank  <= next_shared_bank;
-    fetch_shared_addr  <= next_shared_addr;
-    fetch_partial_code <= next_partial_code;
-    fetch_partial_addr <= next_partial_addr;
+    early_row_code     <= next_row_code;
+    early_row_addr     <= next_row_addr;
+    early_shared_bank  <= next_shared_bank;
+    early_shared_addr  <= next_shared_addr;
+    early_partial_code <= next_partial_code;
+    early_partial_addr <= next_partial_addr;
+    fetch_row_code     <= early_row_code;
+    fetch_row_addr     <= early_row_addr;
+    fetch_shared_bank  <= early_shared_bank;
+    fetch_shared_addr  <= early_shared_addr;
+    fetch_partial_code <= early_partial_code;
+    fetch_partial_addr <= early_partial_addr;
   end
 
-  // The vector unit takes the key index one cycle ahead of the fetch, since
-  // its probability pipeline is one stage longer than the read latency
+  // The vector unit takes the key index two cycles ahead of the fetch, since
+  // its probability pipeline is two stages longer than the read latency
   assign sum_index_valid = running && op == OP_SUM;
   assign sum_index       = count_inner;
 
-  // MAC control follows the fetch by the read latency of four cycles
-  localparam int CONTROL_DELAY = 5;
+  // MAC control follows the count by the two fetch stages and the read
+  // latency of four cycles
+  localparam int CONTROL_DELAY = 6;
   localparam int CONTROL_WIDTH = 1 + 1 + 1 + 2 + 1 + 2 + TAG_WIDTH;
 
   logic [CONTROL_WIDTH-1:0] control_pipe [CONTROL_DELAY];
@@ -584,6 +655,16 @@ module vte_layer_seq
   logic [6:0] mlp_pairs;
   logic [2:0] mlp_groups;
   logic [5:0] base_pairs;
+
+  logic [6:0] size_pairs;
+  logic [2:0] size_groups;
+  logic [5:0] size_base;
+
+  always_ff @(posedge clk) begin
+    size_pairs  <= mlp_pairs;
+    size_groups <= mlp_groups;
+    size_base   <= base_pairs;
+  end
 
   always_comb begin
     mlp_pairs  = 7'((9'(mlp_tokens) + 9'd1) >> 1);
@@ -851,18 +932,23 @@ module vte_layer_seq
             residual_set <= ~residual_set;
             mlp_tokens   <= merged_tokens;
             in_mlp       <= 1'b1;
-            state        <= ST_GROUPS;
+            state        <= ST_SIZES;
           end
         end
 
+        // The group sizes of the merged token count are registered here
+        ST_SIZES: begin
+          state <= ST_GROUPS;
+        end
+
         ST_GROUPS: begin
-          group_count <= mlp_groups;
-          group_base  <= base_pairs;
-          group_extra <= 6'(mlp_pairs - 7'(base_pairs) * 7'(mlp_groups));
+          group_count <= size_groups;
+          group_base  <= size_base;
+          group_extra <= 6'(size_pairs - 7'(size_base) * 7'(size_groups));
           group       <= '0;
           group_begin <= '0;
-          group_end   <= 7'(base_pairs)
-                       + ((mlp_pairs - 7'(base_pairs) * 7'(mlp_groups)) != 7'd0 ? 7'd1 : 7'd0);
+          group_end   <= 7'(size_base)
+                       + ((size_pairs - 7'(size_base) * 7'(size_groups)) != 7'd0 ? 7'd1 : 7'd0);
           norm_start  <= 1'b1;
           state       <= ST_NORM2;
         end
@@ -913,17 +999,19 @@ module vte_layer_seq
     end
   end
 
-  always_comb begin
+  // The shift is registered: a step's results drain before its state
+  // changes, and the next step's first results come many cycles later.
+  always_ff @(posedge clk) begin
     case (state)
-      ST_SCORE, ST_SOFTMAX: requant_shift = cfg.shift_score;
+      ST_SCORE, ST_SOFTMAX: requant_shift <= cfg.shift_score;
       default: begin
         case (slice)
-          SLICE_K:   requant_shift = cfg.shift_k;
-          SLICE_V:   requant_shift = cfg.shift_v;
-          SLICE_Q:   requant_shift = cfg.shift_q;
-          SLICE_O:   requant_shift = cfg.shift_o;
-          SLICE_FC1: requant_shift = cfg.shift_fc1;
-          default:   requant_shift = cfg.shift_fc2;
+          SLICE_K:   requant_shift <= cfg.shift_k;
+          SLICE_V:   requant_shift <= cfg.shift_v;
+          SLICE_Q:   requant_shift <= cfg.shift_q;
+          SLICE_O:   requant_shift <= cfg.shift_o;
+          SLICE_FC1: requant_shift <= cfg.shift_fc1;
+          default:   requant_shift <= cfg.shift_fc2;
         endcase
       end
     endcase

@@ -84,17 +84,20 @@ module vte_tile
   logic                 residual_set;
   logic                 engine_owns_ks;
   logic                 stream_owns_im;
-  logic                 beat_we;
-  logic [4:0]           beat_bank;
-  logic [7:0]           beat_addr;
+  logic [BANKS-1:0]     beat_banks;
+  logic [7:0]           beat_token_addr;
+  logic [7:0]           beat_weight_addr;
   logic [1:0]           fetch_row_ce;
   logic [3:0]           fetch_row_code;
+  logic [BANKS-1:0]     fetch_row_banks;
   logic [7:0]           fetch_row_addr;
   logic                 fetch_shared_ce;
   logic [4:0]           fetch_shared_bank;
+  logic [BANKS-1:0]     fetch_shared_banks;
   logic [7:0]           fetch_shared_addr;
   logic [1:0]           fetch_partial_ce;
   logic [3:0]           fetch_partial_code;
+  logic [BANKS-1:0]     fetch_partial_banks;
   logic [7:0]           fetch_partial_addr;
   logic                 mac_valid;
   logic                 mac_weighted;
@@ -133,65 +136,68 @@ module vte_tile
   logic                 copy_done;
 
   vte_layer_seq u_seq (
-    .clk                (clk),
-    .rst_n              (reset_n),
-    .cfg_valid          (cfg_valid_q),
-    .tok_valid          (tok_valid_q),
-    .tok_last           (tok_last_q),
-    .wgt_valid          (wgt_valid_q),
-    .bus_data           (bus_data_q),
-    .wgt_credit         (wgt_credit_d),
-    .sts_busy           (sts_busy_d),
-    .residual_set       (residual_set),
-    .engine_owns_ks     (engine_owns_ks),
-    .stream_owns_im     (stream_owns_im),
-    .beat_we            (beat_we),
-    .beat_bank          (beat_bank),
-    .beat_addr          (beat_addr),
-    .fetch_row_ce       (fetch_row_ce),
-    .fetch_row_code     (fetch_row_code),
-    .fetch_row_addr     (fetch_row_addr),
-    .fetch_shared_ce    (fetch_shared_ce),
-    .fetch_shared_bank  (fetch_shared_bank),
-    .fetch_shared_addr  (fetch_shared_addr),
-    .fetch_partial_ce   (fetch_partial_ce),
-    .fetch_partial_code (fetch_partial_code),
-    .fetch_partial_addr (fetch_partial_addr),
-    .mac_valid          (mac_valid),
-    .mac_weighted       (mac_weighted),
-    .mac_first          (mac_first),
-    .mac_last           (mac_last),
-    .mac_sub            (mac_sub),
-    .mac_preload        (mac_preload),
-    .mac_preload_lane   (mac_preload_lane),
-    .mac_tag            (mac_tag),
-    .sum_index_valid    (sum_index_valid),
-    .sum_index          (sum_index),
-    .requant_shift      (requant_shift),
-    .head               (head),
-    .tokens             (tokens),
-    .final_tokens       (final_tokens),
-    .norm_start         (norm_start),
-    .norm_first         (norm_first),
-    .norm_end           (norm_end),
-    .norm_done          (norm_done),
-    .softmax_start      (softmax_start),
-    .softmax_rows       (softmax_rows),
-    .softmax_pair       (softmax_pair),
-    .softmax_done       (softmax_done),
-    .drain_start        (drain_start),
-    .drain_done         (drain_done),
-    .layer_start        (layer_start),
-    .merge_count        (merge_count),
-    .last_head          (last_head),
-    .keys_done          (keys_done),
-    .working_free       (working_free),
-    .attention_done     (attention_done),
-    .merge_ready        (merge_ready),
-    .frame_start        (frame_start),
-    .init_done          (init_done),
-    .copy_start         (copy_start),
-    .copy_done          (copy_done)
+    .clk                 (clk),
+    .rst_n               (reset_n),
+    .cfg_valid           (cfg_valid_q),
+    .tok_valid           (tok_valid_q),
+    .tok_last            (tok_last_q),
+    .wgt_valid           (wgt_valid_q),
+    .bus_data            (bus_data_q),
+    .wgt_credit          (wgt_credit_d),
+    .sts_busy            (sts_busy_d),
+    .residual_set        (residual_set),
+    .engine_owns_ks      (engine_owns_ks),
+    .stream_owns_im      (stream_owns_im),
+    .beat_banks          (beat_banks),
+    .beat_token_addr     (beat_token_addr),
+    .beat_weight_addr    (beat_weight_addr),
+    .fetch_row_ce        (fetch_row_ce),
+    .fetch_row_code      (fetch_row_code),
+    .fetch_row_banks     (fetch_row_banks),
+    .fetch_row_addr      (fetch_row_addr),
+    .fetch_shared_ce     (fetch_shared_ce),
+    .fetch_shared_bank   (fetch_shared_bank),
+    .fetch_shared_banks  (fetch_shared_banks),
+    .fetch_shared_addr   (fetch_shared_addr),
+    .fetch_partial_ce    (fetch_partial_ce),
+    .fetch_partial_code  (fetch_partial_code),
+    .fetch_partial_banks (fetch_partial_banks),
+    .fetch_partial_addr  (fetch_partial_addr),
+    .mac_valid           (mac_valid),
+    .mac_weighted        (mac_weighted),
+    .mac_first           (mac_first),
+    .mac_last            (mac_last),
+    .mac_sub             (mac_sub),
+    .mac_preload         (mac_preload),
+    .mac_preload_lane    (mac_preload_lane),
+    .mac_tag             (mac_tag),
+    .sum_index_valid     (sum_index_valid),
+    .sum_index           (sum_index),
+    .requant_shift       (requant_shift),
+    .head                (head),
+    .tokens              (tokens),
+    .final_tokens        (final_tokens),
+    .norm_start          (norm_start),
+    .norm_first          (norm_first),
+    .norm_end            (norm_end),
+    .norm_done           (norm_done),
+    .softmax_start       (softmax_start),
+    .softmax_rows        (softmax_rows),
+    .softmax_pair        (softmax_pair),
+    .softmax_done        (softmax_done),
+    .drain_start         (drain_start),
+    .drain_done          (drain_done),
+    .layer_start         (layer_start),
+    .merge_count         (merge_count),
+    .last_head           (last_head),
+    .keys_done           (keys_done),
+    .working_free        (working_free),
+    .attention_done      (attention_done),
+    .merge_ready         (merge_ready),
+    .frame_start         (frame_start),
+    .init_done           (init_done),
+    .copy_start          (copy_start),
+    .copy_done           (copy_done)
   );
 
   // ------------------------------------------------------------------------
@@ -201,13 +207,13 @@ module vte_tile
   logic [127:0] row_operand [2];
   logic [127:0] shared_operand;
   logic [127:0] partial_operand [2];
-  logic [1:0]   vector_rd_ce;
-  logic [3:0]   vector_rd_code;
-  logic [7:0]   vector_rd_addr;
-  logic [127:0] vector_rdata [2];
-  logic [1:0]   vector_wr_ce;
-  logic [3:0]   vector_wr_code;
-  logic [7:0]   vector_wr_addr;
+  logic [1:0]       vector_rd_ce;
+  logic [3:0]       vector_rd_code;
+  logic [BANKS-1:0] vector_rd_banks;
+  logic [7:0]       vector_rd_addr;
+  logic [127:0]     vector_rdata [2];
+  logic [BANKS-1:0] vector_wr_banks;
+  logic [7:0]       vector_wr_addr;
   logic [127:0] vector_wdata [2];
   logic [3:0]   ks_ce;
   logic         ks_we;
@@ -230,55 +236,59 @@ module vte_tile
   logic [63:0]  im_rdata;
 
   vte_tile_mem u_mem (
-    .clk                (clk),
-    .rst_n              (reset_n),
-    .scan_en            (scan_en),
-    .residual_set       (residual_set),
-    .engine_owns_ks     (engine_owns_ks),
-    .stream_owns_im     (stream_owns_im),
-    .fetch_row_ce       (fetch_row_ce),
-    .fetch_row_code     (fetch_row_code),
-    .fetch_row_addr     (fetch_row_addr),
-    .fetch_shared_ce    (fetch_shared_ce),
-    .fetch_shared_bank  (fetch_shared_bank),
-    .fetch_shared_addr  (fetch_shared_addr),
-    .fetch_partial_ce   (fetch_partial_ce),
-    .fetch_partial_code (fetch_partial_code),
-    .fetch_partial_addr (fetch_partial_addr),
-    .row_operand        (row_operand),
-    .shared_operand     (shared_operand),
-    .partial_operand    (partial_operand),
-    .beat_we            (beat_we),
-    .beat_bank          (beat_bank),
-    .beat_addr          (beat_addr),
-    .beat_data          (bus_data_q),
-    .vector_rd_ce       (vector_rd_ce),
-    .vector_rd_code     (vector_rd_code),
-    .vector_rd_addr     (vector_rd_addr),
-    .vector_rdata       (vector_rdata),
-    .vector_wr_ce       (vector_wr_ce),
-    .vector_wr_code     (vector_wr_code),
-    .vector_wr_addr     (vector_wr_addr),
-    .vector_wdata       (vector_wdata),
-    .ks_ce              (ks_ce),
-    .ks_we              (ks_we),
-    .ks_addr            (ks_addr),
-    .ks_wdata           (ks_wdata),
-    .ks_rdata           (ks_rdata),
-    .wk_ce              (wk_ce),
-    .wk_we              (wk_we),
-    .wk_addr            (wk_addr),
-    .wk_wdata           (wk_wdata),
-    .wk_rdata           (wk_rdata),
-    .merge_im_ce        (merge_im_ce),
-    .merge_im_we        (merge_im_we),
-    .merge_im_addr      (merge_im_addr),
-    .merge_im_wdata     (merge_im_wdata),
-    .stream_im_ce       (stream_im_ce),
-    .stream_im_we       (stream_im_we),
-    .stream_im_addr     (stream_im_addr),
-    .stream_im_wdata    (stream_im_wdata),
-    .im_rdata           (im_rdata)
+    .clk                 (clk),
+    .rst_n               (reset_n),
+    .scan_en             (scan_en),
+    .residual_set        (residual_set),
+    .engine_owns_ks      (engine_owns_ks),
+    .stream_owns_im      (stream_owns_im),
+    .frame_busy          (sts_busy_d),
+    .fetch_row_ce        (fetch_row_ce),
+    .fetch_row_code      (fetch_row_code),
+    .fetch_row_banks     (fetch_row_banks),
+    .fetch_row_addr      (fetch_row_addr),
+    .fetch_shared_ce     (fetch_shared_ce),
+    .fetch_shared_bank   (fetch_shared_bank),
+    .fetch_shared_banks  (fetch_shared_banks),
+    .fetch_shared_addr   (fetch_shared_addr),
+    .fetch_partial_ce    (fetch_partial_ce),
+    .fetch_partial_code  (fetch_partial_code),
+    .fetch_partial_banks (fetch_partial_banks),
+    .fetch_partial_addr  (fetch_partial_addr),
+    .row_operand         (row_operand),
+    .shared_operand      (shared_operand),
+    .partial_operand     (partial_operand),
+    .beat_banks          (beat_banks),
+    .beat_token_addr     (beat_token_addr),
+    .beat_weight_addr    (beat_weight_addr),
+    .beat_data           (bus_data_q),
+    .vector_rd_ce        (vector_rd_ce),
+    .vector_rd_code      (vector_rd_code),
+    .vector_rd_banks     (vector_rd_banks),
+    .vector_rd_addr      (vector_rd_addr),
+    .vector_rdata        (vector_rdata),
+    .vector_wr_banks     (vector_wr_banks),
+    .vector_wr_addr      (vector_wr_addr),
+    .vector_wdata        (vector_wdata),
+    .ks_ce               (ks_ce),
+    .ks_we               (ks_we),
+    .ks_addr             (ks_addr),
+    .ks_wdata            (ks_wdata),
+    .ks_rdata            (ks_rdata),
+    .wk_ce               (wk_ce),
+    .wk_we               (wk_we),
+    .wk_addr             (wk_addr),
+    .wk_wdata            (wk_wdata),
+    .wk_rdata            (wk_rdata),
+    .merge_im_ce         (merge_im_ce),
+    .merge_im_we         (merge_im_we),
+    .merge_im_addr       (merge_im_addr),
+    .merge_im_wdata      (merge_im_wdata),
+    .stream_im_ce        (stream_im_ce),
+    .stream_im_we        (stream_im_we),
+    .stream_im_addr      (stream_im_addr),
+    .stream_im_wdata     (stream_im_wdata),
+    .im_rdata            (im_rdata)
   );
 
   // ------------------------------------------------------------------------
@@ -370,10 +380,10 @@ module vte_tile
     .row_scalar      (row_scalar),
     .rd_ce           (vector_rd_ce),
     .rd_code         (vector_rd_code),
+    .rd_banks        (vector_rd_banks),
     .rd_addr         (vector_rd_addr),
     .rdata           (vector_rdata),
-    .wr_ce           (vector_wr_ce),
-    .wr_code         (vector_wr_code),
+    .wr_banks        (vector_wr_banks),
     .wr_addr         (vector_wr_addr),
     .wdata           (vector_wdata),
     .k_valid         (k_valid),
@@ -450,30 +460,30 @@ module vte_tile
   );
 
   vte_token_stream u_stream (
-    .clk          (clk),
-    .rst_n        (reset_n),
-    .frame_start  (frame_start),
-    .init_done    (init_done),
-    .copy_start   (copy_start),
-    .tokens       (tokens),
-    .merge_count  (merge_count),
-    .list_valid   (list_valid),
-    .list_src     (list_src),
-    .list_dst     (list_dst),
-    .copy_done    (copy_done),
-    .im_ce        (stream_im_ce),
-    .im_we        (stream_im_we),
-    .im_addr      (stream_im_addr),
-    .im_wdata     (stream_im_wdata),
-    .im_rdata     (im_rdata),
-    .cmd_valid    (cmd_valid),
-    .cmd_ready    (cmd_ready),
-    .cmd_op       (cmd_op),
-    .cmd_token    (cmd_token),
-    .cmd_word     (cmd_word),
-    .cmd_size_a   (cmd_size_a),
-    .cmd_size_b   (cmd_size_b),
-    .cmd_weight   (cmd_weight)
+    .clk         (clk),
+    .rst_n       (reset_n),
+    .frame_start (frame_start),
+    .init_done   (init_done),
+    .copy_start  (copy_start),
+    .tokens      (tokens),
+    .merge_count (merge_count),
+    .list_valid  (list_valid),
+    .list_src    (list_src),
+    .list_dst    (list_dst),
+    .copy_done   (copy_done),
+    .im_ce       (stream_im_ce),
+    .im_we       (stream_im_we),
+    .im_addr     (stream_im_addr),
+    .im_wdata    (stream_im_wdata),
+    .im_rdata    (im_rdata),
+    .cmd_valid   (cmd_valid),
+    .cmd_ready   (cmd_ready),
+    .cmd_op      (cmd_op),
+    .cmd_token   (cmd_token),
+    .cmd_word    (cmd_word),
+    .cmd_size_a  (cmd_size_a),
+    .cmd_size_b  (cmd_size_b),
+    .cmd_weight  (cmd_weight)
   );
 
 endmodule

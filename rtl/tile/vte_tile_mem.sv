@@ -6,77 +6,74 @@
 module vte_tile_mem
   import vte_tile_pkg::*;
 (
-  input  logic         clk,
-  input  logic         rst_n,
-  input  logic         scan_en,
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
 
   // Ownership
-  input  logic         residual_set,
-  input  logic         engine_owns_ks,
-  input  logic         stream_owns_im,
+  input  logic             residual_set,
+  input  logic             engine_owns_ks,
+  input  logic             stream_owns_im,
+  input  logic             frame_busy,
 
   // MAC operand fetch
-  input  logic [1:0]   fetch_row_ce,
-  input  logic [3:0]   fetch_row_code,
-  input  logic [7:0]   fetch_row_addr,
-  input  logic         fetch_shared_ce,
-  input  logic [4:0]   fetch_shared_bank,
-  input  logic [7:0]   fetch_shared_addr,
-  input  logic [1:0]   fetch_partial_ce,
-  input  logic [3:0]   fetch_partial_code,
-  input  logic [7:0]   fetch_partial_addr,
-  output logic [127:0] row_operand [2],
-  output logic [127:0] shared_operand,
-  output logic [127:0] partial_operand [2],
+  input  logic [1:0]       fetch_row_ce,
+  input  logic [3:0]       fetch_row_code,
+  input  logic [BANKS-1:0] fetch_row_banks,
+  input  logic [7:0]       fetch_row_addr,
+  input  logic             fetch_shared_ce,
+  input  logic [4:0]       fetch_shared_bank,
+  input  logic [BANKS-1:0] fetch_shared_banks,
+  input  logic [7:0]       fetch_shared_addr,
+  input  logic [1:0]       fetch_partial_ce,
+  input  logic [3:0]       fetch_partial_code,
+  input  logic [BANKS-1:0] fetch_partial_banks,
+  input  logic [7:0]       fetch_partial_addr,
+  output logic [127:0]     row_operand [2],
+  output logic [127:0]     shared_operand,
+  output logic [127:0]     partial_operand [2],
 
   // Token and weight beats
-  input  logic         beat_we,
-  input  logic [4:0]   beat_bank,
-  input  logic [7:0]   beat_addr,
-  input  logic [127:0] beat_data,
+  input  logic [BANKS-1:0] beat_banks,
+  input  logic [7:0]       beat_token_addr,
+  input  logic [7:0]       beat_weight_addr,
+  input  logic [127:0]     beat_data,
 
   // Vector unit
-  input  logic [1:0]   vector_rd_ce,
-  input  logic [3:0]   vector_rd_code,
-  input  logic [7:0]   vector_rd_addr,
-  output logic [127:0] vector_rdata [2],
-  input  logic [1:0]   vector_wr_ce,
-  input  logic [3:0]   vector_wr_code,
-  input  logic [7:0]   vector_wr_addr,
-  input  logic [127:0] vector_wdata [2],
+  input  logic [1:0]       vector_rd_ce,
+  input  logic [3:0]       vector_rd_code,
+  input  logic [BANKS-1:0] vector_rd_banks,
+  input  logic [7:0]       vector_rd_addr,
+  output logic [127:0]     vector_rdata [2],
+  input  logic [BANKS-1:0] vector_wr_banks,
+  input  logic [7:0]       vector_wr_addr,
+  input  logic [127:0]     vector_wdata [2],
 
   // Merge unit
-  input  logic [3:0]   ks_ce,
-  input  logic         ks_we,
-  input  logic [7:0]   ks_addr,
-  input  logic [127:0] ks_wdata,
-  output logic [127:0] ks_rdata [4],
-  input  logic [5:0]   wk_ce,
-  input  logic         wk_we,
-  input  logic [7:0]   wk_addr,
-  input  logic [127:0] wk_wdata,
-  output logic [127:0] wk_rdata [6],
-  input  logic         merge_im_ce,
-  input  logic         merge_im_we,
-  input  logic [6:0]   merge_im_addr,
-  input  logic [63:0]  merge_im_wdata,
+  input  logic [3:0]       ks_ce,
+  input  logic             ks_we,
+  input  logic [7:0]       ks_addr,
+  input  logic [127:0]     ks_wdata,
+  output logic [127:0]     ks_rdata [4],
+  input  logic [5:0]       wk_ce,
+  input  logic             wk_we,
+  input  logic [7:0]       wk_addr,
+  input  logic [127:0]     wk_wdata,
+  output logic [127:0]     wk_rdata [6],
+  input  logic             merge_im_ce,
+  input  logic             merge_im_we,
+  input  logic [6:0]       merge_im_addr,
+  input  logic [63:0]      merge_im_wdata,
 
   // Token stream
-  input  logic         stream_im_ce,
-  input  logic         stream_im_we,
-  input  logic [6:0]   stream_im_addr,
-  input  logic [63:0]  stream_im_wdata,
-  output logic [63:0]  im_rdata
+  input  logic             stream_im_ce,
+  input  logic             stream_im_we,
+  input  logic [6:0]       stream_im_addr,
+  input  logic [63:0]      stream_im_wdata,
+  output logic [63:0]      im_rdata
 );
 
   localparam int SOURCES = 8;
-
-  function automatic logic [BANKS-1:0] one_hot(input logic [4:0] bank);
-    logic [BANKS-1:0] vector;
-    vector = '0;
-    vector[bank] = 1'b1;
-    return vector;
-  endfunction
 
   // ------------------------------------------------------------------------
   // Requests by source
@@ -96,27 +93,14 @@ module vte_tile_mem
   assign working_set = ~residual_set;
   assign ks_owned    = engine_owns_ks ? 4'b0000 : ks_ce;
 
+  // The engine's requesters send their banks decoded from registers
   always_comb begin
-    hit_row       = '0;
-    hit_partial   = '0;
-    hit_vector_rd = '0;
-    hit_vector_wr = '0;
-    for (int q = 0; q < 2; q++) begin
-      if (fetch_row_ce[q]) begin
-        hit_row = hit_row | one_hot(pair_bank(fetch_row_code, q[0]));
-      end
-      if (fetch_partial_ce[q]) begin
-        hit_partial = hit_partial | one_hot(pair_bank(fetch_partial_code, q[0]));
-      end
-      if (vector_rd_ce[q]) begin
-        hit_vector_rd = hit_vector_rd | one_hot(pair_bank(vector_rd_code, q[0]));
-      end
-      if (vector_wr_ce[q]) begin
-        hit_vector_wr = hit_vector_wr | one_hot(pair_bank(vector_wr_code, q[0]));
-      end
-    end
-    hit_shared = fetch_shared_ce ? one_hot(fetch_shared_bank) : '0;
-    hit_beat   = beat_we ? one_hot(beat_bank) : '0;
+    hit_row       = fetch_row_banks;
+    hit_shared    = fetch_shared_banks;
+    hit_partial   = fetch_partial_banks;
+    hit_vector_rd = vector_rd_banks;
+    hit_vector_wr = vector_wr_banks;
+    hit_beat      = beat_banks;
     hit_ks     = '0;
     hit_ks[BANK_KS +: 4] = ks_owned;
     hit_wk     = '0;
@@ -153,7 +137,7 @@ module vte_tile_mem
       engine_addr[b] = ({8{hit_row[b]}}       & fetch_row_addr)
                      | ({8{hit_shared[b]}}    & fetch_shared_addr)
                      | ({8{hit_partial[b]}}   & fetch_partial_addr)
-                     | ({8{hit_beat[b]}}      & beat_addr)
+                     | ({8{hit_beat[b]}}      & (b < 12 ? beat_token_addr : beat_weight_addr))
                      | ({8{hit_vector_rd[b]}} & vector_rd_addr)
                      | ({8{hit_vector_wr[b]}} & vector_wr_addr);
       if (b >= BANK_KS && b < BANK_W) begin
@@ -200,8 +184,10 @@ module vte_tile_mem
   logic [127:0]     bus_data_q [BUSES];
   logic [2:0]       bus_writers [BUSES];
 
-  // Only the engine's writers select the data, and the merge unit's data is
-  // the default, since a bus register loads only for a writer.
+  // A bus register loads only for a writer, so its data multiplexer is
+  // steered by registered signals alone: the vector unit's write, then
+  // the frame state, since token beats are written only while the tile is
+  // idle and the merge unit writes only while a frame runs.
   always_comb begin
     for (int s = 0; s < 2; s++) begin
       for (int q = 0; q < 2; q++) begin
@@ -216,10 +202,10 @@ module vte_tile_mem
         bus_load[bus]    = beat_write | vector_write | merge_write;
         if (vector_write) begin
           bus_data_d[bus] = vector_wdata[q];
-        end else if (beat_write) begin
-          bus_data_d[bus] = beat_data;
-        end else begin
+        end else if (frame_busy) begin
           bus_data_d[bus] = wk_wdata;
+        end else begin
+          bus_data_d[bus] = beat_data;
         end
       end
     end
@@ -246,6 +232,10 @@ module vte_tile_mem
       for (int bus = 0; bus < BUSES; bus++) begin
         assert ((bus_writers[bus] & (bus_writers[bus] - 1'b1)) == '0)
           else $error("write bus %0d has two writers in one cycle", bus);
+      end
+      for (int bus = 0; bus < 4; bus++) begin
+        assert (frame_busy ? !bus_writers[bus][0] : !bus_writers[bus][2])
+          else $error("write bus %0d: a token beat in a frame or a merge write between frames", bus);
       end
     end
   end
@@ -344,11 +334,27 @@ module vte_tile_mem
   localparam int HALVES    = 2;
   localparam int HALF_BITS = 128 / HALVES;
 
-  // Candidate banks of the shared operand: K, V and the weights
+  // Candidate banks of the shared operand lie along the whole south row,
+  // K at its west end, the weights in the middle and V to the east. Each
+  // half of the row has its own network register, and the operand is the
+  // register of the half that was read. The selects are kept once per
+  // quarter word.
   localparam int SHARED_BANKS = 10;
+  localparam int SHARED_HALF  = SHARED_BANKS / 2;
+  localparam int QUARTERS     = 4;
+  localparam int QUARTER_BITS = 128 / QUARTERS;
 
+  // West K0, K1, W0, W1, W2, then east W3, W4, W5, V0, V1
   function automatic int shared_candidate(input int index);
-    return index < 4 ? BANK_K + index : BANK_W + index - 4;
+    int bank;
+    case (index)
+      0:       bank = BANK_K;
+      1:       bank = BANK_K + 1;
+      8:       bank = BANK_V;
+      9:       bank = BANK_V + 1;
+      default: bank = BANK_W + index - 2;
+    endcase
+    return bank;
   endfunction
 
   logic [1:0] row_valid     [READ_DELAY];
@@ -401,7 +407,8 @@ module vte_tile_mem
   logic [8:0]              row_pick     [2][HALVES];
   logic [1:0]              partial_pick [2][HALVES];
   logic [5:0]              vector_pick  [2][HALVES];
-  logic [SHARED_BANKS-1:0] shared_pick  [HALVES];
+  logic [SHARED_BANKS-1:0] shared_pick  [QUARTERS];
+  logic                    shared_east;
 
   always_ff @(posedge clk) begin
     for (int h = 0; h < HALVES; h++) begin
@@ -416,8 +423,16 @@ module vte_tile_mem
           vector_pick[q][h][code] <= vector_code[READ_DELAY-2] == 4'(code);
         end
       end
-      for (int k = 0; k < SHARED_BANKS; k++) begin
-        shared_pick[h][k] <= shared_bank[READ_DELAY-2] == 5'(shared_candidate(k));
+    end
+    for (int k = 0; k < QUARTERS; k++) begin
+      for (int c = 0; c < SHARED_BANKS; c++) begin
+        shared_pick[k][c] <= shared_bank[READ_DELAY-2] == 5'(shared_candidate(c));
+      end
+    end
+    shared_east <= 1'b0;
+    for (int c = SHARED_HALF; c < SHARED_BANKS; c++) begin
+      if (shared_bank[READ_DELAY-2] == 5'(shared_candidate(c))) begin
+        shared_east <= 1'b1;
       end
     end
   end
@@ -425,7 +440,7 @@ module vte_tile_mem
   logic [127:0] row_select     [2];
   logic [127:0] partial_select [2];
   logic [127:0] vector_select  [2];
-  logic [127:0] shared_select;
+  logic [127:0] shared_select [2];
 
   always_comb begin
     for (int h = 0; h < HALVES; h++) begin
@@ -449,10 +464,15 @@ module vte_tile_mem
             & bank_rdata[pair_bank(4'(code), q[0])][HALF_BITS*h +: HALF_BITS];
         end
       end
-      shared_select[HALF_BITS*h +: HALF_BITS] = '0;
-      for (int k = 0; k < SHARED_BANKS; k++) begin
-        shared_select[HALF_BITS*h +: HALF_BITS] |=
-          {HALF_BITS{shared_pick[h][k]}} & bank_rdata[shared_candidate(k)][HALF_BITS*h +: HALF_BITS];
+    end
+    for (int side = 0; side < 2; side++) begin
+      for (int k = 0; k < QUARTERS; k++) begin
+        shared_select[side][QUARTER_BITS*k +: QUARTER_BITS] = '0;
+        for (int c = SHARED_HALF * side; c < SHARED_HALF * (side + 1); c++) begin
+          shared_select[side][QUARTER_BITS*k +: QUARTER_BITS] |=
+            {QUARTER_BITS{shared_pick[k][c]}}
+            & bank_rdata[shared_candidate(c)][QUARTER_BITS*k +: QUARTER_BITS];
+        end
       end
     end
   end
@@ -504,18 +524,34 @@ module vte_tile_mem
     assign vector_rdata[q]    = vector_q;
   end
 
-  logic shared_clk;
+  logic [127:0] shared_half [2];
+  logic         shared_side;
 
-  vte_clk_gate u_shared_gate (
-    .clk         (clk),
-    .enable      (shared_valid[READ_DELAY-1]),
-    .test_enable (scan_en),
-    .gated_clk   (shared_clk)
-  );
+  for (genvar side = 0; side < 2; side++) begin : g_shared
+    logic         half_clk;
+    logic [127:0] half_q;
 
-  always_ff @(posedge shared_clk) begin
-    shared_operand <= shared_select;
+    vte_clk_gate u_half_gate (
+      .clk         (clk),
+      .enable      (shared_valid[READ_DELAY-1] && shared_east == side[0]),
+      .test_enable (scan_en),
+      .gated_clk   (half_clk)
+    );
+
+    always_ff @(posedge half_clk) begin
+      half_q <= shared_select[side];
+    end
+
+    assign shared_half[side] = half_q;
   end
+
+  always_ff @(posedge clk) begin
+    if (shared_valid[READ_DELAY-1]) begin
+      shared_side <= shared_east;
+    end
+  end
+
+  assign shared_operand = shared_side ? shared_half[1] : shared_half[0];
 
   // Merge unit reads straight from the bank registers
   always_comb begin

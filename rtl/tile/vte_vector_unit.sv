@@ -38,13 +38,13 @@ module vte_vector_unit
   input  logic signed [23:0]      sum_result [2][LANES],
   output logic [7:0]              row_scalar [2],
 
-  // Token banks
+  // Token banks, requested from registers with the banks decoded
   output logic [1:0]              rd_ce,
   output logic [3:0]              rd_code,
+  output logic [BANKS-1:0]        rd_banks,
   output logic [7:0]              rd_addr,
   input  logic [127:0]            rdata [2],
-  output logic [1:0]              wr_ce,
-  output logic [3:0]              wr_code,
+  output logic [BANKS-1:0]        wr_banks,
   output logic [7:0]              wr_addr,
   output logic [127:0]            wdata [2],
 
@@ -77,8 +77,12 @@ module vte_vector_unit
   output logic                    res_last
 );
 
-  // Read data is in the network register four cycles after the request
-  localparam int READ_LATENCY = 4;
+  // Read data is in the network register five cycles after the cycle that
+  // decides the request, since the request itself is registered here
+  localparam int READ_LATENCY = 5;
+
+  // Dot products fit 25 bits (see the MAC array)
+  localparam int DOT_BITS = 25;
 
   function automatic logic signed [7:0] saturate8(input logic signed [35:0] value);
     logic signed [7:0] result;
@@ -115,23 +119,39 @@ module vte_vector_unit
     return {token[6:1], 2'b00} + 8'(word / 4'd3);
   endfunction
 
+  function automatic logic [BANKS-1:0] pair_banks(input logic [1:0] ce, input logic [3:0] code);
+    logic [BANKS-1:0] banks;
+    for (int b = 0; b < BANKS; b++) begin
+      banks[b] = (ce[0] && pair_bank(code, 1'b0) == 5'(b)) || (ce[1] && pair_bank(code, 1'b1) == 5'(b));
+    end
+    return banks;
+  endfunction
+
+  // Bank of word w of a token of the given set and parity
+  function automatic logic [BANKS-1:0] token_banks(input logic set, input logic parity,
+                                                   input logic [3:0] word);
+    return BANKS'(1) << (6 * set + 3 * parity + 32'(word % 4'd3));
+  endfunction
+
+  function automatic logic residual_kind(input result_tag_t tag);
+    return tag.kind == KIND_OUT || tag.kind == KIND_FC2;
+  endfunction
+
   logic [3:0] residual_code;
-  logic [3:0] working_code;
 
   assign residual_code = residual_set ? CODE_SET1 : CODE_SET0;
-  assign working_code  = residual_set ? CODE_SET0 : CODE_SET1;
 
   // ========================================================================
   // Dot results: requantize, gather into words, write
   // ========================================================================
 
-  result_tag_t        result_tag;
-  logic               r1_valid;
-  result_tag_t        r1_tag;
-  logic signed [32:0] r1_value [2];
-  logic               r2_valid;
-  result_tag_t        r2_tag;
-  logic signed [31:0] r2_value [2];
+  result_tag_t                result_tag;
+  logic                       r1_valid;
+  result_tag_t                r1_tag;
+  logic signed [DOT_BITS:0]   r1_value [2];
+  logic                       r2_valid;
+  result_tag_t                r2_tag;
+  logic signed [DOT_BITS-1:0] r2_value [2];
 
   assign result_tag = result_tag_t'(dot_tag);
 
@@ -150,21 +170,21 @@ module vte_vector_unit
     r1_tag <= result_tag;
     for (int r = 0; r < 2; r++) begin
       if (result_tag.kind == KIND_PARTIAL) begin
-        r1_value[r] <= 33'(dot_result[r]);
+        r1_value[r] <= (DOT_BITS+1)'(signed'(dot_result[r][DOT_BITS-1:0]));
       end else if (requant_shift == 5'd0) begin
-        r1_value[r] <= {dot_result[r], 1'b0};
+        r1_value[r] <= {dot_result[r][DOT_BITS-1:0], 1'b0};
       end else begin
-        r1_value[r] <= 33'(dot_result[r]) >>> (requant_shift - 5'd1);
+        r1_value[r] <= (DOT_BITS+1)'(signed'(dot_result[r][DOT_BITS-1:0])) >>> (requant_shift - 5'd1);
       end
     end
   end
 
   // Stage 2: round and saturate
-  logic signed [33:0] rounded [2];
+  logic signed [DOT_BITS+1:0] rounded [2];
 
   always_comb begin
     for (int r = 0; r < 2; r++) begin
-      rounded[r] = (34'(r1_value[r]) + 34'sd1) >>> 1;
+      rounded[r] = ((DOT_BITS+2)'(r1_value[r]) + 1) >>> 1;
     end
   end
 
@@ -172,9 +192,9 @@ module vte_vector_unit
     r2_tag <= r1_tag;
     for (int r = 0; r < 2; r++) begin
       if (r1_tag.kind == KIND_PARTIAL) begin
-        r2_value[r] <= r1_value[r][31:0];
+        r2_value[r] <= r1_value[r][DOT_BITS-1:0];
       end else begin
-        r2_value[r] <= 32'(saturate8(36'(rounded[r])));
+        r2_value[r] <= DOT_BITS'(saturate8(36'(rounded[r])));
       end
     end
   end
@@ -210,58 +230,25 @@ module vte_vector_unit
     end
   end
 
-  // Gather registers, one word per row
-  logic [127:0] gather [2];
-  logic         gather_load;
-  logic         gather_clk;
-
-  assign gather_load = (r2_valid && r2_tag.kind != KIND_SCORE) || sum_valid;
-
-  vte_clk_gate u_gather_gate (
-    .clk         (clk),
-    .enable      (gather_load),
-    .test_enable (scan_en),
-    .gated_clk   (gather_clk)
-  );
-
-  // Every slice written here has a constant index. A variable part-select
-  // on the left reaches the mutation check's netlist as a shift by a
-  // negative amount, which the simulator evaluates as a shift by zero.
-  always_ff @(posedge gather_clk) begin
-    for (int r = 0; r < 2; r++) begin
-      if (sum_valid) begin
-        for (int b = 0; b < 16; b++) begin
-          if (32'(sum_result_tag.position[1:0]) == b / LANES) begin
-            gather[r][8 * b +: 8] <= sum_byte[r][b % LANES];
-          end
-        end
-      end else if (r2_tag.kind == KIND_PARTIAL) begin
-        for (int w = 0; w < 4; w++) begin
-          if (r2_tag.position[1:0] == 2'(w)) begin
-            gather[r][32 * w +: 32] <= r2_value[r];
-          end
-        end
-      end else begin
-        for (int b = 0; b < 16; b++) begin
-          if (r2_tag.position[3:0] == 4'(b)) begin
-            gather[r][8 * b +: 8] <= result_byte[r];
-          end
-        end
-      end
-    end
-  end
-
-  // Write stage, one cycle after the last element of a word
+  // Word completion: a residual word takes the sum with its residual one
+  // cycle after its last element, then is written the cycle after that
   logic        write_pending;
   result_tag_t write_tag;
   logic        snoop_pending;
+  logic        result_word_done;
+  result_tag_t result_word_tag;
+  logic        residual_load;
+
+  assign result_word_done = (r2_valid && r2_tag.kind != KIND_SCORE && r2_tag.word_last)
+                         || (sum_valid && sum_result_tag.word_last);
+  assign result_word_tag  = sum_valid ? sum_result_tag : r2_tag;
+  assign residual_load    = write_pending && residual_kind(write_tag);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pending <= 1'b0;
     end else begin
-      write_pending <= (r2_valid && r2_tag.kind != KIND_SCORE && r2_tag.word_last)
-                    || (sum_valid && sum_result_tag.word_last);
+      write_pending <= result_word_done;
     end
   end
 
@@ -275,6 +262,7 @@ module vte_vector_unit
 
   // Residual add with saturation
   logic [127:0] residual_sum [2];
+  logic [127:0] gather [2];
 
   always_comb begin
     for (int r = 0; r < 2; r++) begin
@@ -285,24 +273,10 @@ module vte_vector_unit
     end
   end
 
-  logic         result_write;
-  logic         residual_write;
-  logic [127:0] result_wdata [2];
-
-  assign result_write   = write_pending;
-  assign residual_write = write_tag.kind == KIND_OUT || write_tag.kind == KIND_FC2;
-
-  always_comb begin
-    for (int r = 0; r < 2; r++) begin
-      result_wdata[r] = residual_write ? residual_sum[r] : gather[r];
-    end
-  end
-
   // Residual words are read when their first element leaves the MAC array
   logic residual_prefetch;
 
-  assign residual_prefetch = r1_valid && r1_tag.word_first
-                          && (r1_tag.kind == KIND_OUT || r1_tag.kind == KIND_FC2);
+  assign residual_prefetch = r1_valid && r1_tag.word_first && residual_kind(r1_tag);
 
   // Key snoop: even token in the write cycle, odd token one cycle later
   always_ff @(posedge clk) begin
@@ -333,7 +307,7 @@ module vte_vector_unit
   // Softmax
   // ========================================================================
 
-  // Score rows
+  // Score rows, one clock gate per entry
   logic [7:0] score_row [2][128];
   logic [7:0] row_max [2];
   logic       score_write;
@@ -341,30 +315,25 @@ module vte_vector_unit
   assign score_write = r2_valid && r2_tag.kind == KIND_SCORE;
 
   for (genvar r = 0; r < 2; r++) begin : g_score_row
-    for (genvar chunk = 0; chunk < 8; chunk++) begin : g_chunk
-      logic chunk_clk;
-      logic chunk_write;
+    for (genvar e = 0; e < 128; e++) begin : g_entry
+      logic       entry_clk;
+      logic       entry_write;
+      logic [7:0] entry_q;
 
-      assign chunk_write = score_write && r2_tag.rows[r] && r2_tag.position[6:4] == 3'(chunk);
+      assign entry_write = score_write && r2_tag.rows[r] && r2_tag.position == 7'(e);
 
-      vte_clk_gate u_chunk_gate (
+      vte_clk_gate u_entry_gate (
         .clk         (clk),
-        .enable      (chunk_write),
+        .enable      (entry_write),
         .test_enable (scan_en),
-        .gated_clk   (chunk_clk)
+        .gated_clk   (entry_clk)
       );
 
-      for (genvar e = 0; e < 16; e++) begin : g_entry
-        logic [7:0] entry_q;
-
-        always_ff @(posedge chunk_clk) begin
-          if (chunk_write && r2_tag.position[3:0] == 4'(e)) begin
-            entry_q <= r2_value[r][7:0];
-          end
-        end
-
-        assign score_row[r][16*chunk + e] = entry_q;
+      always_ff @(posedge entry_clk) begin
+        entry_q <= r2_value[r][7:0];
       end
+
+      assign score_row[r][e] = entry_q;
     end
   end
 
@@ -378,7 +347,10 @@ module vte_vector_unit
     end
   end
 
-  // Exponent sum pass, eight scores per row and cycle
+  // Exponent sum pass, two scores per row and cycle: read, exponent,
+  // pair sum, accumulate
+  localparam int SUM_TERMS = 2;
+
   typedef enum logic [2:0] {
     SM_IDLE,
     SM_SUM,
@@ -389,12 +361,14 @@ module vte_vector_unit
   } softmax_state_t;
 
   softmax_state_t softmax_state;
-  logic [4:0]     sum_chunk;
+  logic [6:0]     sum_chunk;
   logic           sum_stage1_valid;
   logic           sum_stage2_valid;
-  logic [3:0]     sum_stage1_chunk;
-  logic [7:0]     sum_scores [2][8];
-  logic [15:0]    sum_terms [2][8];
+  logic           sum_stage3_valid;
+  logic [5:0]     sum_stage1_chunk;
+  logic [7:0]     sum_scores [2][SUM_TERMS];
+  logic [15:0]    sum_terms [2][SUM_TERMS];
+  logic [16:0]    sum_pair [2];
   logic [22:0]    exp_sum [2];
   logic [16:0]    reciprocal [2];
   logic           divide_start;
@@ -412,17 +386,19 @@ module vte_vector_unit
     if (!rst_n) begin
       sum_stage1_valid <= 1'b0;
       sum_stage2_valid <= 1'b0;
+      sum_stage3_valid <= 1'b0;
     end else begin
-      sum_stage1_valid <= softmax_state == SM_SUM && !sum_chunk[4];
+      sum_stage1_valid <= softmax_state == SM_SUM && !sum_chunk[6];
       sum_stage2_valid <= sum_stage1_valid;
+      sum_stage3_valid <= sum_stage2_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    sum_stage1_chunk <= sum_chunk[3:0];
+    sum_stage1_chunk <= sum_chunk[5:0];
     for (int r = 0; r < 2; r++) begin
-      for (int e = 0; e < 8; e++) begin
-        sum_scores[r][e] <= score_row[r][8 * sum_chunk[3:0] + e];
+      for (int e = 0; e < SUM_TERMS; e++) begin
+        sum_scores[r][e] <= score_row[r][SUM_TERMS * sum_chunk[5:0] + e];
       end
     end
   end
@@ -431,20 +407,21 @@ module vte_vector_unit
 
   vte_clk_gate u_sum_terms_gate (
     .clk         (clk),
-    .enable      (sum_stage1_valid),
+    .enable      (sum_stage1_valid | sum_stage2_valid),
     .test_enable (scan_en),
     .gated_clk   (sum_terms_clk)
   );
 
   always_ff @(posedge sum_terms_clk) begin
     for (int r = 0; r < 2; r++) begin
-      for (int e = 0; e < 8; e++) begin
-        if ({sum_stage1_chunk, 3'(e)} < tokens) begin
+      for (int e = 0; e < SUM_TERMS; e++) begin
+        if ({1'b0, sum_stage1_chunk, 1'(e)} < tokens) begin
           sum_terms[r][e] <= exp_value(row_max[r] - sum_scores[r][e]);
         end else begin
           sum_terms[r][e] <= '0;
         end
       end
+      sum_pair[r] <= 17'(sum_terms[r][0]) + 17'(sum_terms[r][1]);
     end
   end
 
@@ -452,48 +429,60 @@ module vte_vector_unit
     for (int r = 0; r < 2; r++) begin
       if (softmax_start) begin
         exp_sum[r] <= '0;
-      end else if (sum_stage2_valid) begin
-        exp_sum[r] <= exp_sum[r]
-                    + 23'(sum_terms[r][0]) + 23'(sum_terms[r][1])
-                    + 23'(sum_terms[r][2]) + 23'(sum_terms[r][3])
-                    + 23'(sum_terms[r][4]) + 23'(sum_terms[r][5])
-                    + 23'(sum_terms[r][6]) + 23'(sum_terms[r][7]);
+      end else if (sum_stage3_valid) begin
+        exp_sum[r] <= exp_sum[r] + 23'(sum_pair[r]);
       end
     end
   end
 
-  // Probability pipeline: index, distance, exponent, four partial products,
-  // sum and clamp. The index is taken from the fetch counter one cycle ahead
-  // of the fetch, so the probability meets the V word at the MAC array.
-  logic [6:0]  prob_index_q [2];
-  logic [7:0]  prob_distance [2];
+  // Probability pipeline: index, score pick, distance and exponent, five
+  // partial products, product, clamp. The index comes from the fetch counter two cycles ahead
+  // of the fetch, so the probability meets the V word at the MAC array. The
+  // index is kept once per half row to bound its fanout.
+  logic [6:0]  prob_index_q [2][2];
+  logic [7:0]  prob_pick [2];
+  logic [7:0]  prob_score [2];
   logic [15:0] prob_exp [2];
-  logic [19:0] prob_part [2][5];
-  logic [7:0]  prob_out [2];
+  logic [15:0] prob_exp_q [2];
+  logic [19:0] prob_part [2][4];
+  logic        prob_whole [2];
   logic [31:0] prob_product [2];
-
-  always_ff @(posedge clk) begin
-    for (int r = 0; r < 2; r++) begin
-      prob_index_q[r]  <= sum_index_valid ? sum_index : emit_index;
-      prob_distance[r] <= row_max[r] - score_row[r][prob_index_q[r]];
-      prob_exp[r]      <= exp_value(prob_distance[r]);
-      for (int k = 0; k < 4; k++) begin
-        prob_part[r][k] <= prob_exp[r] * reciprocal[r][4*k +: 4];
-      end
-      prob_part[r][4] <= reciprocal[r][16] ? 20'(prob_exp[r]) : 20'd0;
-      if (prob_product[r][31:24] > 8'd127) begin
-        prob_out[r] <= 8'd127;
-      end else begin
-        prob_out[r] <= prob_product[r][31:24];
-      end
-    end
-  end
+  logic [7:0]  prob_top [2];
+  logic [7:0]  prob_out [2];
 
   always_comb begin
     for (int r = 0; r < 2; r++) begin
-      prob_product[r] = 32'(prob_part[r][0]) + (32'(prob_part[r][1]) << 4)
-                      + (32'(prob_part[r][2]) << 8) + (32'(prob_part[r][3]) << 12)
-                      + (32'(prob_part[r][4]) << 16);
+      if (prob_index_q[r][1][6]) begin
+        prob_pick[r] = score_row[r][64 + prob_index_q[r][1][5:0]];
+      end else begin
+        prob_pick[r] = score_row[r][{1'b0, prob_index_q[r][0][5:0]}];
+      end
+      if (prob_whole[r]) begin
+        prob_product[r] = {prob_exp_q[r], 16'd0};
+      end else begin
+        prob_product[r] = 32'(prob_part[r][0]) + (32'(prob_part[r][1]) << 4)
+                        + (32'(prob_part[r][2]) << 8) + (32'(prob_part[r][3]) << 12);
+      end
+    end
+  end
+
+  // A row's exponent sum is at least 2^15, from its maximum, so the
+  // reciprocal is at most 2^16, and where its bit 16 is set the others are
+  // clear. The product is at most 2^31, so its top byte is at most 128.
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < 2; r++) begin
+      for (int h = 0; h < 2; h++) begin
+        prob_index_q[r][h] <= sum_index_valid ? sum_index : emit_index;
+      end
+      prob_score[r]    <= prob_pick[r];
+      prob_exp[r]      <= exp_value(row_max[r] - prob_score[r]);
+      for (int k = 0; k < 4; k++) begin
+        prob_part[r][k] <= prob_exp[r] * reciprocal[r][4*k +: 4];
+      end
+      prob_whole[r]   <= reciprocal[r][16];
+      prob_exp_q[r]   <= prob_exp[r];
+      prob_top[r]     <= prob_product[r][31:24];
+      prob_out[r]     <= prob_top[r][7] ? 8'd127 : prob_top[r];
     end
   end
 
@@ -529,9 +518,9 @@ module vte_vector_unit
           end
         end
         SM_SUM: begin
-          if (!sum_chunk[4]) begin
-            sum_chunk <= sum_chunk + 5'd1;
-          end else if (!sum_stage1_valid && !sum_stage2_valid) begin
+          if (!sum_chunk[6]) begin
+            sum_chunk <= sum_chunk + 7'd1;
+          end else if (!sum_stage1_valid && !sum_stage2_valid && !sum_stage3_valid) begin
             divide_start  <= 1'b1;
             softmax_state <= SM_DIVIDE;
           end
@@ -545,7 +534,7 @@ module vte_vector_unit
           end
         end
         SM_ISSUE: begin
-          emit_wait     <= 3'd5;
+          emit_wait     <= 3'd6;
           softmax_state <= SM_WAIT;
         end
         SM_WAIT: begin
@@ -586,17 +575,23 @@ module vte_vector_unit
   // LayerNorm
   // ========================================================================
 
-  // Pass one sums sixteen channels a cycle. Pass two scales four channels a
-  // cycle, so its multipliers stay small, and spends four cycles on a word.
-  localparam int NORM_LANES = 4;
+  // Both passes take four channels a cycle through the same multipliers and
+  // spend four cycles on a word. Pass one squares the channels and sums the
+  // channels and squares. Pass two forms (192*x - s1)*m as 192*(x*m) - s1*m,
+  // with the rounding constant folded into the offset s1*m.
+  localparam int NORM_LANES  = 4;
+  localparam int NORM_STAGES = 3;
+  localparam int PASS_DRAIN  = READ_LATENCY + NORM_STAGES;
 
   typedef enum logic [3:0] {
     LN_IDLE,
     LN_FIRST,
-    LN_SUMS,
     LN_SQUARE,
+    LN_VARIANCE,
     LN_ROOT,
     LN_DIVIDE,
+    LN_OFFSET,
+    LN_BIAS,
     LN_SECOND,
     LN_FINISH,
     LN_DONE
@@ -608,30 +603,27 @@ module vte_vector_unit
   logic [3:0]         norm_word;
   logic [1:0]         norm_sub;
   logic [3:0]         norm_wait;
-  logic               norm_read;
+  logic               norm_second;
   logic               norm_issue;
-  logic [READ_LATENCY-1:0] norm_pass1_pipe;
+  logic               norm_read;
   logic               norm_parity;
-  logic               stats_valid;
-  logic [14:0]        byte_squares [16];
-  logic signed [9:0]  quad_sums [4];
-  logic signed [11:0] word_sum;
-  logic [18:0]        word_squares;
-  logic               word_stats_valid;
   logic signed [15:0] sum1;
   logic [21:0]        sum2;
-  logic [29:0]        square;
-  logic [15:0]        square_operand;
-  logic [4:0]         square_count;
+  logic [29:0]        variance;
   logic               root_start;
   logic               root_done;
   logic [14:0]        root_value;
   logic [14:0]        deviation;
   logic [3:0]         deviation_bits;
+  logic [21:0]        norm_dividend;
   logic [7:0]         scale;
-  logic [29:0]        variance;
+  logic [4:0]         norm_shift;
+  logic signed [25:0] norm_bias;
+  logic               norm_divide_start;
 
   assign norm_parity = norm_token[0];
+  assign norm_issue  = (norm_state == LN_FIRST || norm_state == LN_SECOND) && norm_wait == '0;
+  assign norm_read   = norm_issue && norm_sub == '0;
 
   logic [7:0] read_bytes [16];
 
@@ -641,129 +633,39 @@ module vte_vector_unit
     end
   end
 
-  // Pass one: squares and sums of four bytes, then the word totals
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stats_valid      <= 1'b0;
-      word_stats_valid <= 1'b0;
-    end else begin
-      stats_valid      <= norm_pass1_pipe[READ_LATENCY-1];
-      word_stats_valid <= stats_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (norm_pass1_pipe[READ_LATENCY-1]) begin
-      for (int c = 0; c < 16; c++) begin
-        byte_squares[c] <= unsigned'(15'(signed'(read_bytes[c]) * signed'(read_bytes[c])));
-      end
-      for (int k = 0; k < 4; k++) begin
-        quad_sums[k] <= 10'(signed'(read_bytes[4*k])) + 10'(signed'(read_bytes[4*k+1]))
-                      + 10'(signed'(read_bytes[4*k+2])) + 10'(signed'(read_bytes[4*k+3]));
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (stats_valid) begin
-      automatic logic [18:0] squares = '0;
-      for (int c = 0; c < 16; c++) begin
-        squares = squares + 19'(byte_squares[c]);
-      end
-      word_squares <= squares;
-      word_sum     <= 12'(quad_sums[0]) + 12'(quad_sums[1]) + 12'(quad_sums[2]) + 12'(quad_sums[3]);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (norm_state == LN_IDLE || norm_state == LN_FINISH) begin
-      sum1 <= '0;
-      sum2 <= '0;
-    end else if (word_stats_valid) begin
-      sum1 <= sum1 + 16'(word_sum);
-      sum2 <= sum2 + 22'(word_squares);
-    end
-  end
-
-  // Serial square of the channel sum
-  always_ff @(posedge clk) begin
-    if (norm_state == LN_SUMS) begin
-      square         <= '0;
-      square_operand <= sum1[15] ? 16'(-sum1) : 16'(sum1);
-      square_count   <= '0;
-    end else if (norm_state == LN_SQUARE) begin
-      square_count <= square_count + 5'd1;
-      if (square_operand[square_count[3:0]]) begin
-        square <= square + (30'(square_operand) << square_count[3:0]);
-      end
-    end
-  end
-
-  assign variance = 30'(({8'b0, sum2} << 7) + ({8'b0, sum2} << 6)) - square;
-
-  vte_serial_isqrt #(
-    .ROOT_BITS (15)
-  ) u_isqrt (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .start (root_start),
-    .value (variance),
-    .done  (root_done),
-    .root  (root_value)
-  );
-
-  always_ff @(posedge clk) begin
-    if (root_done) begin
-      deviation <= root_value == '0 ? 15'd1 : root_value;
-    end
-  end
-
-  always_comb begin
-    deviation_bits = 4'd1;
-    for (int b = 0; b < 15; b++) begin
-      if (deviation[b]) begin
-        deviation_bits = 4'(b + 1);
-      end
-    end
-  end
-
-  // Pass two: centre, multiply in two halves, add, shift, round
-  localparam int NORM_STAGES = 4;
-
-  logic               norm_divide_start;
-  logic               element_valid [NORM_STAGES];
-  logic [3:0]         element_word  [NORM_STAGES];
-  logic [1:0]         element_sub   [NORM_STAGES];
+  // Element pipeline: channel select, product, sums or offset, accumulate
+  // or shift and saturate
+  logic                    element_valid [NORM_STAGES+1];
+  logic [3:0]              element_word  [NORM_STAGES];
+  logic [1:0]              element_sub   [NORM_STAGES];
   logic [READ_LATENCY-1:0] issue_pipe;
-  logic [3:0]         issue_word [READ_LATENCY];
-  logic [1:0]         issue_sub  [READ_LATENCY];
-  logic signed [17:0] centred     [NORM_LANES];
-  logic signed [21:0] product_low [NORM_LANES];
-  logic signed [21:0] product_high [NORM_LANES];
-  logic signed [25:0] scaled      [NORM_LANES];
-  logic signed [25:0] shifted     [NORM_LANES];
-  logic [127:0]       norm_word_out;
-  logic               norm_write;
-  logic [3:0]         norm_write_word;
-  logic               norm_pass2_clk;
-  logic               norm_pass2_active;
+  logic [3:0]              issue_word [READ_LATENCY];
+  logic [1:0]              issue_sub  [READ_LATENCY];
+  logic signed [7:0]       norm_byte    [NORM_LANES];
+  logic signed [8:0]       norm_factor  [NORM_LANES];
+  logic signed [16:0]      norm_product [NORM_LANES];
+  logic signed [9:0]       byte_sum;
+  logic signed [9:0]       byte_sum_q;
+  logic [15:0]             square_pair  [2];
+  logic [16:0]             square_sum;
+  logic signed [25:0]      norm_scaled  [NORM_LANES];
+  logic [7:0]              norm_out     [NORM_LANES];
+  logic                    norm_write;
+  logic                    norm_clk;
+  logic                    norm_active;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      norm_pass1_pipe <= '0;
-      issue_pipe      <= '0;
-      for (int e = 0; e < NORM_STAGES; e++) begin
+      issue_pipe <= '0;
+      for (int e = 0; e <= NORM_STAGES; e++) begin
         element_valid[e] <= 1'b0;
       end
-      norm_write <= 1'b0;
     end else begin
-      norm_pass1_pipe  <= {norm_pass1_pipe[READ_LATENCY-2:0], norm_read && norm_state == LN_FIRST};
       issue_pipe       <= {issue_pipe[READ_LATENCY-2:0], norm_issue};
       element_valid[0] <= issue_pipe[READ_LATENCY-1];
-      for (int e = 1; e < NORM_STAGES; e++) begin
+      for (int e = 1; e <= NORM_STAGES; e++) begin
         element_valid[e] <= element_valid[e-1];
       end
-      norm_write <= element_valid[NORM_STAGES-1] && element_sub[NORM_STAGES-1] == 2'd3;
     end
   end
 
@@ -776,17 +678,24 @@ module vte_vector_unit
     end
   end
 
-  assign norm_pass2_active = issue_pipe[READ_LATENCY-1] | element_valid[0] | element_valid[1]
-                           | element_valid[2];
+  assign norm_active = issue_pipe[READ_LATENCY-1] | element_valid[0] | element_valid[1]
+                     | element_valid[2];
 
   vte_clk_gate u_norm_gate (
     .clk         (clk),
-    .enable      (norm_pass2_active),
+    .enable      (norm_active),
     .test_enable (scan_en),
-    .gated_clk   (norm_pass2_clk)
+    .gated_clk   (norm_clk)
   );
 
-  always_ff @(posedge norm_pass2_clk) begin
+  always_comb begin
+    byte_sum = '0;
+    for (int l = 0; l < NORM_LANES; l++) begin
+      byte_sum = byte_sum + 10'(norm_byte[l]);
+    end
+  end
+
+  always_ff @(posedge norm_clk) begin
     element_word[0] <= issue_word[READ_LATENCY-1];
     element_sub[0]  <= issue_sub[READ_LATENCY-1];
     for (int e = 1; e < NORM_STAGES; e++) begin
@@ -794,36 +703,113 @@ module vte_vector_unit
       element_sub[e]  <= element_sub[e-1];
     end
     for (int l = 0; l < NORM_LANES; l++) begin
-      centred[l]      <= 18'(signed'(read_bytes[NORM_LANES * issue_sub[READ_LATENCY-1] + l])) * 18'sd192
-                       - 18'(sum1);
-      product_low[l]  <= 22'(centred[l]) * signed'({1'b0, scale[3:0]});
-      product_high[l] <= 22'(centred[l]) * signed'({1'b0, scale[7:4]});
-      scaled[l]       <= 26'(product_low[l]) + (26'(product_high[l]) <<< 4);
-      shifted[l]      <= scaled[l] >>> (5'(deviation_bits) + 5'd1);
+      norm_byte[l]    <= signed'(read_bytes[NORM_LANES * issue_sub[READ_LATENCY-1] + l]);
+      norm_factor[l]  <= norm_second ? signed'({1'b0, scale})
+                                     : signed'(9'(signed'(read_bytes[NORM_LANES * issue_sub[READ_LATENCY-1] + l])));
+      norm_product[l] <= norm_byte[l] * norm_factor[l];
+      norm_scaled[l]  <= (26'(norm_product[l]) <<< 7) + (26'(norm_product[l]) <<< 6) - norm_bias;
+    end
+    byte_sum_q     <= byte_sum;
+    square_pair[0] <= 16'(norm_product[0]) + 16'(norm_product[1]);
+    square_pair[1] <= 16'(norm_product[2]) + 16'(norm_product[3]);
+    square_sum     <= 17'(square_pair[0]) + 17'(square_pair[1]);
+  end
+
+  always_comb begin
+    for (int l = 0; l < NORM_LANES; l++) begin
+      norm_out[l] = saturate8(36'(norm_scaled[l] >>> norm_shift));
     end
   end
 
-  logic norm_out_clk;
-
-  vte_clk_gate u_norm_out_gate (
-    .clk         (clk),
-    .enable      (element_valid[NORM_STAGES-1]),
-    .test_enable (scan_en),
-    .gated_clk   (norm_out_clk)
-  );
-
-  // Constant slices, as in the gather registers
-  always_ff @(posedge norm_out_clk) begin
-    for (int b = 0; b < 16; b++) begin
-      if (32'(element_sub[NORM_STAGES-1]) == b / NORM_LANES) begin
-        norm_word_out[8 * b +: 8] <= saturate8((36'(shifted[b % NORM_LANES]) + 36'sd1) >>> 1);
+  always_ff @(posedge clk) begin
+    if (norm_state == LN_IDLE || norm_state == LN_FINISH) begin
+      sum1 <= '0;
+      sum2 <= '0;
+    end else if (!norm_second) begin
+      if (element_valid[NORM_STAGES-2]) begin
+        sum1 <= sum1 + 16'(byte_sum_q);
+      end
+      if (element_valid[NORM_STAGES]) begin
+        sum2 <= sum2 + 22'(square_sum);
       end
     end
-    norm_write_word <= element_word[NORM_STAGES-1];
   end
 
-  assign norm_issue = norm_state == LN_SECOND && norm_wait == '0;
-  assign norm_read  = (norm_state == LN_FIRST && norm_wait == '0) || (norm_issue && norm_sub == '0);
+  // Output bytes enter the gather register of the token's parity; the word
+  // is written in the cycle after its last four bytes
+  logic norm_byte_write;
+
+  assign norm_byte_write = element_valid[NORM_STAGES-1] && norm_second;
+  assign norm_write      = norm_byte_write && element_sub[NORM_STAGES-1] == 2'd3;
+
+  // Serial multiplier: the square of s1 over sixteen cycles, then |s1|*m
+  // over eight
+  logic [29:0] mul_product;
+  logic [29:0] mul_multiplicand;
+  logic [15:0] mul_multiplier;
+  logic [4:0]  mul_count;
+  logic [15:0] sum1_magnitude;
+  logic        mul_step;
+
+  assign sum1_magnitude = sum1[15] ? 16'(-sum1) : 16'(sum1);
+  assign mul_step       = norm_state == LN_SQUARE || norm_state == LN_OFFSET;
+
+  always_ff @(posedge clk) begin
+    if (norm_state == LN_FIRST || (norm_state == LN_DIVIDE && divide_done[0])) begin
+      mul_product      <= '0;
+      mul_multiplicand <= 30'(sum1_magnitude);
+      mul_multiplier   <= norm_state == LN_FIRST ? sum1_magnitude : 16'(divide_quotient[0][7:0]);
+      mul_count        <= norm_state == LN_FIRST ? 5'd16 : 5'd8;
+    end else if (mul_step) begin
+      if (mul_multiplier[0]) begin
+        mul_product <= mul_product + mul_multiplicand;
+      end
+      mul_multiplicand <= mul_multiplicand << 1;
+      mul_multiplier   <= mul_multiplier >> 1;
+      mul_count        <= mul_count - 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (norm_state == LN_VARIANCE) begin
+      variance <= 30'(({8'b0, sum2} << 7) + ({8'b0, sum2} << 6)) - mul_product;
+    end
+  end
+
+  vte_serial_isqrt #(
+    .ROOT_BITS (15)
+  ) u_isqrt (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .start (root_start),
+    .value (variance),
+    .done  (root_done),
+    .root  (root_value)
+  );
+
+  // The scale's dividend 2^(k+7) - 1 is the deviation with every bit below
+  // its top bit set, followed by seven ones
+  logic [14:0] deviation_mask;
+
+  always_comb begin
+    deviation_mask = 15'd1;
+    for (int b = 0; b < 15; b++) begin
+      deviation_mask = deviation_mask | (root_value >> b);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (root_done) begin
+      deviation      <= root_value == '0 ? 15'd1 : root_value;
+      norm_dividend  <= {deviation_mask, 7'h7f};
+      deviation_bits <= 4'd1;
+      for (int b = 0; b < 15; b++) begin
+        if (root_value[b]) begin
+          deviation_bits <= 4'(b + 1);
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -833,10 +819,13 @@ module vte_vector_unit
       norm_word         <= '0;
       norm_sub          <= '0;
       norm_wait         <= '0;
+      norm_second       <= 1'b0;
       norm_done         <= 1'b0;
       root_start        <= 1'b0;
       norm_divide_start <= 1'b0;
       scale             <= '0;
+      norm_shift        <= '0;
+      norm_bias         <= '0;
     end else begin
       norm_done         <= 1'b0;
       root_start        <= 1'b0;
@@ -844,35 +833,41 @@ module vte_vector_unit
       case (norm_state)
         LN_IDLE: begin
           if (norm_start) begin
-            norm_token <= norm_first;
-            norm_last  <= norm_end;
-            norm_word  <= '0;
-            norm_sub   <= '0;
-            norm_wait  <= '0;
-            norm_state <= norm_first < norm_end ? LN_FIRST : LN_DONE;
+            norm_token  <= norm_first;
+            norm_last   <= norm_end;
+            norm_word   <= '0;
+            norm_sub    <= '0;
+            norm_wait   <= '0;
+            norm_second <= 1'b0;
+            norm_state  <= norm_first < norm_end ? LN_FIRST : LN_DONE;
           end
         end
-        LN_FIRST: begin
+        LN_FIRST, LN_SECOND: begin
           if (norm_wait != '0) begin
             norm_wait <= norm_wait - 4'd1;
             if (norm_wait == 4'd1) begin
-              norm_state <= LN_SUMS;
+              norm_state <= norm_second ? LN_FINISH : LN_SQUARE;
             end
-          end else if (norm_word == 4'd11) begin
-            norm_word <= '0;
-            norm_wait <= 4'(READ_LATENCY + 3);
           end else begin
-            norm_word <= norm_word + 4'd1;
+            norm_sub <= norm_sub + 2'd1;
+            if (norm_sub == 2'd3) begin
+              if (norm_word == 4'd11) begin
+                norm_word <= '0;
+                norm_wait <= 4'(PASS_DRAIN + 1);
+              end else begin
+                norm_word <= norm_word + 4'd1;
+              end
+            end
           end
-        end
-        LN_SUMS: begin
-          norm_state <= LN_SQUARE;
         end
         LN_SQUARE: begin
-          if (square_count == 5'd15) begin
-            root_start <= 1'b1;
-            norm_state <= LN_ROOT;
+          if (mul_count == 5'd1) begin
+            norm_state <= LN_VARIANCE;
           end
+        end
+        LN_VARIANCE: begin
+          root_start <= 1'b1;
+          norm_state <= LN_ROOT;
         end
         LN_ROOT: begin
           if (root_done) begin
@@ -883,28 +878,23 @@ module vte_vector_unit
         LN_DIVIDE: begin
           if (divide_done[0]) begin
             scale      <= divide_quotient[0][7:0];
-            norm_state <= LN_SECOND;
+            norm_state <= LN_OFFSET;
           end
         end
-        LN_SECOND: begin
-          if (norm_wait != '0) begin
-            norm_wait <= norm_wait - 4'd1;
-            if (norm_wait == 4'd1) begin
-              norm_state <= LN_FINISH;
-            end
-          end else begin
-            norm_sub <= norm_sub + 2'd1;
-            if (norm_sub == 2'd3) begin
-              if (norm_word == 4'd11) begin
-                norm_word <= '0;
-                norm_wait <= 4'(READ_LATENCY + NORM_STAGES + 2);
-              end else begin
-                norm_word <= norm_word + 4'd1;
-              end
-            end
+        LN_OFFSET: begin
+          if (mul_count == 5'd1) begin
+            norm_state <= LN_BIAS;
           end
+        end
+        LN_BIAS: begin
+          norm_bias   <= (sum1[15] ? -26'(mul_product) : 26'(mul_product))
+                       - (26'd1 << (5'(deviation_bits) + 5'd1));
+          norm_shift  <= 5'(deviation_bits) + 5'd2;
+          norm_second <= 1'b1;
+          norm_state  <= LN_SECOND;
         end
         LN_FINISH: begin
+          norm_second <= 1'b0;
           if (norm_token + 8'd1 == norm_last) begin
             norm_state <= LN_DONE;
           end else begin
@@ -922,26 +912,27 @@ module vte_vector_unit
 
   // Dividers: LayerNorm scale on the first, softmax reciprocals on both
   logic [31:0] dividend [2];
-  logic [31:0] divisor [2];
+  logic [22:0] divisor [2];
   logic        divider_start [2];
 
   always_comb begin
     if (norm_state == LN_ROOT || norm_state == LN_DIVIDE) begin
-      dividend[0] = (32'd1 << (5'(deviation_bits) + 5'd7)) - 32'd1;
-      divisor[0]  = 32'(deviation);
+      dividend[0] = 32'(norm_dividend);
+      divisor[0]  = 23'(deviation);
     end else begin
       dividend[0] = 32'h8000_0000;
-      divisor[0]  = 32'(exp_sum[0]);
+      divisor[0]  = exp_sum[0];
     end
     dividend[1]      = 32'h8000_0000;
-    divisor[1]       = 32'(exp_sum[1]);
+    divisor[1]       = exp_sum[1];
     divider_start[0] = divide_start | norm_divide_start;
     divider_start[1] = divide_start;
   end
 
   for (genvar r = 0; r < 2; r++) begin : g_divider
     vte_serial_divider #(
-      .WIDTH (32)
+      .WIDTH         (32),
+      .DIVISOR_WIDTH (23)
     ) u_divider (
       .clk      (clk),
       .rst_n    (rst_n),
@@ -965,54 +956,74 @@ module vte_vector_unit
   // Merge copy
   // ========================================================================
 
-  typedef enum logic [2:0] {
+  // The accumulator of the copy is the row-0 gather register, which neither
+  // results nor LayerNorm use while the copy runs. An average takes one
+  // channel a cycle as a*(size_a*w) + b*(size_b*w), which equals
+  // (size_a*a + size_b*b)*w. The two weight products are formed bit-serially
+  // while the second word is read, and each stays at most 2^16, because the
+  // weight is floor(2^16 / (size_a + size_b)).
+  localparam int AVERAGE_WAIT  = 8;
+  localparam int AVERAGE_STEPS = 16 + 3;
+
+  typedef enum logic [1:0] {
     CP_IDLE,
     CP_WAIT,
     CP_AVERAGE,
     CP_STORE
   } copy_state_t;
 
-  copy_state_t  copy_state;
-  logic [1:0]   copy_op;
-  logic [6:0]   copy_token;
-  logic [3:0]   copy_word;
-  logic [7:0]   copy_size_a;
-  logic [7:0]   copy_size_b;
-  logic [16:0]  copy_weight;
-  logic [2:0]   copy_wait;
-  logic [3:0]   copy_step;
-  logic [127:0] copy_acc;
-  logic         copy_read;
-  logic         copy_store;
-  logic signed [17:0] copy_numerator [2];
-  logic         copy_numerator_valid;
-  logic [2:0]   copy_numerator_pair;
+  copy_state_t copy_state;
+  logic [1:0]  copy_op;
+  logic        copy_parity;
+  logic [7:0]  copy_size_a;
+  logic [7:0]  copy_size_b;
+  logic [16:0] copy_weight;
+  logic [16:0] weight_a;
+  logic [16:0] weight_b;
+  logic [3:0]  copy_wait;
+  logic [4:0]  copy_step;
+  logic [3:0]  weight_steps;
+  logic        copy_read;
+  logic        copy_store;
+  logic        copy_load;
 
-  assign cmd_ready = copy_state == CP_IDLE;
+  assign cmd_ready  = copy_state == CP_IDLE;
+  assign copy_read  = cmd_valid && cmd_ready && cmd_op != COPY_STORE;
+  assign copy_store = cmd_valid && cmd_ready && cmd_op == COPY_STORE;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(cmd_valid && cmd_ready && cmd_op == COPY_AVG)
+              || 26'(cmd_weight) * (26'(cmd_size_a) + 26'(cmd_size_b)) <= 26'd65536)
+        else $error("copy weight above 2^16 / (size_a + size_b)");
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       copy_state <= CP_IDLE;
       copy_wait  <= '0;
       copy_step  <= '0;
+      copy_load  <= 1'b0;
     end else begin
+      copy_load <= copy_state == CP_WAIT && copy_wait == 4'd2 && copy_op == COPY_LOAD;
       case (copy_state)
         CP_IDLE: begin
           if (cmd_valid) begin
-            copy_wait  <= 3'(READ_LATENCY);
+            copy_wait  <= cmd_op == COPY_AVG ? 4'(AVERAGE_WAIT) : 4'(READ_LATENCY);
             copy_step  <= '0;
             copy_state <= cmd_op == COPY_STORE ? CP_STORE : CP_WAIT;
           end
         end
         CP_WAIT: begin
-          copy_wait <= copy_wait - 3'd1;
-          if (copy_wait == 3'd1) begin
+          copy_wait <= copy_wait - 4'd1;
+          if (copy_wait == 4'd1) begin
             copy_state <= copy_op == COPY_AVG ? CP_AVERAGE : CP_IDLE;
           end
         end
         CP_AVERAGE: begin
-          copy_step <= copy_step + 4'd1;
-          if (copy_step == 4'd12) begin
+          copy_step <= copy_step + 5'd1;
+          if (copy_step == 5'(AVERAGE_STEPS - 1)) begin
             copy_state <= CP_IDLE;
           end
         end
@@ -1025,101 +1036,148 @@ module vte_vector_unit
 
   always_ff @(posedge clk) begin
     if (cmd_valid && cmd_ready) begin
-      copy_op     <= cmd_op;
-      copy_token  <= cmd_token;
-      copy_word   <= cmd_word;
-      copy_size_a <= cmd_size_a;
-      copy_size_b <= cmd_size_b;
-      copy_weight <= cmd_weight;
+      copy_op      <= cmd_op;
+      copy_parity  <= cmd_token[0];
+      copy_size_a  <= cmd_size_a;
+      copy_size_b  <= cmd_size_b;
+      copy_weight  <= cmd_weight;
+      weight_a     <= '0;
+      weight_b     <= '0;
+    end else if (weight_steps != '0) begin
+      weight_a     <= (weight_a << 1) + (copy_size_a[7] ? copy_weight : 17'd0);
+      weight_b     <= (weight_b << 1) + (copy_size_b[7] ? copy_weight : 17'd0);
+      copy_size_a  <= copy_size_a << 1;
+      copy_size_b  <= copy_size_b << 1;
     end
   end
-
-  assign copy_read  = cmd_valid && cmd_ready && cmd_op != COPY_STORE;
-  assign copy_store = copy_state == CP_STORE;
-
-  // Size-weighted average, two channels a cycle: operand select, size
-  // products, numerator, the weight product in three parts, then rounding
-  // into the accumulator
-  logic [7:0]         average_a [2];
-  logic [7:0]         average_b [2];
-  logic               average_valid;
-  logic [2:0]         average_pair;
-  logic signed [16:0] product_a [2];
-  logic signed [16:0] product_b [2];
-  logic               product_valid;
-  logic [2:0]         product_pair;
-  logic signed [24:0] weighted_part [2][3];
-  logic               weighted_valid;
-  logic [2:0]         weighted_pair;
-  logic signed [35:0] weighted_sum [2];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      average_valid        <= 1'b0;
-      product_valid        <= 1'b0;
-      copy_numerator_valid <= 1'b0;
-      weighted_valid       <= 1'b0;
-    end else begin
-      average_valid        <= copy_state == CP_AVERAGE && copy_step < 4'd8;
-      product_valid        <= average_valid;
-      copy_numerator_valid <= product_valid;
-      weighted_valid       <= copy_numerator_valid;
+      weight_steps <= '0;
+    end else if (cmd_valid && cmd_ready) begin
+      weight_steps <= 4'd8;
+    end else if (weight_steps != '0) begin
+      weight_steps <= weight_steps - 4'd1;
     end
   end
 
+  // Channel pipeline: operand select, four partial products, sum and
+  // rounding, then saturation into the accumulator
+  logic               channel_valid [3];
+  logic [3:0]         channel_index [3];
+  logic signed [7:0]  average_a;
+  logic signed [7:0]  average_b;
+  logic signed [16:0] low_a;
+  logic signed [17:0] high_a;
+  logic signed [16:0] low_b;
+  logic signed [17:0] high_b;
+  logic signed [9:0]  average_level;
+  logic signed [25:0] average_total;
+  logic               average_clk;
+
   always_ff @(posedge clk) begin
-    average_pair        <= copy_step[2:0];
-    product_pair        <= average_pair;
-    copy_numerator_pair <= product_pair;
-    weighted_pair       <= copy_numerator_pair;
-    for (int k = 0; k < 2; k++) begin
-      average_a[k] <= copy_acc[8 * (2 * copy_step[2:0] + k) +: 8];
-      average_b[k] <= rdata[copy_token[0]][8 * (2 * copy_step[2:0] + k) +: 8];
-      product_a[k]      <= 17'(signed'({1'b0, copy_size_a}) * signed'(average_a[k]));
-      product_b[k]      <= 17'(signed'({1'b0, copy_size_b}) * signed'(average_b[k]));
-      copy_numerator[k] <= 18'(product_a[k]) + 18'(product_b[k]);
-      for (int part = 0; part < 3; part++) begin
-        weighted_part[k][part] <= 25'(copy_numerator[k])
-                                * signed'({1'b0, 6'(copy_weight >> (6 * part))});
+    if (!rst_n) begin
+      for (int s = 0; s < 3; s++) begin
+        channel_valid[s] <= 1'b0;
       end
-    end
-  end
-
-  always_comb begin
-    for (int k = 0; k < 2; k++) begin
-      weighted_sum[k] = 36'(weighted_part[k][0]) + (36'(weighted_part[k][1]) <<< 6)
-                      + (36'(weighted_part[k][2]) <<< 12) + 36'sd32768;
-    end
-  end
-
-  // Load and byte enables are registered, so the wide accumulator sees
-  // short select paths
-  logic        copy_load;
-  logic [7:0]  copy_pair_enable;
-  logic [15:0] copy_bytes;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      copy_load        <= 1'b0;
-      copy_pair_enable <= '0;
     end else begin
-      copy_load        <= copy_state == CP_WAIT && copy_wait == 3'd2 && copy_op == COPY_LOAD;
-      copy_pair_enable <= weighted_valid ? 8'(1) << weighted_pair : 8'd0;
+      channel_valid[0] <= copy_state == CP_AVERAGE && copy_step < 5'd16;
+      channel_valid[1] <= channel_valid[0];
+      channel_valid[2] <= channel_valid[1];
     end
   end
 
+  vte_clk_gate u_average_gate (
+    .clk         (clk),
+    .enable      ((copy_state == CP_AVERAGE && copy_step < 5'd16) | channel_valid[0] | channel_valid[1]),
+    .test_enable (scan_en),
+    .gated_clk   (average_clk)
+  );
+
+  assign average_total = 26'(low_a) + 26'(low_b) + ((26'(high_a) + 26'(high_b)) <<< 8) + 26'sd32768;
+
+  always_ff @(posedge average_clk) begin
+    channel_index[0] <= copy_step[3:0];
+    channel_index[1] <= channel_index[0];
+    channel_index[2] <= channel_index[1];
+    average_a        <= signed'(gather[0][8 * copy_step[3:0] +: 8]);
+    average_b        <= signed'(rdata[copy_parity][8 * copy_step[3:0] +: 8]);
+    low_a            <= average_a * signed'({1'b0, weight_a[7:0]});
+    high_a           <= average_a * signed'({1'b0, weight_a[16:8]});
+    low_b            <= average_b * signed'({1'b0, weight_b[7:0]});
+    high_b           <= average_b * signed'({1'b0, weight_b[16:8]});
+    average_level    <= 10'(average_total >>> 16);
+  end
+
+  // ========================================================================
+  // Gather registers, one word per row
+  // ========================================================================
+
+  // Sources, never two in one cycle: MAC results, the residual sum of a
+  // finished word, LayerNorm output and the copy accumulator
+  logic gather_load;
+  logic gather_clk;
+  logic [5:0] gather_sources;
+
+  assign gather_sources = {copy_load, channel_valid[2], norm_byte_write, residual_load,
+                           sum_valid, r2_valid && r2_tag.kind != KIND_SCORE};
+  assign gather_load    = |gather_sources;
+
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 2; k++) begin
-      copy_bytes[8*k +: 8] <= saturate8(weighted_sum[k] >>> 16);
+    if (rst_n) begin
+      assert ((gather_sources & (gather_sources - 1'b1)) == '0)
+        else $error("gather register has two sources in one cycle");
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int pair = 0; pair < 8; pair++) begin
-      if (copy_load) begin
-        copy_acc[16*pair +: 16] <= rdata[copy_token[0]][16*pair +: 16];
-      end else if (copy_pair_enable[pair]) begin
-        copy_acc[16*pair +: 16] <= copy_bytes;
+  vte_clk_gate u_gather_gate (
+    .clk         (clk),
+    .enable      (gather_load),
+    .test_enable (scan_en),
+    .gated_clk   (gather_clk)
+  );
+
+  // Every slice written here has a constant index. A variable part-select
+  // on the left reaches the mutation check's netlist as a shift by a
+  // negative amount, which the simulator evaluates as a shift by zero.
+  always_ff @(posedge gather_clk) begin
+    for (int r = 0; r < 2; r++) begin
+      if (sum_valid) begin
+        for (int b = 0; b < 16; b++) begin
+          if (32'(sum_result_tag.position[1:0]) == b / LANES) begin
+            gather[r][8 * b +: 8] <= sum_byte[r][b % LANES];
+          end
+        end
+      end else if (residual_load) begin
+        gather[r] <= residual_sum[r];
+      end else if (norm_byte_write) begin
+        for (int b = 0; b < 16; b++) begin
+          if (norm_parity == r[0] && 32'(element_sub[NORM_STAGES-1]) == b / NORM_LANES) begin
+            gather[r][8 * b +: 8] <= norm_out[b % NORM_LANES];
+          end
+        end
+      end else if (copy_load) begin
+        if (r == 0) begin
+          gather[r] <= rdata[copy_parity];
+        end
+      end else if (channel_valid[2]) begin
+        for (int b = 0; b < 16; b++) begin
+          if (r == 0 && channel_index[2] == 4'(b)) begin
+            gather[r][8 * b +: 8] <= saturate8(36'(average_level));
+          end
+        end
+      end else if (r2_tag.kind == KIND_PARTIAL) begin
+        for (int w = 0; w < 4; w++) begin
+          if (r2_tag.position[1:0] == 2'(w)) begin
+            gather[r][32 * w +: 32] <= 32'(r2_value[r]);
+          end
+        end
+      end else begin
+        for (int b = 0; b < 16; b++) begin
+          if (r2_tag.position[3:0] == 4'(b)) begin
+            gather[r][8 * b +: 8] <= result_byte[r];
+          end
+        end
       end
     end
   end
@@ -1215,53 +1273,90 @@ module vte_vector_unit
   assign res_last  = drain_final && drain_part == 2'd3;
 
   // ========================================================================
-  // Bank requests
+  // Bank requests, decided a cycle ahead and registered
   // ========================================================================
 
+  // Each requester's banks are decoded beside its choice, so the choice
+  // only selects among decoded vectors
+  logic [BANKS-1:0] rd_next_banks;
+  logic [1:0]       rd_next_ce;
+  logic [3:0]       rd_next_code;
+  logic [7:0]       rd_next_addr;
+
   always_comb begin
-    rd_ce   = '0;
-    rd_code = residual_code;
-    rd_addr = write_tag.addr;
+    rd_next_banks = '0;
+    rd_next_ce    = '0;
+    rd_next_code  = residual_code;
+    rd_next_addr  = write_tag.addr;
     if (residual_prefetch) begin
-      rd_ce   = r1_tag.rows;
-      rd_code = r1_tag.code;
-      rd_addr = r1_tag.addr;
+      rd_next_banks = pair_banks(r1_tag.rows, r1_tag.code);
+      rd_next_ce    = r1_tag.rows;
+      rd_next_code  = r1_tag.code;
+      rd_next_addr  = r1_tag.addr;
     end else if (norm_read) begin
-      rd_ce   = norm_parity ? 2'b10 : 2'b01;
-      rd_code = residual_code + word_bank(norm_word);
-      rd_addr = word_addr(norm_token[6:0], norm_word);
+      rd_next_banks = token_banks(residual_set, norm_parity, norm_word);
+      rd_next_ce    = norm_parity ? 2'b10 : 2'b01;
+      rd_next_code  = residual_code + word_bank(norm_word);
+      rd_next_addr  = word_addr(norm_token[6:0], norm_word);
     end else if (copy_read) begin
-      rd_ce   = cmd_token[0] ? 2'b10 : 2'b01;
-      rd_code = residual_code + word_bank(cmd_word);
-      rd_addr = word_addr(cmd_token, cmd_word);
+      rd_next_banks = token_banks(residual_set, cmd_token[0], cmd_word);
+      rd_next_ce    = cmd_token[0] ? 2'b10 : 2'b01;
+      rd_next_code  = residual_code + word_bank(cmd_word);
+      rd_next_addr  = word_addr(cmd_token, cmd_word);
     end else if (drain_read) begin
-      rd_ce   = drain_token[0] ? 2'b10 : 2'b01;
-      rd_code = residual_code + word_bank(drain_word);
-      rd_addr = word_addr(drain_token, drain_word);
+      rd_next_banks = token_banks(residual_set, drain_token[0], drain_word);
+      rd_next_ce    = drain_token[0] ? 2'b10 : 2'b01;
+      rd_next_code  = residual_code + word_bank(drain_word);
+      rd_next_addr  = word_addr(drain_token, drain_word);
     end
   end
 
+  // Writes: a finished result word in the cycle after its last element (a
+  // residual word one cycle later), a LayerNorm word after its last bytes,
+  // a copy store in the cycle after its command
+  logic [BANKS-1:0] wr_next_banks;
+  logic [7:0]       wr_next_addr;
+  logic             wr_store;
+
   always_comb begin
-    wr_ce    = '0;
-    wr_code  = write_tag.code;
-    wr_addr  = write_tag.addr;
-    wdata[0] = result_wdata[0];
-    wdata[1] = result_wdata[1];
-    if (result_write) begin
-      wr_ce = write_tag.rows;
+    wr_next_banks = '0;
+    wr_next_addr  = result_word_tag.addr;
+    if (result_word_done && !residual_kind(result_word_tag)) begin
+      wr_next_banks = sum_valid ? pair_banks(sum_result_tag.rows, sum_result_tag.code)
+                                : pair_banks(r2_tag.rows, r2_tag.code);
+    end else if (residual_load) begin
+      wr_next_banks = pair_banks(write_tag.rows, write_tag.code);
+      wr_next_addr  = write_tag.addr;
     end else if (norm_write) begin
-      wr_ce    = norm_parity ? 2'b10 : 2'b01;
-      wr_code  = working_code + word_bank(norm_write_word);
-      wr_addr  = word_addr(norm_token[6:0], norm_write_word);
-      wdata[0] = norm_word_out;
-      wdata[1] = norm_word_out;
+      wr_next_banks = token_banks(!residual_set, norm_parity, element_word[NORM_STAGES-1]);
+      wr_next_addr  = word_addr(norm_token[6:0], element_word[NORM_STAGES-1]);
     end else if (copy_store) begin
-      wr_ce    = copy_token[0] ? 2'b10 : 2'b01;
-      wr_code  = working_code + word_bank(copy_word);
-      wr_addr  = word_addr(copy_token, copy_word);
-      wdata[0] = copy_acc;
-      wdata[1] = copy_acc;
+      wr_next_banks = token_banks(!residual_set, cmd_token[0], cmd_word);
+      wr_next_addr  = word_addr(cmd_token, cmd_word);
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rd_ce    <= '0;
+      rd_banks <= '0;
+      wr_banks <= '0;
+      wr_store <= 1'b0;
+    end else begin
+      rd_ce    <= rd_next_ce;
+      rd_banks <= rd_next_banks;
+      wr_banks <= wr_next_banks;
+      wr_store <= copy_store;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rd_code <= rd_next_code;
+    rd_addr <= rd_next_addr;
+    wr_addr <= wr_next_addr;
+  end
+
+  assign wdata[0] = gather[0];
+  assign wdata[1] = wr_store ? gather[0] : gather[1];
 
 endmodule

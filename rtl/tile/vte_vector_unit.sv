@@ -347,10 +347,9 @@ module vte_vector_unit
     end
   end
 
-  // Exponent sum pass, two scores per row and cycle: read, exponent,
-  // pair sum, accumulate
-  localparam int SUM_TERMS = 2;
-
+  // Exponent sum pass: the probability pipeline's score pick and exponent
+  // take one key a cycle over the layer's tokens, since no probability is
+  // formed while the sums are taken.
   typedef enum logic [2:0] {
     SM_IDLE,
     SM_SUM,
@@ -361,14 +360,8 @@ module vte_vector_unit
   } softmax_state_t;
 
   softmax_state_t softmax_state;
-  logic [6:0]     sum_chunk;
-  logic           sum_stage1_valid;
-  logic           sum_stage2_valid;
-  logic           sum_stage3_valid;
-  logic [5:0]     sum_stage1_chunk;
-  logic [7:0]     sum_scores [2][SUM_TERMS];
-  logic [15:0]    sum_terms [2][SUM_TERMS];
-  logic [16:0]    sum_pair [2];
+  logic           sum_issue;
+  logic [2:0]     sum_pipe;
   logic [22:0]    exp_sum [2];
   logic [16:0]    reciprocal [2];
   logic           divide_start;
@@ -381,47 +374,13 @@ module vte_vector_unit
   logic [6:0]     emit_index;
   logic           emit_lane;
   logic [2:0]     emit_wait;
+  logic [15:0]    prob_exp [2];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      sum_stage1_valid <= 1'b0;
-      sum_stage2_valid <= 1'b0;
-      sum_stage3_valid <= 1'b0;
+      sum_pipe <= '0;
     end else begin
-      sum_stage1_valid <= softmax_state == SM_SUM && !sum_chunk[6];
-      sum_stage2_valid <= sum_stage1_valid;
-      sum_stage3_valid <= sum_stage2_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    sum_stage1_chunk <= sum_chunk[5:0];
-    for (int r = 0; r < 2; r++) begin
-      for (int e = 0; e < SUM_TERMS; e++) begin
-        sum_scores[r][e] <= score_row[r][SUM_TERMS * sum_chunk[5:0] + e];
-      end
-    end
-  end
-
-  logic sum_terms_clk;
-
-  vte_clk_gate u_sum_terms_gate (
-    .clk         (clk),
-    .enable      (sum_stage1_valid | sum_stage2_valid),
-    .test_enable (scan_en),
-    .gated_clk   (sum_terms_clk)
-  );
-
-  always_ff @(posedge sum_terms_clk) begin
-    for (int r = 0; r < 2; r++) begin
-      for (int e = 0; e < SUM_TERMS; e++) begin
-        if ({1'b0, sum_stage1_chunk, 1'(e)} < tokens) begin
-          sum_terms[r][e] <= exp_value(row_max[r] - sum_scores[r][e]);
-        end else begin
-          sum_terms[r][e] <= '0;
-        end
-      end
-      sum_pair[r] <= 17'(sum_terms[r][0]) + 17'(sum_terms[r][1]);
+      sum_pipe <= {sum_pipe[1:0], softmax_state == SM_SUM && sum_issue};
     end
   end
 
@@ -429,8 +388,8 @@ module vte_vector_unit
     for (int r = 0; r < 2; r++) begin
       if (softmax_start) begin
         exp_sum[r] <= '0;
-      end else if (sum_stage3_valid) begin
-        exp_sum[r] <= exp_sum[r] + 23'(sum_pair[r]);
+      end else if (sum_pipe[2]) begin
+        exp_sum[r] <= exp_sum[r] + 23'(prob_exp[r]);
       end
     end
   end
@@ -442,7 +401,6 @@ module vte_vector_unit
   logic [6:0]  prob_index_q [2][2];
   logic [7:0]  prob_pick [2];
   logic [7:0]  prob_score [2];
-  logic [15:0] prob_exp [2];
   logic [15:0] prob_exp_q [2];
   logic [19:0] prob_part [2][4];
   logic        prob_whole [2];
@@ -496,7 +454,7 @@ module vte_vector_unit
       softmax_state  <= SM_IDLE;
       softmax_done   <= 1'b0;
       divide_start   <= 1'b0;
-      sum_chunk      <= '0;
+      sum_issue      <= 1'b0;
       emit_index     <= '0;
       emit_lane      <= 1'b0;
       emit_row_phase <= 1'b0;
@@ -510,7 +468,8 @@ module vte_vector_unit
       case (softmax_state)
         SM_IDLE: begin
           if (softmax_start) begin
-            sum_chunk      <= '0;
+            sum_issue      <= 1'b1;
+            emit_index     <= '0;
             emit_class_row <= softmax_pair == '0;
             emit_rows      <= softmax_rows;
             emit_pair      <= softmax_pair;
@@ -518,9 +477,13 @@ module vte_vector_unit
           end
         end
         SM_SUM: begin
-          if (!sum_chunk[6]) begin
-            sum_chunk <= sum_chunk + 7'd1;
-          end else if (!sum_stage1_valid && !sum_stage2_valid && !sum_stage3_valid) begin
+          if (sum_issue) begin
+            if (8'(emit_index) + 8'd1 == tokens) begin
+              sum_issue <= 1'b0;
+            end else begin
+              emit_index <= emit_index + 7'd1;
+            end
+          end else if (sum_pipe == '0) begin
             divide_start  <= 1'b1;
             softmax_state <= SM_DIVIDE;
           end

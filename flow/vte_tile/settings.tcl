@@ -55,7 +55,7 @@ set tap_pitch        40.0
 # the wires of its two SRAMs.
 set pin_hor_layer    M4
 set pin_ver_layer    M5
-set pin_min_distance 0.35
+set pin_min_distance 0.30
 
 # --------------------------------------------------------------------- pdn --
 # M5 straps run over the SRAMs and pick up their M4 rails. The M6 straps

@@ -53,10 +53,10 @@ module vte_key_sum (
   logic             issue_first;
   logic [6:0]       issue_token;
   logic [1:0]       issue_word;
-  logic             return_first;
   logic [6:0]       return_token;
   logic [1:0]       return_word;
-  logic [127:0]     return_data;
+  logic             fetch_first;
+  logic [1:0]       fetch_bank;
 
   function automatic logic [1:0] next_entry(input logic [1:0] pointer);
     return (pointer == 2'(DEPTH - 1)) ? 2'd0 : pointer + 2'd1;
@@ -118,10 +118,10 @@ module vte_key_sum (
     issue_first  = 1'b0;
     issue_token  = '0;
     issue_word   = '0;
-    return_first = 1'b0;
     return_token = '0;
     return_word  = '0;
-    return_data  = '0;
+    fetch_first  = 1'b0;
+    fetch_bank   = '0;
     for (int e = 0; e < DEPTH; e++) begin
       issue_entry[e]  = (issue_pointer == 2'(e));
       retire_entry[e] = (stage_entry[2] == 2'(e));
@@ -132,10 +132,12 @@ module vte_key_sum (
         issue_word  = entry_word[e];
       end
       if (retire_entry[e]) begin
-        return_first = entry_first[e];
         return_token = entry_token[e];
         return_word  = entry_word[e];
-        return_data  = entry_data[e];
+      end
+      if (stage_entry[1] == 2'(e)) begin
+        fetch_first = entry_first[e];
+        fetch_bank  = {entry_token[e][0], entry_word[e][1]};
       end
     end
   end
@@ -170,25 +172,65 @@ module vte_key_sum (
   // ------------------------------------------------------------------------
 
   // Key-sum word 2*k_word+half of token t sits in bank 2*t[0]+k_word[1] at
-  // address {t[6:1], k_word[0], half}.
+  // address {t[6:1], k_word[0], half}. The bank select and the choice of
+  // addend are registered a cycle before the data returns, so the sum is an
+  // AND-OR of the returning words and one adder. A key sum holds at most
+  // three INT8 keys (-384 to 381), so each channel is summed on ten bits and
+  // written sign-extended. Each channel has its own copy of the bank select
+  // and of the load and write flags, so that none of them fans out across
+  // the whole word.
   logic [1:0]   return_bank;
+  logic [3:0]   lane_select [8];
+  logic [7:0]   lane_load;
+  logic [7:0]   write_lanes;
+  logic [5:0]   addend_select;
   logic [63:0]  addend;
-  logic [127:0] previous;
-  logic [127:0] sums;
+  logic [9:0]   returned [8];
+  logic [9:0]   sums [8];
   logic [1:0]   write_delay;
-  logic [127:0] write_data;
+  logic [9:0]   write_sum [8];
   logic [1:0]   write_bank;
   logic [7:0]   write_address;
 
   assign return_bank = {return_token[0], return_word[1]};
-  assign addend      = stage_half[2] ? return_data[127:64] : return_data[63:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_load   <= '0;
+      write_lanes <= '0;
+    end else begin
+      lane_load   <= {8{stage_valid[1]}};
+      write_lanes <= {8{write_delay[0]}};
+    end
+  end
 
   // Head 0 starts the sums, so its reads are left out
-  assign previous = return_first ? '0 : ks_rdata[return_bank];
+  always_ff @(posedge clk) begin
+    if (stage_valid[1]) begin
+      for (int k = 0; k < 8; k++) begin
+        for (int b = 0; b < 4; b++) begin
+          lane_select[k][b] <= !fetch_first && (fetch_bank == 2'(b));
+        end
+      end
+      for (int e = 0; e < DEPTH; e++) begin
+        addend_select[2*e]   <= (stage_entry[1] == 2'(e)) && !stage_half[1];
+        addend_select[2*e+1] <= (stage_entry[1] == 2'(e)) && stage_half[1];
+      end
+    end
+  end
 
   always_comb begin
+    addend = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      addend = addend | ({64{addend_select[2*e]}} & entry_data[e][63:0])
+                      | ({64{addend_select[2*e+1]}} & entry_data[e][127:64]);
+    end
     for (int k = 0; k < 8; k++) begin
-      sums[16*k +: 16] = previous[16*k +: 16] + {{8{addend[8*k+7]}}, addend[8*k +: 8]};
+      returned[k] = '0;
+      for (int b = 0; b < 4; b++) begin
+        returned[k] = returned[k] | ({10{lane_select[k][b]}} & ks_rdata[b][16*k +: 10]);
+      end
+      sums[k] = returned[k] + {{2{addend[8*k+7]}}, addend[8*k +: 8]};
     end
   end
 
@@ -202,9 +244,13 @@ module vte_key_sum (
 
   always_ff @(posedge clk) begin
     if (stage_valid[2]) begin
-      write_data    <= sums;
       write_bank    <= return_bank;
       write_address <= {return_token[6:1], return_word[0], stage_half[2]};
+    end
+    for (int k = 0; k < 8; k++) begin
+      if (lane_load[k]) begin
+        write_sum[k] <= sums[k];
+      end
     end
   end
 
@@ -212,19 +258,51 @@ module vte_key_sum (
   // Requests
   // ------------------------------------------------------------------------
 
+  // The chip enables and the write enable come straight from registers,
+  // because the memory fans them out to its write buses. A read goes out in
+  // the phase after the head entry is valid, so its bank is registered one
+  // cycle ahead, from the entry or from the word arriving then. The write
+  // data is gated by the copies of the write flag.
+  logic       head_valid;
+  logic       head_first;
+  logic [1:0] head_bank;
+  logic       reading;
+  logic [3:0] read_ce;
+  logic [3:0] write_ce;
+
   always_comb begin
-    ks_ce    = '0;
-    ks_we    = 1'b0;
-    ks_addr  = '0;
-    ks_wdata = '0;
+    head_valid = issue_ready || (k_valid && write_pointer == issue_pointer);
+    head_first = issue_ready ? issue_first : (k_head == 2'd0);
+    head_bank  = issue_ready ? {issue_token[0], issue_word[1]} : {k_token[0], k_word[1]};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reading  <= 1'b0;
+      read_ce  <= '0;
+      write_ce <= '0;
+    end else begin
+      reading <= !phase && head_valid && !head_first;
+      for (int b = 0; b < 4; b++) begin
+        read_ce[b]  <= !phase && head_valid && !head_first && (head_bank == 2'(b));
+        write_ce[b] <= write_delay[0] && (write_bank == 2'(b));
+      end
+    end
+  end
+
+  assign ks_ce = read_ce | write_ce;
+  assign ks_we = write_delay[1];
+
+  always_comb begin
+    ks_addr = '0;
     if (write_delay[1]) begin
-      ks_ce[write_bank] = 1'b1;
-      ks_we             = 1'b1;
-      ks_addr           = write_address;
-      ks_wdata          = write_data;
-    end else if (issue && !issue_first) begin
-      ks_ce[{issue_token[0], issue_word[1]}] = 1'b1;
-      ks_addr                                = {issue_token[6:1], issue_word[0], issue_half};
+      ks_addr = write_address;
+    end
+    if (reading) begin
+      ks_addr = {issue_token[6:1], issue_word[0], issue_half};
+    end
+    for (int k = 0; k < 8; k++) begin
+      ks_wdata[16*k +: 16] = write_lanes[k] ? {{6{write_sum[k][9]}}, write_sum[k]} : 16'd0;
     end
   end
 
@@ -232,6 +310,11 @@ module vte_key_sum (
 
   // Queue overflow
   always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(stage_valid[2] && write_delay[0]));
+      assert (reading == (issue && !issue_first));
+      assert (!(reading && write_delay[1]));
+    end
     for (int e = 0; e < DEPTH; e++) begin
       if (rst_n && k_valid && write_pointer == 2'(e)) begin
         assert (!entry_valid[e] || (retire && retire_entry[e]));

@@ -251,7 +251,11 @@ module vte_mac_array
   // Weighted-sum mode: one accumulator per lane
   // ------------------------------------------------------------------------
 
-  logic signed [23:0]   lane_sum [2][LANES];
+  // A weighted sum adds at most 128 products of a probability (at most 127)
+  // and a V value, so its magnitude stays below 2^21 and 22 bits hold it.
+  localparam int SUM_BITS = 22;
+
+  logic signed [SUM_BITS-1:0] lane_sum [2][LANES];
   logic                 sum_clk;
   logic                 sum_enable;
   logic                 sum_done_q;
@@ -280,9 +284,9 @@ module vte_mac_array
     for (int r = 0; r < 2; r++) begin
       for (int l = 0; l < LANES; l++) begin
         if (sum_first_q[r * GROUPS + l / 4]) begin
-          lane_sum[r][l] <= 24'(product_q[r][l]);
+          lane_sum[r][l] <= SUM_BITS'(product_q[r][l]);
         end else begin
-          lane_sum[r][l] <= lane_sum[r][l] + 24'(product_q[r][l]);
+          lane_sum[r][l] <= lane_sum[r][l] + SUM_BITS'(product_q[r][l]);
         end
       end
     end
@@ -302,6 +306,12 @@ module vte_mac_array
 
   assign sum_valid  = sum_done_q;
   assign sum_tag    = sum_tag_q;
-  assign sum_result = lane_sum;
+  always_comb begin
+    for (int r = 0; r < 2; r++) begin
+      for (int l = 0; l < LANES; l++) begin
+        sum_result[r][l] = 24'(lane_sum[r][l]);
+      end
+    end
+  end
 
 endmodule

@@ -365,8 +365,9 @@ module vte_vector_unit
   logic [22:0]    exp_sum [2];
   logic [16:0]    reciprocal [2];
   logic           divide_start;
-  logic [1:0]     divide_done;
-  logic [31:0]    divide_quotient [2];
+  logic           divide_second;
+  logic           divide_done;
+  logic [31:0]    divide_quotient;
   logic           emit_class_row;
   logic [1:0]     emit_rows;
   logic [5:0]     emit_pair;
@@ -454,6 +455,7 @@ module vte_vector_unit
       softmax_state  <= SM_IDLE;
       softmax_done   <= 1'b0;
       divide_start   <= 1'b0;
+      divide_second  <= 1'b0;
       sum_issue      <= 1'b0;
       emit_index     <= '0;
       emit_lane      <= 1'b0;
@@ -488,12 +490,19 @@ module vte_vector_unit
             softmax_state <= SM_DIVIDE;
           end
         end
+        // One divider takes the two rows in turn
         SM_DIVIDE: begin
-          if (divide_done[0]) begin
-            emit_row_phase <= emit_class_row;
-            emit_index     <= '0;
-            emit_lane      <= 1'b0;
-            softmax_state  <= SM_ISSUE;
+          if (divide_done) begin
+            if (!divide_second) begin
+              divide_second <= 1'b1;
+              divide_start  <= 1'b1;
+            end else begin
+              divide_second  <= 1'b0;
+              emit_row_phase <= emit_class_row;
+              emit_index     <= '0;
+              emit_lane      <= 1'b0;
+              softmax_state  <= SM_ISSUE;
+            end
           end
         end
         SM_ISSUE: begin
@@ -718,10 +727,10 @@ module vte_vector_unit
   assign mul_step       = norm_state == LN_SQUARE || norm_state == LN_OFFSET;
 
   always_ff @(posedge clk) begin
-    if (norm_state == LN_FIRST || (norm_state == LN_DIVIDE && divide_done[0])) begin
+    if (norm_state == LN_FIRST || (norm_state == LN_DIVIDE && divide_done)) begin
       mul_product      <= '0;
       mul_multiplicand <= 30'(sum1_magnitude);
-      mul_multiplier   <= norm_state == LN_FIRST ? sum1_magnitude : 16'(divide_quotient[0][7:0]);
+      mul_multiplier   <= norm_state == LN_FIRST ? sum1_magnitude : 16'(divide_quotient[7:0]);
       mul_count        <= norm_state == LN_FIRST ? 5'd16 : 5'd8;
     end else if (mul_step) begin
       if (mul_multiplier[0]) begin
@@ -839,8 +848,8 @@ module vte_vector_unit
           end
         end
         LN_DIVIDE: begin
-          if (divide_done[0]) begin
-            scale      <= divide_quotient[0][7:0];
+          if (divide_done) begin
+            scale      <= divide_quotient[7:0];
             norm_state <= LN_OFFSET;
           end
         end
@@ -873,44 +882,40 @@ module vte_vector_unit
     end
   end
 
-  // Dividers: LayerNorm scale on the first, softmax reciprocals on both
-  logic [31:0] dividend [2];
-  logic [22:0] divisor [2];
-  logic        divider_start [2];
+  // Divider: the LayerNorm scale, then the softmax reciprocals, which never
+  // overlap
+  logic [31:0] dividend;
+  logic [22:0] divisor;
 
   always_comb begin
     if (norm_state == LN_ROOT || norm_state == LN_DIVIDE) begin
-      dividend[0] = 32'(norm_dividend);
-      divisor[0]  = 23'(deviation);
+      dividend = 32'(norm_dividend);
+      divisor  = 23'(deviation);
     end else begin
-      dividend[0] = 32'h8000_0000;
-      divisor[0]  = exp_sum[0];
+      dividend = 32'h8000_0000;
+      divisor  = divide_second ? exp_sum[1] : exp_sum[0];
     end
-    dividend[1]      = 32'h8000_0000;
-    divisor[1]       = exp_sum[1];
-    divider_start[0] = divide_start | norm_divide_start;
-    divider_start[1] = divide_start;
   end
 
-  for (genvar r = 0; r < 2; r++) begin : g_divider
-    vte_serial_divider #(
-      .WIDTH         (32),
-      .DIVISOR_WIDTH (23)
-    ) u_divider (
-      .clk      (clk),
-      .rst_n    (rst_n),
-      .start    (divider_start[r]),
-      .dividend (dividend[r]),
-      .divisor  (divisor[r]),
-      .done     (divide_done[r]),
-      .quotient (divide_quotient[r])
-    );
-  end
+  vte_serial_divider #(
+    .WIDTH         (32),
+    .DIVISOR_WIDTH (23)
+  ) u_divider (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .start    (divide_start | norm_divide_start),
+    .dividend (dividend),
+    .divisor  (divisor),
+    .done     (divide_done),
+    .quotient (divide_quotient)
+  );
 
   always_ff @(posedge clk) begin
-    for (int r = 0; r < 2; r++) begin
-      if (softmax_state == SM_DIVIDE && divide_done[r]) begin
-        reciprocal[r] <= divide_quotient[r][16:0];
+    if (softmax_state == SM_DIVIDE && divide_done) begin
+      if (divide_second) begin
+        reciprocal[1] <= divide_quotient[16:0];
+      end else begin
+        reciprocal[0] <= divide_quotient[16:0];
       end
     end
   end

@@ -100,8 +100,9 @@ module vte_merge_score (
   // ------------------------------------------------------------------------
 
   // Each row opens with a read of its even token's ratio, then reads the odd
-  // token's ratio for one pair a cycle. The working-set word with eight
-  // inverse terms is read at the first column of each block of eight.
+  // token's ratio for one pair every nine cycles, the time of the score
+  // product. The working-set word with eight inverse terms is read at the
+  // first column of each block of eight.
   typedef struct packed {
     logic       row_start;
     logic       pair;
@@ -112,11 +113,12 @@ module vte_merge_score (
     logic       last;
   } tag_t;
 
-  tag_t issue_tag;
-  logic issue_valid;
-  logic pairs_done;
+  tag_t       issue_tag;
+  logic       issue_valid;
+  logic       pairs_done;
+  logic [3:0] pair_slot;
 
-  assign issue_valid = (state == PAIRS);
+  assign issue_valid = (state == PAIRS) && (pair_slot == '0);
 
   always_comb begin
     issue_tag           = '0;
@@ -154,11 +156,13 @@ module vte_merge_score (
         im_wdata = {30'd0, ratio, held_word};
       end
       PAIRS: begin
-        im_ce   = 1'b1;
-        im_addr = row_open ? {column, 1'b1} : {row + 6'd1, 1'b0};
-        if (issue_tag.new_block) begin
-          wk_ce   = row[5] ? 6'b000010 : 6'b000001;
-          wk_addr = {row[4:0], column[5:3]};
+        if (issue_valid) begin
+          im_ce   = 1'b1;
+          im_addr = row_open ? {column, 1'b1} : {row + 6'd1, 1'b0};
+          if (issue_tag.new_block) begin
+            wk_ce   = row[5] ? 6'b000010 : 6'b000001;
+            wk_addr = {row[4:0], column[5:3]};
+          end
         end
       end
       default: begin
@@ -182,6 +186,7 @@ module vte_merge_score (
       last_row    <= '0;
       last_column <= '0;
       row_open    <= 1'b0;
+      pair_slot   <= '0;
       wait_count  <= '0;
       done        <= 1'b0;
     end else begin
@@ -230,16 +235,19 @@ module vte_merge_score (
           end
         end
         PAIRS: begin
-          if (!row_open) begin
-            row_open <= 1'b1;
-          end else if (pairs_done) begin
-            state <= DRAIN;
-          end else if (column == last_column) begin
-            row_open <= 1'b0;
-            column   <= '0;
-            row      <= row + 1'b1;
-          end else begin
-            column <= column + 1'b1;
+          pair_slot <= (pair_slot == 4'd8) ? 4'd0 : pair_slot + 1'b1;
+          if (issue_valid) begin
+            if (!row_open) begin
+              row_open <= 1'b1;
+            end else if (pairs_done) begin
+              state <= DRAIN;
+            end else if (column == last_column) begin
+              row_open <= 1'b0;
+              column   <= '0;
+              row      <= row + 1'b1;
+            end else begin
+              column <= column + 1'b1;
+            end
           end
         end
         DRAIN: begin
@@ -259,9 +267,10 @@ module vte_merge_score (
   // Score pipeline
   // ------------------------------------------------------------------------
 
-  // Stages after the issue cycle: three of read latency, then ratio squared,
-  // sum, two for the product, shift and saturation, and the row minimum.
-  localparam int STAGES = 9;
+  // Stages after the issue cycle: three of read latency, then ratio squared
+  // and sum. The product then takes eight cycles, then shift and saturation,
+  // and the row minimum.
+  localparam int STAGES = 5;
 
   logic [STAGES-1:0] stage_valid;
   tag_t              stage_tag [STAGES];
@@ -288,12 +297,23 @@ module vte_merge_score (
   logic [15:0]        square_row;
   logic [15:0]        square_column;
   logic signed [15:0] term;
-  logic signed [15:0] term_delayed;
+  logic               multiply_start;
   logic [16:0]        pair_sum;
-  logic signed [24:0] product_low;
-  logic signed [24:0] product_high;
-  logic signed [32:0] product;
-  logic signed [32:0] shifted;
+  logic [15:0]        term_digits;
+  logic               digit_below;
+  logic [3:0]         steps_left;
+  logic               multiply_first;
+  logic               multiply_last;
+  logic [17:0]        multiple;
+  logic               multiple_negative;
+  logic [19:0]        step_sum;
+  logic signed [19:0] product_high;
+  logic [15:0]        product_low;
+  logic signed [35:0] product;
+  logic signed [35:0] shifted;
+  logic               product_valid;
+  logic               product_first;
+  logic               product_last;
   logic [15:0]        score;
 
   assign term_source = stage_tag[2].bank ? wk_rdata[1] : wk_rdata[0];
@@ -317,26 +337,73 @@ module vte_merge_score (
     term          <= term_word[16*stage_tag[3].lane +: 16];
   end
 
-  // Sum of squares
+  // Sum of squares, held for the product
+  assign multiply_start = stage_valid[4] && stage_tag[4].pair;
+
   always_ff @(posedge clk) begin
-    pair_sum     <= 17'(square_row) + 17'(square_column) + 17'd1;
-    term_delayed <= term;
+    if (multiply_start) begin
+      pair_sum       <= 17'(square_row) + 17'(square_column) + 17'd1;
+      multiply_first <= stage_tag[4].first;
+      multiply_last  <= stage_tag[4].last;
+    end
   end
 
-  // Score product, split at bit 8 of the term over two stages
+  // Score product, one radix-4 digit of the term a cycle from the lowest.
+  // Digit k is -2*u[2k+1] + u[2k] + u[2k-1], its multiple of the sum is
+  // added to the upper part, and the whole product moves down two bits, so
+  // after eight digits it holds sum * u exactly.
+  always_comb begin
+    case ({term_digits[1:0], digit_below})
+      3'b001, 3'b010: multiple = {1'b0, pair_sum};
+      3'b011, 3'b100: multiple = {pair_sum, 1'b0};
+      3'b101, 3'b110: multiple = {1'b0, pair_sum};
+      default:        multiple = '0;
+    endcase
+    multiple_negative = term_digits[1];
+    step_sum = product_high + (multiple_negative ? ~{2'b00, multiple} : {2'b00, multiple})
+             + 20'(multiple_negative);
+  end
+
   always_ff @(posedge clk) begin
-    product_low  <= $signed({1'b0, pair_sum}) * $signed({1'b0, term_delayed[7:0]});
-    product_high <= $signed({1'b0, pair_sum}) * $signed(term_delayed[15:8]);
-    product      <= (33'(product_high) <<< 8) + 33'(product_low);
+    if (!rst_n || clear) begin
+      steps_left    <= '0;
+      product_valid <= 1'b0;
+    end else begin
+      product_valid <= (steps_left == 4'd1);
+      if (multiply_start) begin
+        steps_left <= 4'd8;
+      end else if (steps_left != '0) begin
+        steps_left <= steps_left - 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (multiply_start) begin
+      term_digits  <= term;
+      digit_below  <= 1'b0;
+      product_high <= '0;
+      product_low  <= '0;
+    end else if (steps_left != '0) begin
+      term_digits  <= {2'b00, term_digits[15:2]};
+      digit_below  <= term_digits[1];
+      product_high <= {{2{step_sum[19]}}, step_sum[19:2]};
+      product_low  <= {step_sum[1:0], product_low[15:2]};
+    end
+    if (steps_left == 4'd1) begin
+      product_first <= multiply_first;
+      product_last  <= multiply_last;
+    end
   end
 
   // Shift and saturate
+  assign product = {product_high, product_low};
   assign shifted = product >>> 10;
 
   always_ff @(posedge clk) begin
-    if (shifted > 33'sd32767) begin
+    if (shifted > 36'sd32767) begin
       score <= 16'h7fff;
-    end else if (shifted < -33'sd32768) begin
+    end else if (shifted < -36'sd32768) begin
       score <= 16'h8000;
     end else begin
       score <= shifted[15:0];
@@ -344,24 +411,38 @@ module vte_merge_score (
   end
 
   // Row minimum, compared as unsigned, the lower column on a tie
-  logic        minimum_valid;
-  tag_t        minimum_tag;
+  logic        score_valid;
+  logic        score_first;
+  logic        score_last;
   logic [15:0] row_minimum;
   logic [5:0]  row_best;
   logic [5:0]  score_row;
   logic [5:0]  score_column;
   logic        better;
 
-  assign minimum_valid = stage_valid[STAGES-1] && stage_tag[STAGES-1].pair;
-  assign minimum_tag   = stage_tag[STAGES-1];
-  assign better        = minimum_tag.first || (score < row_minimum);
+  assign better = score_first || (score < row_minimum);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      score_valid <= 1'b0;
+    end else begin
+      score_valid <= product_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (product_valid) begin
+      score_first <= product_first;
+      score_last  <= product_last;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear || start) begin
       score_row    <= '0;
       score_column <= '0;
-    end else if (minimum_valid) begin
-      if (minimum_tag.last) begin
+    end else if (score_valid) begin
+      if (score_last) begin
         score_row    <= score_row + 1'b1;
         score_column <= '0;
       end else begin
@@ -371,7 +452,7 @@ module vte_merge_score (
   end
 
   always_ff @(posedge clk) begin
-    if (minimum_valid && better) begin
+    if (score_valid && better) begin
       row_minimum <= score;
       row_best    <= score_column;
     end
@@ -381,7 +462,7 @@ module vte_merge_score (
     if (!rst_n || clear) begin
       insert_valid <= 1'b0;
     end else begin
-      insert_valid <= minimum_valid && minimum_tag.last;
+      insert_valid <= score_valid && score_last;
     end
   end
 
@@ -391,6 +472,14 @@ module vte_merge_score (
     insert_src   <= {score_row + 6'd1, 1'b0};
   end
 
-  assign pipeline_busy = (stage_valid != '0) || insert_valid;
+  assign pipeline_busy = (stage_valid != '0) || (steps_left != '0) || product_valid || score_valid
+                       || insert_valid;
+
+  // One product at a time
+  always_ff @(posedge clk) begin
+    if (rst_n && !clear) begin
+      assert (!(multiply_start && steps_left != '0));
+    end
+  end
 
 endmodule

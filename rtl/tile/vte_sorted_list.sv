@@ -39,11 +39,24 @@ module vte_sorted_list (
   // Shift or hold
   // ------------------------------------------------------------------------
 
+  // A source is an even token and a destination an odd one, and an entry
+  // that is not valid is all zero, so bit 0 of a source is 0 and bit 0 of a
+  // destination is the valid bit. Only bits 6:1 are kept.
+  logic [6:1] entry_src [16];
+  logic [6:1] entry_dst [16];
+
+  always_comb begin
+    for (int k = 0; k < 16; k++) begin
+      list_src[k] = {entry_src[k], 1'b0};
+      list_dst[k] = {entry_dst[k], list_valid[k]};
+    end
+  end
+
   for (genvar k = 0; k < 16; k++) begin : g_entry
     logic        shift_valid;
     logic [15:0] shift_score;
-    logic [6:0]  shift_src;
-    logic [6:0]  shift_dst;
+    logic [6:1]  shift_src;
+    logic [6:1]  shift_dst;
 
     if (k == 0) begin : g_first
       assign shift_valid = 1'b0;
@@ -53,29 +66,36 @@ module vte_sorted_list (
     end else begin : g_next
       assign shift_valid = list_valid[k-1];
       assign shift_score = list_score[k-1];
-      assign shift_src   = list_src[k-1];
-      assign shift_dst   = list_dst[k-1];
+      assign shift_src   = entry_src[k-1];
+      assign shift_dst   = entry_dst[k-1];
     end
 
     always_ff @(posedge clk) begin
       if (!rst_n || clear) begin
         list_valid[k] <= 1'b0;
         list_score[k] <= '0;
-        list_src[k]   <= '0;
-        list_dst[k]   <= '0;
+        entry_src[k]  <= '0;
+        entry_dst[k]  <= '0;
       end else if (insert_valid && above[k]) begin
         if (above_before[k]) begin
           list_valid[k] <= shift_valid;
           list_score[k] <= shift_score;
-          list_src[k]   <= shift_src;
-          list_dst[k]   <= shift_dst;
+          entry_src[k]  <= shift_src;
+          entry_dst[k]  <= shift_dst;
         end else begin
           list_valid[k] <= 1'b1;
           list_score[k] <= insert_score;
-          list_src[k]   <= insert_src;
-          list_dst[k]   <= insert_dst;
+          entry_src[k]  <= insert_src[6:1];
+          entry_dst[k]  <= insert_dst[6:1];
         end
       end
+    end
+  end
+
+  // Token parity of new entries
+  always_ff @(posedge clk) begin
+    if (rst_n && insert_valid) begin
+      assert (!insert_src[0] && insert_dst[0]);
     end
   end
 

@@ -182,21 +182,30 @@ module vte_token_stream (
   logic [15:0] averaging;
   logic [3:0]  averaging_first;
   logic [15:0] averaging_rest;
+  logic [3:0]  hit_first;
+  logic [3:0]  rest_first;
   logic [7:0]  running_size;
   logic        advance;
   logic        issue_command;
   logic        stream_end;
 
+  // The lowest pair still to average is kept in a register, found when the
+  // set of pairs is loaded or loses its lowest member, so each AVG reads its
+  // entry without a priority search.
+  assign averaging_rest = averaging & ~(16'd1 << averaging_first);
+
   always_comb begin
-    averaging_first = '0;
+    hit_first  = '0;
+    rest_first = '0;
     for (int k = 15; k >= 0; k--) begin
-      if (averaging[k]) begin
-        averaging_first = 4'(k);
+      if (destination_hit[k]) begin
+        hit_first = 4'(k);
+      end
+      if (averaging_rest[k]) begin
+        rest_first = 4'(k);
       end
     end
   end
-
-  assign averaging_rest = averaging & ~(16'd1 << averaging_first);
   assign advance        = !cmd_valid || cmd_ready;
   assign issue_command  = (state == STREAM) && advance;
   assign stream_end     = issue_command && (emit == EMIT_STORE) && (word == 4'd11);
@@ -251,14 +260,16 @@ module vte_token_stream (
     end else if (issue_command) begin
       case (emit)
         EMIT_LOAD: begin
-          averaging    <= destination_hit;
-          running_size <= token_size;
-          emit         <= (destination_hit != '0) ? EMIT_AVG : EMIT_STORE;
+          averaging       <= destination_hit;
+          averaging_first <= hit_first;
+          running_size    <= token_size;
+          emit            <= (destination_hit != '0) ? EMIT_AVG : EMIT_STORE;
         end
         EMIT_AVG: begin
-          averaging    <= averaging_rest;
-          running_size <= running_size + source_size[averaging_first];
-          emit         <= (averaging_rest != '0) ? EMIT_AVG : EMIT_STORE;
+          averaging       <= averaging_rest;
+          averaging_first <= rest_first;
+          running_size    <= running_size + source_size[averaging_first];
+          emit            <= (averaging_rest != '0) ? EMIT_AVG : EMIT_STORE;
         end
         default: begin
           emit <= EMIT_LOAD;

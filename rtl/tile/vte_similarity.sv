@@ -24,8 +24,9 @@ module vte_similarity (
   // ------------------------------------------------------------------------
 
   // Row a is even token 2a+2 and column b is odd token 2b+1. Each pair reads
-  // the two keys word by word, alternating between the even bank (0) and the
-  // odd bank (2), so the pair takes eight cycles of the port.
+  // the two normalized keys word by word, alternating between the odd
+  // token's in bank 2 and the even token's in bank 3, so the pair takes eight
+  // cycles of the port.
   logic       running;
   logic [5:0] row;
   logic [5:0] column;
@@ -76,16 +77,30 @@ module vte_similarity (
     end
   end
 
+  // The chip enables are registered from the state of the cycle before
+  logic [1:0] read_ce;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      read_ce <= '0;
+    end else if (start) begin
+      read_ce <= (tokens >= 8'd3) ? 2'b10 : 2'b00;
+    end else if (running && !(pair_end && final_pair)) begin
+      read_ce <= step[0] ? 2'b10 : 2'b01;
+    end else begin
+      read_ce <= '0;
+    end
+  end
+
+  assign ks_ce = {read_ce[0], read_ce[1], 2'b00};
+
   always_comb begin
-    ks_ce   = '0;
     ks_addr = '0;
     if (running) begin
       if (step[0]) begin
-        ks_ce[2] = 1'b1;
-        ks_addr  = {column, step[2:1]};
+        ks_addr = {row + 6'd1, step[2:1]};
       end else begin
-        ks_ce[0] = 1'b1;
-        ks_addr  = {row + 6'd1, step[2:1]};
+        ks_addr = {column, step[2:1]};
       end
     end
   end
@@ -119,47 +134,67 @@ module vte_similarity (
   // Operands
   // ------------------------------------------------------------------------
 
-  // An even-token word arrives one cycle ahead of its odd-token partner.
+  // An odd-token word arrives one cycle ahead of its even-token partner.
   // The multipliers take the lower halves of both in the cycle after the
   // partner arrives and the upper halves in the cycle after that, straight
-  // from registers.
+  // from registers. Each lane has its own copies of the load flags, taken a
+  // cycle ahead from the read pipeline.
   logic        row_arrived;
   logic        column_arrived;
-  logic [63:0] row_low_held;
-  logic [63:0] row_high_held;
+  logic [7:0]  row_load;
+  logic [7:0]  column_load;
+  logic [7:0]  high_load;
+  logic [63:0] column_low_held;
   logic [63:0] column_high_held;
+  logic [63:0] row_high_held;
   logic [63:0] operand_row;
   logic [63:0] operand_column;
   logic        operand_valid;
   logic        operand_high;
   logic [1:0]  operand_word;
 
-  assign row_arrived    = read_valid[2] && !read_step[2][0];
-  assign column_arrived = read_valid[2] && read_step[2][0];
+  assign column_arrived = read_valid[2] && !read_step[2][0];
+  assign row_arrived    = read_valid[2] && read_step[2][0];
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       operand_valid <= 1'b0;
       operand_high  <= 1'b0;
     end else begin
-      operand_valid <= column_arrived || (operand_valid && !operand_high);
-      operand_high  <= !column_arrived && operand_valid && !operand_high;
+      operand_valid <= row_arrived || (operand_valid && !operand_high);
+      operand_high  <= !row_arrived && operand_valid && !operand_high;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      row_load    <= '0;
+      column_load <= '0;
+      high_load   <= '0;
+    end else begin
+      row_load    <= {8{read_valid[1] && read_step[1][0]}};
+      column_load <= {8{read_valid[1] && !read_step[1][0]}};
+      high_load   <= row_load;
     end
   end
 
   always_ff @(posedge clk) begin
     if (row_arrived) begin
-      row_low_held  <= ks_rdata[0][63:0];
-      row_high_held <= ks_rdata[0][127:64];
+      operand_word <= read_step[2][2:1];
     end
-    if (column_arrived) begin
-      operand_row      <= row_low_held;
-      operand_column   <= ks_rdata[2][63:0];
-      column_high_held <= ks_rdata[2][127:64];
-      operand_word     <= read_step[2][2:1];
-    end else if (operand_valid && !operand_high) begin
-      operand_row    <= row_high_held;
-      operand_column <= column_high_held;
+    for (int k = 0; k < 8; k++) begin
+      if (column_load[k]) begin
+        column_low_held[8*k +: 8]  <= ks_rdata[2][8*k +: 8];
+        column_high_held[8*k +: 8] <= ks_rdata[2][64+8*k +: 8];
+      end
+      if (row_load[k]) begin
+        operand_row[8*k +: 8]    <= ks_rdata[3][8*k +: 8];
+        row_high_held[8*k +: 8]  <= ks_rdata[3][64+8*k +: 8];
+        operand_column[8*k +: 8] <= column_low_held[8*k +: 8];
+      end else if (high_load[k]) begin
+        operand_row[8*k +: 8]    <= row_high_held[8*k +: 8];
+        operand_column[8*k +: 8] <= column_high_held[8*k +: 8];
+      end
     end
   end
 
@@ -167,9 +202,12 @@ module vte_similarity (
   // Multiply and accumulate
   // ------------------------------------------------------------------------
 
-  // Each 8 x 8 product is formed as two 8 x 4 products, the odd-token byte
-  // split into an unsigned low and a signed high nibble. Two adder levels
-  // follow, then the accumulator.
+  // Each 8 x 8 product is formed as two products of the even-token byte with
+  // two radix-4 digits of the odd-token byte each, the low one over bits 3:0
+  // and the high one over bits 7:3, so that r*c = low + 16*high. A digit
+  // selects 0, r or 2r, inverted with a carry for a negative digit. The
+  // low and high products are summed in trees of their own, which join in
+  // the fourth adder level, then the accumulator.
   logic               product_valid;
   logic               product_first;
   logic               product_last;
@@ -178,32 +216,58 @@ module vte_similarity (
   logic               pair_valid;
   logic               pair_first;
   logic               pair_last;
-  logic signed [16:0] pair_sum [4];
+  logic signed [12:0] pair_low [4];
+  logic signed [12:0] pair_high [4];
   logic               quad_valid;
   logic               quad_first;
   logic               quad_last;
-  logic signed [17:0] quad_sum [2];
-  logic signed [16:0] lane_product [8];
+  logic signed [13:0] quad_low [2];
+  logic signed [13:0] quad_high [2];
+  logic               half_valid;
+  logic               half_first;
+  logic               half_last;
+  logic signed [14:0] half_low;
+  logic signed [14:0] half_high;
+  logic               octet_valid;
+  logic               octet_first;
+  logic               octet_last;
+  logic signed [18:0] octet_sum;
   logic signed [20:0] accumulator;
   logic               cosine_valid;
+
+  // Multiple of the row byte for the digit {b[2k+1], b[2k], b[2k-1]}
+  function automatic logic [11:0] digit_multiple(input logic [7:0] row_byte, input logic [2:0] digit);
+    case (digit)
+      3'b001, 3'b010, 3'b101, 3'b110: digit_multiple = {{4{row_byte[7]}}, row_byte};
+      3'b011, 3'b100:                 digit_multiple = {{3{row_byte[7]}}, row_byte, 1'b0};
+      default:                        digit_multiple = '0;
+    endcase
+  endfunction
+
+  function automatic logic [11:0] digit_pair(input logic [7:0] row_byte, input logic [2:0] digit_low,
+                                             input logic [2:0] digit_high);
+    logic [11:0] term_low;
+    logic [11:0] term_high;
+    term_low   = digit_multiple(row_byte, digit_low) ^ {12{digit_low[2]}};
+    term_high  = digit_multiple(row_byte, digit_high) ^ {12{digit_high[2]}};
+    digit_pair = term_low + {term_high[9:0], 2'b00} + 12'(digit_low[2]) + {9'd0, digit_high[2], 2'b00};
+  endfunction
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       product_valid <= 1'b0;
       pair_valid    <= 1'b0;
       quad_valid    <= 1'b0;
+      half_valid    <= 1'b0;
+      octet_valid   <= 1'b0;
       cosine_valid  <= 1'b0;
     end else begin
       product_valid <= operand_valid;
       pair_valid    <= product_valid;
       quad_valid    <= pair_valid;
-      cosine_valid  <= quad_valid && quad_last;
-    end
-  end
-
-  always_comb begin
-    for (int k = 0; k < 8; k++) begin
-      lane_product[k] = 17'(product_low[k]) + (17'(product_high[k]) <<< 4);
+      half_valid    <= quad_valid;
+      octet_valid   <= half_valid;
+      cosine_valid  <= octet_valid && octet_last;
     end
   end
 
@@ -211,27 +275,40 @@ module vte_similarity (
     product_first <= operand_valid && !operand_high && (operand_word == 2'd0);
     product_last  <= operand_valid && operand_high && (operand_word == 2'd3);
     for (int k = 0; k < 8; k++) begin
-      product_low[k]  <= $signed(operand_row[8*k +: 8]) * $signed({1'b0, operand_column[8*k +: 4]});
-      product_high[k] <= $signed(operand_row[8*k +: 8]) * $signed(operand_column[8*k+4 +: 4]);
+      product_low[k]  <= digit_pair(operand_row[8*k +: 8], {operand_column[8*k +: 2], 1'b0},
+                                    operand_column[8*k+1 +: 3]);
+      product_high[k] <= digit_pair(operand_row[8*k +: 8], operand_column[8*k+3 +: 3],
+                                    operand_column[8*k+5 +: 3]);
     end
 
     pair_first <= product_first;
     pair_last  <= product_last;
     for (int g = 0; g < 4; g++) begin
-      pair_sum[g] <= lane_product[2*g] + lane_product[2*g+1];
+      pair_low[g]  <= 13'(product_low[2*g]) + 13'(product_low[2*g+1]);
+      pair_high[g] <= 13'(product_high[2*g]) + 13'(product_high[2*g+1]);
     end
 
     quad_first <= pair_first;
     quad_last  <= pair_last;
     for (int h = 0; h < 2; h++) begin
-      quad_sum[h] <= 18'(pair_sum[2*h]) + 18'(pair_sum[2*h+1]);
+      quad_low[h]  <= 14'(pair_low[2*h]) + 14'(pair_low[2*h+1]);
+      quad_high[h] <= 14'(pair_high[2*h]) + 14'(pair_high[2*h+1]);
     end
 
-    if (quad_valid) begin
-      if (quad_first) begin
-        accumulator <= 21'(quad_sum[0]) + 21'(quad_sum[1]);
+    half_first <= quad_first;
+    half_last  <= quad_last;
+    half_low   <= 15'(quad_low[0]) + 15'(quad_low[1]);
+    half_high  <= 15'(quad_high[0]) + 15'(quad_high[1]);
+
+    octet_first <= half_first;
+    octet_last  <= half_last;
+    octet_sum   <= 19'(half_low) + (19'(half_high) <<< 4);
+
+    if (octet_valid) begin
+      if (octet_first) begin
+        accumulator <= 21'(octet_sum);
       end else begin
-        accumulator <= accumulator + 21'(quad_sum[0]) + 21'(quad_sum[1]);
+        accumulator <= accumulator + 21'(octet_sum);
       end
     end
   end
@@ -240,22 +317,24 @@ module vte_similarity (
   // Signed square
   // ------------------------------------------------------------------------
 
-  // |c| is at most 64 * 127^2, so it fits 20 bits. Its square is formed from
-  // three 10 x 10 products, each as two 10 x 5 products in its own stage,
-  // and q = (c*|c|) >>> 14 is kept as the floor m of c^2 / 2^14 and a flag
-  // for a non-zero fraction.
+  // |c| is at most 64 * 127^2, so it fits 20 bits. A cosine comes every
+  // eight cycles, so its square is formed from six 10 x 5 products of its
+  // halves, one a cycle, each added into a 40-bit sum at its weight. q =
+  // (c*|c|) >>> 14 is then kept as the floor m of c^2 / 2^14 and a flag for
+  // a non-zero fraction.
   logic        magnitude_valid;
   logic        magnitude_negative;
   logic [19:0] magnitude;
-  logic        part_valid;
-  logic        part_negative;
-  logic [14:0] part [6];
+  logic [5:0]  factor_load;
+  logic [5:0]  factor_step;
+  logic [9:0]  factor_wide;
+  logic [4:0]  factor_narrow;
+  logic [5:0]  product_step;
+  logic [14:0] part;
+  logic [39:0] part_weighted;
+  logic [39:0] square;
   logic        square_valid;
   logic        square_negative;
-  logic [19:0] square_high;
-  logic [19:0] square_cross;
-  logic [19:0] square_low;
-  logic [39:0] square;
   logic        quotient_valid;
   logic        quotient_negative;
   logic [25:0] quotient_floor;
@@ -264,47 +343,84 @@ module vte_similarity (
   logic [26:0] denominator;
   logic [26:0] floor_wide;
 
+  assign factor_load = {factor_step[4:0], magnitude_valid};
+
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       magnitude_valid   <= 1'b0;
-      part_valid        <= 1'b0;
+      factor_step       <= '0;
+      product_step      <= '0;
       square_valid      <= 1'b0;
       quotient_valid    <= 1'b0;
       denominator_valid <= 1'b0;
     end else begin
       magnitude_valid   <= cosine_valid;
-      part_valid        <= magnitude_valid;
-      square_valid      <= part_valid;
+      factor_step       <= factor_load;
+      product_step      <= factor_step;
+      square_valid      <= product_step[5];
       quotient_valid    <= square_valid;
       denominator_valid <= quotient_valid;
     end
   end
 
-  assign square     = ({20'd0, square_high} << 20) + ({20'd0, square_cross} << 11) + {20'd0, square_low};
+  // Product k: wide factor, narrow factor, weight
+  //   0: hi, hi[4:0], 20    1: hi, hi[9:5], 25    2: hi, lo[4:0], 11
+  //   3: hi, lo[9:5], 16    4: lo, lo[4:0], 0     5: lo, lo[9:5], 5
+  always_comb begin
+    part_weighted = '0;
+    for (int k = 0; k < 6; k++) begin
+      if (product_step[k]) begin
+        case (k)
+          0:       part_weighted = {5'd0, part, 20'd0};
+          1:       part_weighted = {part, 25'd0};
+          2:       part_weighted = {14'd0, part, 11'd0};
+          3:       part_weighted = {9'd0, part, 16'd0};
+          4:       part_weighted = {25'd0, part};
+          default: part_weighted = {20'd0, part, 5'd0};
+        endcase
+      end
+    end
+  end
+
   assign floor_wide = {1'b0, quotient_floor};
 
-  // d = q + 16, where q = -ceil(c^2 / 2^14) for negative c
   always_ff @(posedge clk) begin
-    magnitude_negative <= accumulator[20];
-    magnitude          <= accumulator[20] ? 20'(-accumulator) : accumulator[19:0];
+    if (cosine_valid) begin
+      magnitude_negative <= accumulator[20];
+      magnitude          <= accumulator[20] ? 20'(-accumulator) : accumulator[19:0];
+    end
+    if (magnitude_valid) begin
+      square_negative <= magnitude_negative;
+    end
 
-    part_negative <= magnitude_negative;
-    part[0]       <= magnitude[19:10] * magnitude[14:10];
-    part[1]       <= magnitude[19:10] * magnitude[19:15];
-    part[2]       <= magnitude[19:10] * magnitude[4:0];
-    part[3]       <= magnitude[19:10] * magnitude[9:5];
-    part[4]       <= magnitude[9:0] * magnitude[4:0];
-    part[5]       <= magnitude[9:0] * magnitude[9:5];
+    if (factor_load[0]) begin
+      factor_wide <= magnitude[19:10];
+    end else if (factor_load[4]) begin
+      factor_wide <= magnitude[9:0];
+    end
+    if (factor_load[0]) begin
+      factor_narrow <= magnitude[14:10];
+    end else if (factor_load[1]) begin
+      factor_narrow <= magnitude[19:15];
+    end else if (factor_load[2] || factor_load[4]) begin
+      factor_narrow <= magnitude[4:0];
+    end else if (factor_load[3] || factor_load[5]) begin
+      factor_narrow <= magnitude[9:5];
+    end
 
-    square_negative <= part_negative;
-    square_high     <= {5'd0, part[0]} + {part[1], 5'd0};
-    square_cross    <= {5'd0, part[2]} + {part[3], 5'd0};
-    square_low      <= {5'd0, part[4]} + {part[5], 5'd0};
+    part <= factor_wide * factor_narrow;
+
+    if (product_step[0]) begin
+      square <= part_weighted;
+    end else if (product_step != '0) begin
+      square <= square + part_weighted;
+    end
 
     quotient_negative <= square_negative;
     quotient_floor    <= square[39:14];
     quotient_fraction <= (square[13:0] != '0);
 
+    // d = q + 16, where q = -ceil(c^2 / 2^14) for negative c
     if (quotient_negative) begin
       denominator <= ~floor_wide + (quotient_fraction ? 27'd16 : 27'd17);
     end else begin
@@ -384,46 +500,71 @@ module vte_similarity (
   end
 
   // ------------------------------------------------------------------------
+  // Result register
+  // ------------------------------------------------------------------------
+
+  // The finished quotient is signed and saturated here and registered, so
+  // the lane write below starts from registers.
+  logic        divider_finished;
+  logic        finished_select;
+  logic [14:0] finished_quotient;
+  logic [15:0] finished_term;
+  logic        result_valid;
+  logic [15:0] result;
+
+  assign divider_finished  = divider_done[0] || divider_done[1];
+  assign finished_select   = divider_done[1];
+  assign finished_quotient = divider_quotient[finished_select];
+
+  always_comb begin
+    if (divider_saturated[finished_select]) begin
+      finished_term = divider_negative[finished_select] ? 16'h8000 : 16'h7fff;
+    end else if (divider_negative[finished_select]) begin
+      finished_term = -{1'b0, finished_quotient};
+    end else begin
+      finished_term = {1'b0, finished_quotient};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      result_valid <= 1'b0;
+    end else begin
+      result_valid <= divider_finished;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    result <= finished_term;
+  end
+
+  // ------------------------------------------------------------------------
   // Working-set words
   // ------------------------------------------------------------------------
 
   // Term u of row a and column b is lane b mod 8 of the word at address
   // 8*(a mod 32) + b/8 of working bank a/32. Results come in pair order, so
   // their row and column are counted here.
-  logic         result_valid;
-  logic         result_select;
-  logic [15:0]  result;
-  logic [14:0]  result_quotient;
   logic [5:0]   result_row;
   logic [5:0]   result_column;
   logic         result_row_end;
   logic [127:0] term_word;
+  logic [7:0]   write_lanes;
   logic         write_pending;
   logic [5:0]   write_row;
   logic [2:0]   write_block;
   logic         write_final;
 
-  assign result_valid    = divider_done[0] || divider_done[1];
-  assign result_select   = divider_done[1];
-  assign result_quotient = divider_quotient[result_select];
-  assign result_row_end  = (result_column == last_column);
-
-  always_comb begin
-    if (divider_saturated[result_select]) begin
-      result = divider_negative[result_select] ? 16'h8000 : 16'h7fff;
-    end else if (divider_negative[result_select]) begin
-      result = -{1'b0, result_quotient};
-    end else begin
-      result = {1'b0, result_quotient};
-    end
-  end
+  // Each lane has its own copy of the write flag to gate and clear its part
+  // of the word, which keeps the flag's fan-out low.
+  assign result_row_end = (result_column == last_column);
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       result_row    <= '0;
       result_column <= '0;
-      term_word     <= '0;
       write_pending <= 1'b0;
+      write_lanes   <= '0;
       write_row     <= '0;
       write_block   <= '0;
       write_final   <= 1'b0;
@@ -438,18 +579,10 @@ module vte_similarity (
         end
       end
       if (write_pending) begin
-        term_word     <= '0;
         write_pending <= 1'b0;
+        write_lanes   <= '0;
         done          <= write_final;
       end else if (result_valid) begin
-        // Constant slices: a variable part-select on the left reaches the
-        // mutation check's netlist as a negative shift, which the
-        // simulator evaluates as a shift by zero
-        for (int c = 0; c < 8; c++) begin
-          if (result_column[2:0] == 3'(c)) begin
-            term_word[16 * c +: 16] <= result;
-          end
-        end
         if (result_row_end) begin
           result_column <= '0;
           result_row    <= result_row + 1'b1;
@@ -458,10 +591,24 @@ module vte_similarity (
         end
         if (result_column[2:0] == 3'd7 || result_row_end) begin
           write_pending <= 1'b1;
+          write_lanes   <= '1;
           write_row     <= result_row;
           write_block   <= result_column[5:3];
           write_final   <= result_row_end && (result_row == last_row);
         end
+      end
+    end
+  end
+
+  // The word is cleared by its own write, so lanes past the last column of
+  // a row stay zero. It is idle between passes, and the layer clear leaves
+  // it alone.
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 8; k++) begin
+      if (!rst_n || write_lanes[k]) begin
+        term_word[16*k +: 16] <= '0;
+      end else if (result_valid && result_column[2:0] == 3'(k)) begin
+        term_word[16*k +: 16] <= result;
       end
     end
   end
@@ -475,15 +622,24 @@ module vte_similarity (
       wk_ce    = write_row[5] ? 6'b000010 : 6'b000001;
       wk_we    = 1'b1;
       wk_addr  = {write_row[4:0], write_block};
-      wk_wdata = term_word;
+    end
+    for (int k = 0; k < 8; k++) begin
+      wk_wdata[16*k +: 16] = write_lanes[k] ? term_word[16*k +: 16] : 16'd0;
     end
   end
 
-  // Divider turns
+  // Divider turns and read enables
   always_ff @(posedge clk) begin
     if (rst_n && !clear) begin
+      assert (read_ce == (running ? (step[0] ? 2'b01 : 2'b10) : 2'b00));
+      assert (!(cosine_valid && (magnitude_valid || factor_step[4:0] != '0)));
+      assert (row_load[0] == row_arrived && column_load[0] == column_arrived);
+      assert (high_load[0] == (operand_valid && !operand_high && !row_arrived));
       assert (!(divider_done[0] && divider_done[1]));
       assert (!(result_valid && write_pending));
+    end
+    if (rst_n && start) begin
+      assert (term_word == '0);
     end
   end
 

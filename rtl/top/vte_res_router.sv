@@ -161,8 +161,20 @@ module vte_res_router (
   logic [5:0]  credit_stage2;
   logic        out_valid;
   logic        out_take;
+  logic        take_q;
 
   assign out_take  = out_valid & res_tready;
+
+  // res_tready comes from the pin with most of the period spent outside,
+  // so the buffer's space is given back one cycle after the beat leaves.
+  // A full buffer then waits one cycle longer for its next credit.
+  always_ff @(posedge clk) begin
+    if (!rst_q_n) begin
+      take_q <= 1'b0;
+    end else begin
+      take_q <= out_take;
+    end
+  end
   assign tile_done = arrive_valid & arrive_last;
 
   // Credits go to the tile being drained, up to its result length and up to
@@ -206,7 +218,7 @@ module vte_res_router (
   always_ff @(posedge clk) begin
     if (!rst_q_n) begin
       room <= 1'b1;
-    end else if (out_take) begin
+    end else if (take_q) begin
       room <= 1'b1;
     end else if (credit_issue) begin
       room <= (reserved < 5'(CAP_WORDS - 1));
@@ -219,7 +231,7 @@ module vte_res_router (
     if (!rst_q_n) begin
       reserved <= '0;
     end else begin
-      reserved <= reserved + 5'(credit_issue) - (out_take ? 5'd4 : 5'd0);
+      reserved <= reserved + 5'(credit_issue) - (take_q ? 5'd4 : 5'd0);
     end
   end
 

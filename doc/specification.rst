@@ -208,12 +208,15 @@ After the last layer the tile sends its ``T_L`` tokens on its result port.
 ----------------
 
 A slice of ``T`` tokens by 192x64 takes ``T*192*64/(2*LANES)`` cycles, which
-is 24,576 for ``T = 64`` at 16 lanes. A layer needs about
-``13,824*T + 12*T^2`` cycles at 16 lanes. The similarity needs
+is 24,576 for ``T = 64`` at 16 lanes and 98,304 at the built 4 lanes. A
+layer needs about ``(13,824*T + 12*T^2)*16/LANES`` cycles. The similarity needs
 ``16*T^2`` multiply-accumulates, or ``2*T^2`` cycles at 8 a cycle, against
-the last head's attention of ``4*T^2`` cycles. The scoring covers ``T^2/4``
-pairs at one a cycle, against the last output projection of ``384*T``
-cycles. Both therefore stay hidden for every ``T`` up to 128.
+the last head's attention of ``4*T^2*16/LANES`` cycles. The scoring covers ``T^2/4``
+pairs at one pair every nine cycles, since the score product is formed one
+radix-4 digit a cycle, so it takes ``9*T^2/4`` cycles against the last
+output projection of ``384*T*16/LANES`` cycles. Both therefore stay hidden
+for every ``T`` up to 128 (at 16 lanes the scoring would fit up to
+``T`` = 170).
 
 5 Weight stream
 ===============

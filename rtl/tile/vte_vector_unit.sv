@@ -395,10 +395,10 @@ module vte_vector_unit
     end
   end
 
-  // Probability pipeline: index, score pick, distance and exponent, five
-  // partial products, product, clamp. The index comes from the fetch counter two cycles ahead
-  // of the fetch, so the probability meets the V word at the MAC array. The
-  // index is kept once per half row to bound its fanout.
+  // Probability pipeline: index, score pick, distance and exponent, partial
+  // products, product, clamp. The index comes from the fetch counter two
+  // cycles ahead of the fetch, so the probability meets the V word at the
+  // MAC array. The index is kept once per half row to bound its fanout.
   logic [6:0]  prob_index_q [2][2];
   logic [7:0]  prob_pick [2];
   logic [7:0]  prob_score [2];

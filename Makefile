@@ -23,6 +23,10 @@ SRAM_LEF   := $(KIT)/lef/fakeram_256x128.lef $(KIT)/lef/fakeram7_128x64.lef
 SRAM_LIB   := $(KIT_LIB)/fakeram_256x128.lib $(KIT_LIB)/fakeram7_128x64.lib
 KIT_RC     := $(KIT)/setRC.tcl
 KIT_TRACKS := $(KIT)/openRoad/make_tracks.tcl
+KIT_RULES  := $(KIT)/rcx_patterns.rules
+KIT_LYT    := $(KIT)/KLayout/asap7.lyt
+KIT_GDS    := $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_R_220121a.gds \
+              $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds
 
 # $(call cell_lib,CORNER,THRESHOLDS): Liberty of the standard cells, the
 # first threshold first, since synthesis takes its units from the first file.
@@ -66,6 +70,7 @@ TILE_VIEWS := $(BUILD)/$(TILE)/views
 TILE_ABSTRACT := $(TILE_VIEWS)/$(TILE).lef
 TILE_TIMING   := $(TILE_VIEWS)/$(TILE)_slow.lib
 TILE_TIMING_FAST := $(TILE_VIEWS)/$(TILE)_fast.lib
+TILE_GDS      := $(BUILD)/$(TILE)/$(TILE).gds
 
 vte_tile_BLACKBOX  :=
 vte_top_BLACKBOX   := $(TILE)
@@ -105,7 +110,7 @@ endef
 layout_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) \
   NETLIST=$(BUILD)/$(1)/synth/$(1).v SDC=$($(1)_SDC) \
   TECH_LEF="$(TECH_LEF)" CELL_LEF="$(CELL_LEF)" MACRO_LEF="$($(1)_MACRO_LEF)" \
-  LIBERTY="$($(1)_LIBERTY)" FAST_LIBERTY="$($(1)_FAST_LIBERTY)" KIT_RC=$(KIT_RC) KIT_TRACKS=$(KIT_TRACKS) \
+  LIBERTY="$($(1)_LIBERTY)" FAST_LIBERTY="$($(1)_FAST_LIBERTY)" KIT_RC=$(KIT_RC) KIT_TRACKS=$(KIT_TRACKS) KIT_RULES=$(KIT_RULES) \
   DONT_USE='$(LAYOUT_DONT_USE)' LAYOUT_OPTIONS=$(LAYOUT_OPTIONS)
 
 # -------------------------------------------------------------- synthesis --
@@ -128,8 +133,14 @@ $(BUILD)/$(1)/$(2)/inputs.sha: FORCE $(3) $(filter $(BUILD)/%,$(4) $($(1)_MACRO_
 	$$(call write_stamp,$$@,$(3) $(4) flow/$(2).tcl $(call FLOW_COMMON,$(1)) $($(1)_SDC) $(CONSTRAINTS) $(TECH_LEF) $(CELL_LEF) $($(1)_MACRO_LEF) $($(1)_LIBERTY) $($(1)_FAST_LIBERTY),$(call layout_env,$(1)))
 
 $(BUILD)/$(1)/$(2)/$(1).odb: $(BUILD)/$(1)/$(2)/inputs.sha
-	$$(call timed,$(1),$(2),$(call layout_env,$(1)) $$(call run_layout,flow/$(2).tcl,$(BUILD)/$(1)/logs/$(2).log))
+	$$(call timed,$(1),$(2),($(call layout_env,$(1)) $$(call run_layout,flow/$(2).tcl,$(BUILD)/$(1)/logs/$(2).log)$(5)))
 endef
+
+# The congestion map is drawn whether or not the global route overflowed.
+congestion_image = ; status=$$$$?; QT_QPA_PLATFORM=offscreen klayout -zz -r flow/congestion_image.py \
+  -rd layout_def=$(BUILD)/$(1)/groute/$(1).def -rd lefs="$(TECH_LEF) $(CELL_LEF) $($(1)_MACRO_LEF)" \
+  -rd report=$(BUILD)/$(1)/reports/route_congestion.rpt -rd image=$(BUILD)/$(1)/reports/route_congestion.png \
+  > $(BUILD)/$(1)/logs/congestion_image.log 2>&1; exit $$$$status
 
 $(foreach level,$(TILE) $(TOP),$(eval $(call synth_rules,$(level))))
 
@@ -137,21 +148,51 @@ $(foreach level,$(TILE) $(TOP), \
   $(eval $(call layout_rules,$(level),floorplan,$(BUILD)/$(level)/synth/$(level).v,$(SCAN_SWAP))) \
   $(eval $(call layout_rules,$(level),pdn,$(BUILD)/$(level)/floorplan/$(level).odb,)) \
   $(eval $(call layout_rules,$(level),place,$(BUILD)/$(level)/pdn/$(level).odb,$(SCAN_STITCH))) \
-  $(eval $(call layout_rules,$(level),cts,$(BUILD)/$(level)/place/$(level).odb,)))
+  $(eval $(call layout_rules,$(level),cts,$(BUILD)/$(level)/place/$(level).odb,)) \
+  $(eval $(call layout_rules,$(level),route,$(BUILD)/$(level)/cts/$(level).odb,,$(call congestion_image,$(level)))) \
+  $(eval $(call layout_rules,$(level),finish,$(BUILD)/$(level)/route/$(level).odb,)))
 
-# ------------------------------------------------------------ tile views --
-# Each corner's timing view is written in a session of its own, because a
-# session with several corners loaded mixes their clock-to-output delays.
-$(TILE_VIEWS)/inputs.sha: FORCE $(BUILD)/$(TILE)/place/$(TILE).odb
-	$(call write_stamp,$@,$(BUILD)/$(TILE)/place/$(TILE).odb flow/views.tcl $(call FLOW_COMMON,$(TILE)) $(vte_tile_SDC) $(CONSTRAINTS) $(LAYOUT_SLOW_LIB) $(LAYOUT_FAST_LIB) $(LAYOUT_TYPICAL_LIB) $(SRAM_LIB),$(call layout_env,$(TILE)))
+# ----------------------------------------------------------------- views --
+# Each corner's timing view and parasitics are written in a session of its
+# own, because a session with several corners loaded mixes their
+# clock-to-output delays.
+vte_tile_TYPICAL_LIBERTY := $(LAYOUT_TYPICAL_LIB) $(SRAM_LIB)
+vte_top_TYPICAL_LIBERTY  := $(LAYOUT_TYPICAL_LIB) $(SRAM_LIB) $(TILE_VIEWS)/$(TILE)_typical.lib
 
-$(TILE_ABSTRACT) $(TILE_TIMING) $(TILE_TIMING_FAST) &: $(TILE_VIEWS)/inputs.sha
-	$(call timed,$(TILE),views_slow,$(call layout_env,$(TILE)) CORNER=slow FAST_LIBERTY= \
-	  $(call run_layout,flow/views.tcl,$(BUILD)/$(TILE)/logs/views_slow.log))
-	$(call timed,$(TILE),views_fast,$(call layout_env,$(TILE)) CORNER=fast LIBERTY="$(LAYOUT_FAST_LIB) $(SRAM_LIB)" FAST_LIBERTY= \
-	  $(call run_layout,flow/views.tcl,$(BUILD)/$(TILE)/logs/views_fast.log))
-	$(call timed,$(TILE),views_typical,$(call layout_env,$(TILE)) CORNER=typical LIBERTY="$(LAYOUT_TYPICAL_LIB) $(SRAM_LIB)" FAST_LIBERTY= \
-	  $(call run_layout,flow/views.tcl,$(BUILD)/$(TILE)/logs/views_typical.log))
+corner_views = $(foreach corner,slow fast typical,$(BUILD)/$(1)/views/$(1)_$(corner).lib $(BUILD)/$(1)/views/$(1)_$(corner).spef)
+
+define view_rules
+$(BUILD)/$(1)/views/inputs.sha: FORCE $(BUILD)/$(1)/finish/$(1).odb $(filter $(BUILD)/%,$($(1)_TYPICAL_LIBERTY))
+	$$(call write_stamp,$$@,$(BUILD)/$(1)/finish/$(1).odb flow/views.tcl $(call FLOW_COMMON,$(1)) $($(1)_SDC) $(CONSTRAINTS) $($(1)_LIBERTY) $($(1)_FAST_LIBERTY) $($(1)_TYPICAL_LIBERTY),$(call layout_env,$(1)))
+
+$(BUILD)/$(1)/views/$(1).lef $(call corner_views,$(1)) &: $(BUILD)/$(1)/views/inputs.sha
+	$$(call timed,$(1),views_slow,$(call layout_env,$(1)) CORNER=slow FAST_LIBERTY= \
+	  $$(call run_layout,flow/views.tcl,$(BUILD)/$(1)/logs/views_slow.log))
+	$$(call timed,$(1),views_fast,$(call layout_env,$(1)) CORNER=fast LIBERTY="$($(1)_FAST_LIBERTY)" FAST_LIBERTY= \
+	  $$(call run_layout,flow/views.tcl,$(BUILD)/$(1)/logs/views_fast.log))
+	$$(call timed,$(1),views_typical,$(call layout_env,$(1)) CORNER=typical LIBERTY="$($(1)_TYPICAL_LIBERTY)" FAST_LIBERTY= \
+	  $$(call run_layout,flow/views.tcl,$(BUILD)/$(1)/logs/views_typical.log))
+endef
+
+$(foreach level,$(TILE) $(TOP),$(eval $(call view_rules,$(level))))
+
+# -------------------------------------------------------------------- gds --
+# The SRAM models have no layout in the kit and stay black boxes. The top
+# takes the tile's own GDS.
+vte_tile_GDS_BLOCKS :=
+vte_top_GDS_BLOCKS  := $(TILE_GDS)
+GDS_BLACK_BOXES     := fakeram.*
+
+define gds_rules
+$(BUILD)/$(1)/$(1).gds: $(BUILD)/$(1)/finish/$(1).odb flow/gds.py $($(1)_GDS_BLOCKS) $(filter $(BUILD)/%,$($(1)_MACRO_LEF))
+	$$(call timed,$(1),gds,QT_QPA_PLATFORM=offscreen klayout -zz -r flow/gds.py \
+	  -rd layout_def=$(BUILD)/$(1)/finish/$(1).def -rd lyt=$(KIT_LYT) \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEF) $($(1)_MACRO_LEF)" -rd cells="$(KIT_GDS)" \
+	  -rd blocks="$($(1)_GDS_BLOCKS)" -rd black_boxes='$(GDS_BLACK_BOXES)' -rd out=$$@ \
+	  > $(BUILD)/$(1)/logs/gds.log 2>&1)
+endef
+
+$(foreach level,$(TILE) $(TOP),$(eval $(call gds_rules,$(level))))
 
 # --------------------------------------------------------------- pictures --
 # $(call image_rules,LEVEL)
@@ -181,7 +222,10 @@ tile-floorplan: $(BUILD)/$(TILE)/floorplan/$(TILE).odb
 tile-pdn:       $(BUILD)/$(TILE)/pdn/$(TILE).odb
 tile-place:     $(BUILD)/$(TILE)/place/$(TILE).odb
 tile-cts:       $(BUILD)/$(TILE)/cts/$(TILE).odb
-tile-views:     $(TILE_ABSTRACT) $(TILE_TIMING)
+tile-route:     $(BUILD)/$(TILE)/route/$(TILE).odb
+tile-finish:    $(BUILD)/$(TILE)/finish/$(TILE).odb
+tile-gds:       $(BUILD)/$(TILE)/$(TILE).gds
+tile-views:     $(BUILD)/$(TILE)/views/$(TILE).lef $(call corner_views,$(TILE))
 tile-image:     $(BUILD)/$(TILE)/$(TILE).png
 tile-check:     $(BUILD)/$(TILE)/reports/check_floorplan.rpt
 
@@ -190,6 +234,10 @@ top-floorplan:  $(BUILD)/$(TOP)/floorplan/$(TOP).odb
 top-pdn:        $(BUILD)/$(TOP)/pdn/$(TOP).odb
 top-place:      $(BUILD)/$(TOP)/place/$(TOP).odb
 top-cts:        $(BUILD)/$(TOP)/cts/$(TOP).odb
+top-route:      $(BUILD)/$(TOP)/route/$(TOP).odb
+top-finish:     $(BUILD)/$(TOP)/finish/$(TOP).odb
+top-gds:        $(BUILD)/$(TOP)/$(TOP).gds
+top-views:      $(BUILD)/$(TOP)/views/$(TOP).lef $(call corner_views,$(TOP))
 top-image:      $(BUILD)/$(TOP)/$(TOP).png
 top-check:      $(BUILD)/$(TOP)/reports/check_floorplan.rpt
 
@@ -198,9 +246,16 @@ floorplan: tile-floorplan top-floorplan
 pdn:       tile-pdn top-pdn
 place:     tile-place top-place tile-check top-check
 cts:       tile-cts top-cts
-views:     tile-views
+route:     tile-route top-route
+finish:    tile-finish top-finish
+gds:       tile-gds top-gds
 images:    tile-image top-image
 check-floorplan: tile-check top-check
+
+# Hand-off: GDS, abstract, timing views and parasitics of each corner, the
+# final netlist and the constraints of both levels.
+views: tile-views top-views tile-gds top-gds tile-finish top-finish
+handoff: views
 
 # ----------------------------------------------------------- scan report --
 $(BUILD)/$(TILE)/reports/scan.rpt: $(BUILD)/$(TILE)/place/$(TILE).def scripts/scan_report.tcl
@@ -233,10 +288,11 @@ clean:
 
 FORCE:
 
-.PHONY: FORCE clean synth floorplan pdn place cts views images check-floorplan \
+.PHONY: FORCE clean synth floorplan pdn place cts route finish gds views handoff images check-floorplan \
         scan-report long-runs ci-flow ci \
-        tile-synth tile-floorplan tile-pdn tile-place tile-cts tile-views tile-image tile-check \
-        top-synth top-floorplan top-pdn top-place top-cts top-image top-check
+        tile-synth tile-floorplan tile-pdn tile-place tile-cts tile-route tile-finish tile-gds tile-views \
+        tile-image tile-check top-synth top-floorplan top-pdn top-place top-cts top-route top-finish \
+        top-gds top-views top-image top-check
 
 # ---------------------------------------------------------------- checks --
 include scripts/checks.mk

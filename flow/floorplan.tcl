@@ -97,6 +97,17 @@ if {$level eq "vte_tile"} {
     lappend mouths [list [expr {$west_x + $bank_width + $macro_halo}] [expr {$east_x - $macro_halo}]]
   }
 
+  # The pin channels keep room for the SRAMs' wires: the placer stays out
+  # of them but for what legalizing puts there.
+  for {set pair 0} {$pair < $pairs} {incr pair} {
+    set x0 [expr {round(($pair * $pair_pitch + $bank_width + $macro_halo) * $dbu)}]
+    set x1 [expr {round(($pair * $pair_pitch + $bank_width + $channel - $macro_halo) * $dbu)}]
+    foreach {y0 y1} [list 0 $bank_height $north_y $height] {
+      set blockage [odb::dbBlockage_create $block $x0 [expr {round($y0 * $dbu)}] $x1 [expr {round($y1 * $dbu)}]]
+      $blockage setSoft
+    }
+  }
+
   # The small SRAM closes the east end of the central band, pins west.
   set small_y [snap [expr {($height - $small_height) / 2}] $pin_track_pitch]
   foreach inst [macros_of $small_master] {
@@ -144,7 +155,7 @@ if {$level eq "vte_top"} {
   set north_y [snap [expr {$south_strip + $tile_height + $spine_channel}] $row_height]
   set tile_pitch [snap [expr {$tile_width + $channel}] $macro_grid]
   foreach column {0 1 2} {
-    set x [expr {[snap $west_strip $macro_grid] + $column * $tile_pitch}]
+    set x [expr {ceil($west_strip / $macro_grid - 1e-9) * $macro_grid + $column * $tile_pitch}]
     place_fixed [lindex $tiles $column]               $x $north_y R0
     place_fixed [lindex $tiles [expr {$column + 3}]]  $x $south_y MX
   }
@@ -180,6 +191,21 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 puts "taps placed: [place_row_taps $tap_master $tap_pitch]"
 
 # -------------------------------------------------------------- pins --
+# The grid stage draws the straps of the vertical pin layer to the core's
+# edge, so pins on the north and south edges keep clear of every strap pair
+# (the offset is the first strap's centre) by twice the strap spacing.
+foreach {layer strap_width strap_spacing strap_pitch strap_offset} $core_straps {
+  if {$layer ne $pin_ver_layer} {
+    continue
+  }
+  set pair_span [expr {2 * $strap_width + $strap_spacing}]
+  for {set x $strap_offset} {$x < $width} {set x [expr {$x + $strap_pitch}]} {
+    set low  [expr {max(0, $x - $strap_width / 2 - 2 * $strap_spacing)}]
+    set high [expr {$x - $strap_width / 2 + $pair_span + 2 * $strap_spacing}]
+    set range [format "%.3f-%.3f" $low $high]
+    lappend pin_options -exclude top:$range -exclude bottom:$range
+  }
+}
 if {$pin_min_distance ne "-"} {
   lappend pin_options -min_distance $pin_min_distance
 }

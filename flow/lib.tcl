@@ -244,3 +244,33 @@ proc write_summary {stage {extra {}}} {
   close $out
 }
 
+# The extracted wires reach the timer only through a SPEF file.
+proc read_extracted {spef} {
+  extract_parasitics -ext_model_file $::env(KIT_RULES)
+  write_spef $spef
+  read_spef $spef
+}
+
+# Tracks over capacity, summed over the congested gcells of a report.
+proc congestion_overflow {file} {
+  if {![file exists $file]} {
+    return 0
+  }
+  set channel [open $file]
+  set total 0
+  foreach {match tracks} [regexp -all -inline {congestion:(\d+)} [read $channel]] {
+    incr total $tracks
+  }
+  close $channel
+  return $total
+}
+
+proc drc_count {file} {
+  if {![file exists $file]} {
+    return 0
+  }
+  set channel [open $file]
+  set count [regexp -all {violation type:} [read $channel]]
+  close $channel
+  return $count
+}

@@ -52,10 +52,11 @@ set tap_pitch        40.0
 
 # Pins enter through the mouths of the south row's pin channels. Their
 # spacing spreads them over every mouth, since each channel also carries
-# the wires of its two SRAMs.
+# the wires of its two SRAMs. The 198 pins fit at 0.25 um once the M5
+# straps are kept clear.
 set pin_hor_layer    M4
 set pin_ver_layer    M5
-set pin_min_distance 0.30
+set pin_min_distance 0.25
 
 # --------------------------------------------------------------------- pdn --
 # M5 straps run over the SRAMs and pick up their M4 rails. The M6 straps
@@ -103,3 +104,29 @@ set sram_clock_lift   2
 # Hold inside the tile reads a few ps worse in flat timing at the top.
 set hold_margin       8
 
+# ------------------------------------------------------------------- route --
+# The tile's overflow after repair lies on the horizontal layers of the
+# central band, one or two tracks a gcell and most on M4, so the horizontal
+# layers keep less back than the vertical ones.
+#                         layers adjustment
+set route_layer_adjustments {
+                          M2     0.05
+                          M3     0.10
+                          M4     0.00
+                          M5     0.10
+                          M6     0.05
+}
+
+# A few tracks over capacity at single gcells beside pins are left to the
+# detailed router, which clears them. Any more stops the stage before it.
+set route_overflow_limit 40
+
+# A route that has not closed within this many seconds stops with its
+# violations left, for the reports to show.
+set detail_route_time_limit 3600
+
+# ------------------------------------------------------------------ finish --
+# Each threshold's rows need fillers of their own implant.
+set filler_cells        {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R
+                         FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set physical_only_cells [concat $filler_cells TAPCELL_ASAP7_75t_L]

@@ -100,3 +100,22 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew    25
 set hold_margin       5
 
+# ------------------------------------------------------------------- route --
+#                         layers adjustment
+set route_layer_adjustments {
+                          M2-M7  0.15
+}
+
+# A few tracks over capacity at single gcells beside pins are left to the
+# detailed router, which clears them. Any more stops the stage before it.
+set route_overflow_limit 10
+
+# A route that has not closed within this many seconds stops with its
+# violations left, for the reports to show.
+set detail_route_time_limit 3600
+
+# ------------------------------------------------------------------ finish --
+# Each threshold's rows need fillers of their own implant.
+set filler_cells        {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R
+                         FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set physical_only_cells [concat $filler_cells TAPCELL_ASAP7_75t_L]

@@ -83,11 +83,13 @@ foreach macro [macros_of fakeram*] {
 puts "SRAM clock gates lifted: [llength $sram_gates]"
 
 # ---------------------------------------------------------------- repair --
-# Port budgets move with the tree, so the constraints are read again.
+# Port budgets move with the tree, so the constraints are read again once
+# the tree's wires are estimated.
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 
 report_clock_skew > [report_file cts_skew.rpt]
 

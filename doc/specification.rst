@@ -274,19 +274,20 @@ The two MAC rows work on an even and an odd token, so row 0 reads the even
 banks and row 1 the odd banks of a set in the same cycle. The shared operand
 comes from the weight banks, or from the K and V banks during attention.
 
-The vector unit is 16 lanes wide where its rate sets the layer time. Steps
-that run once a token or once a row take fewer lanes, to save area, as the
-following table gives. None of them is on the path of a projection.
+The vector unit's word paths are 16 bytes wide: it reads and writes whole
+bank words, and the residual add runs on 16 lanes. Steps that run once a
+token or once a score row take fewer lanes, to save area, as the following
+table gives. None of them is on the path of a projection, and together they
+add under 1% to a layer at 64 tokens.
 
 =====================================  ==================================
 Step                                   Channels a cycle
 =====================================  ==================================
-LayerNorm, sums (pass one)             16
-LayerNorm, normalization (pass two)    4
-Softmax, exponent sum                  8 per row
+LayerNorm, sums and normalization      4
+Softmax, exponent sum                  1 per row
 Softmax, probabilities                 1 per row, as the MAC uses them
 Residual add                           16
-Size-weighted average (merge copy)     2
+Size-weighted average (merge copy)     1
 =====================================  ==================================
 
 6.1 Memory map

@@ -6,13 +6,14 @@
 # Run by KLayout: klayout -zz -r flow/congestion_image.py -rd layout_def=D -rd lefs="L ..."
 #   -rd report=R -rd image=PNG
 
+import os
 import re
 
 import pya
 
 # ---------------------------------------------------------------- design --
 options = pya.LoadLayoutOptions()
-options.lefdef_config.lef_files = lefs.split()
+options.lefdef_config.lef_files = [os.path.abspath(lef) for lef in lefs.split()]
 options.lefdef_config.produce_routing = False
 options.lefdef_config.produce_special_routing = False
 design = pya.Layout()

@@ -7,18 +7,20 @@
 #   -rd lyt=T -rd blocks="B.gds ..." -rd cells="C.gds ..." -rd black_boxes=REGEXP
 #   -rd out=O.gds
 
+import os
 import re
 import sys
 
 import pya
 
 # ---------------------------------------------------------------- design --
-# The technology gives the layer map. Its LEF paths count from the DEF's
-# folder, so the LEFs are named here in full instead.
+# The technology gives the layer map. Its LEF paths, like any relative
+# path given to the reader, count from the DEF's folder, so the LEFs are
+# named here by absolute paths instead.
 technology = pya.Technology()
 technology.load(lyt)
 options = technology.load_layout_options
-options.lefdef_config.lef_files = lefs.split()
+options.lefdef_config.lef_files = [os.path.abspath(lef) for lef in lefs.split()]
 options.lefdef_config.read_lef_with_def = False
 
 layout = pya.Layout()

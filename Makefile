@@ -276,9 +276,10 @@ scan-report: $(BUILD)/$(TILE)/reports/scan.rpt $(BUILD)/$(TOP)/reports/scan.rpt
 long-runs:
 	tools/long_runs.sh $(BUILD)/long_runs tests/long_runs.txt
 
-# The layout part of continuous integration: every level as far as the
-# flow goes, with the project's own floorplan and scan checks.
-ci-flow: place scan-report
+# The layout part of continuous integration: every level through detailed
+# routing, with the project's own floorplan, scan and routing checks.
+ci-flow: route scan-report check-floorplan
+	python3 scripts/check_route.py $(TILE) $(TOP) --build $(BUILD)
 
 ci:
 	scripts/ci.sh

@@ -42,6 +42,17 @@ run vte_top.early signoff run signoff/vte_top.toml -j 2 \
   --early build/vte_top/place/vte_top.def --out $OUT/vte_top.early &
 top_early=$!
 
+# Equivalence of each level's routed netlist with its RTL. An undecided
+# proof fails unless signoff/pending lists it as open (equiv.LEVEL).
+for level in vte_tile vte_top; do
+  if ! run $level.equiv make CHECK_STAGE=route build/checks/$level/equiv.rpt; then
+    if grep -q "^equiv\.$level " signoff/pending 2>/dev/null; then
+      echo "[ci] $level.equiv: open, listed in signoff/pending"
+      failed=("${failed[@]/$level.equiv}")
+    fi
+  fi
+done
+
 wait $tile_early || failed+=(vte_tile.early)
 wait $top_early || failed+=(vte_top.early)
 wait $tile_function || failed+=(vte_tile.function)
@@ -52,6 +63,7 @@ for log in $OUT/*.log; do
   echo "==== $log"
   tail -25 "$log"
 done
+failed=(${failed[@]})
 if [ ${#failed[@]} -ne 0 ]; then
   echo "CI FAIL: ${failed[*]}"
   exit 1

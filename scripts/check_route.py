@@ -1,0 +1,86 @@
+#!/usr/bin/env python3
+# ==========================================================================
+# check_route.py
+# Routed slack and router violations against the open list
+# ==========================================================================
+"""Fail on negative routed slack or a router violation not listed as open.
+
+Reads build/LEVEL/reports/route.summary for each level given. A figure may
+stand open only under a row of signoff/pending whose key is
+route.LEVEL.FIGURE (for example route.vte_top.setup_wns_slow_ps).
+"""
+
+import argparse
+import pathlib
+import sys
+
+CHECKED = [
+    "setup_wns_slow_ps", "hold_wns_slow_ps", "setup_wns_fast_ps", "hold_wns_fast_ps",
+]
+
+
+def open_rows(path):
+    rows = set()
+    if not path.exists():
+        return rows
+    for line in path.read_text().splitlines():
+        words = line.split()
+        if words and not line.startswith("#"):
+            rows.add(words[0])
+    return rows
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("levels", nargs="+")
+    parser.add_argument("--build", default="build")
+    parser.add_argument("--pending", default="signoff/pending")
+    args = parser.parse_args()
+
+    listed = open_rows(pathlib.Path(args.pending))
+    failures = []
+    for level in args.levels:
+        summary = pathlib.Path(args.build) / level / "reports" / "route.summary"
+        if not summary.exists():
+            failures.append("%s: no route summary (%s)" % (level, summary))
+            continue
+        figures = {}
+        for line in summary.read_text().splitlines():
+            words = line.split()
+            if len(words) != 2:
+                failures.append("%s: unparsed line %r" % (level, line))
+                continue
+            figures[words[0]] = words[1]
+
+        def number(name):
+            if name not in figures:
+                failures.append("%s: no figure %s" % (level, name))
+                return None
+            try:
+                return float(figures[name])
+            except ValueError:
+                failures.append("%s: figure %s is %r" % (level, name, figures[name]))
+                return None
+
+        checks = [(name, number(name), lambda v: v < 0) for name in CHECKED]
+        checks.append(("router_violations", number("router_violations"), lambda v: v > 0))
+        for name, value, bad in checks:
+            if value is None:
+                continue
+            key = "route.%s.%s" % (level, name)
+            state = "ok"
+            if bad(value):
+                state = "open" if key in listed else "FAIL"
+                if state == "FAIL":
+                    failures.append("%s = %g" % (key, value))
+            print("%-40s %10g  %s" % (key, value, state))
+
+    for text in failures:
+        print("check_route: FAIL " + text)
+    if failures:
+        sys.exit(1)
+    print("check_route: pass")
+
+
+if __name__ == "__main__":
+    main()

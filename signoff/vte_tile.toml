@@ -10,8 +10,8 @@ patience = 4
 # ----------------------------------------------------------------- files --
 [files]
 synth = "build/vte_tile/synth/vte_tile.v"
-def   = "build/vte_tile/final/vte_tile.def"
-gds   = "build/vte_tile/final/vte_tile.gds"
+def   = "build/vte_tile/finish/vte_tile.def"
+gds   = "build/vte_tile/vte_tile.gds"
 
 # ----------------------------------------------------------------- modes --
 [[mode]]
@@ -50,3 +50,13 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched by the layout flow"
+
+# ----------------------------------------------------------------- power --
+# The MLP window of the workload run is the functional load. The SRAMs are
+# charged by their kit view on each gated clock edge, so their power
+# follows the measured access rate; the figures are estimates, since the
+# macros have only a typical view.
+[power]
+workload = "test=workload"
+from_ns  = "mlp_from_ns"
+to_ns    = "mlp_to_ns"

@@ -1,0 +1,30 @@
+.. ==========================================================================
+.. index.rst
+.. Table of layout runs
+.. ==========================================================================
+
+========
+Run log
+========
+
+Each run that decided something has a record of its own. The table gives
+the last stage reached and the figures there, at the slow corner for setup
+and the fast corner for hold, with 5% derates and 25 ps of setup
+uncertainty.
+
+====  =======  =========  ==========  ========  ========  =========  ========  =====  ==========
+Run   Commit   Level      Stage       WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC    Area (um²)
+====  =======  =========  ==========  ========  ========  =========  ========  =====  ==========
+001   8a234aa  vte_tile   synthesis   —         —         —          —         —      51,328
+001   8a234aa  vte_top    synthesis   —         —         —          —         —      —
+002   8a234aa  vte_tile   placement   -232      -66       —          —         —      78,460
+002   8a234aa  vte_top    placement   -691      -72       —          —         —      531,850
+003   9a8ea8e  vte_tile   route       -5.5      -0.015    -9.2       6         0      73,943
+003   9a8ea8e  vte_top    route       -129.9    -10.6     -1.7       1         0      503,190
+====  =======  =========  ==========  ========  ========  =========  ========  =====  ==========
+
+Area is the die. The records are:
+
+* ``001-first-synthesis.rst``: cell counts and the choice of ``LANES``
+* ``002-first-placement.rst``: first placement of both levels
+* ``003-routing.rst``: clock tree, global and detailed routing

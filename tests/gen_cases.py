@@ -42,7 +42,7 @@ CASES = [
     ("tile_t5_l3",    1,   5,  3, 16, [0, 1, 0], SHIFTS, 16),
     ("tile_t12_l2",   1,  12,  2,  3, [1, 0],    SHIFTS, 17),
     ("tile_t20_r0",   1,  20,  1,  0, [0],       SHIFTS, 18),
-    ("tile_t6_shift", 1,   6,  1,  2, [1],       CORNER_SHIFTS, 19),
+    ("tile_t6_shift", 1,   6,  1,  2, [1],       CORNER_SHIFTS, 131),
     ("tile_t33_r0",   1,  33,  1,  0, [1],       SHIFTS, 20),
     ("tile_t64",      1,  64,  1, 16, [0],       SHIFTS, 25),
     ("tile_t40",      1,  40,  1, 16, [0],       SHIFTS, 22),
@@ -54,6 +54,15 @@ CASES = [
     ("top_t3_l2",     6,   3,  2, 16, [1, 0],    SHIFTS, 33),
     ("top_t64",       6,  64,  1, 16, [0],       SHIFTS, 36),
 ]
+
+# Tokens shaped on purpose, by case: "salient" tokens draw the class
+# token's attention while giving it little of theirs, so their importance
+# ratio saturates at 255 and the score sums reach 2^15 and beyond; "offset"
+# tokens sit on a DC offset of 20 to 100 with a spread of 1 to 10, where
+# LayerNorm's 192*s2 - s1^2 cancels in its upper bits.
+SHAPES = {
+    "tile_t6_shift": {"salient": [2, 3, 4], "offset": [1, 5]},
+}
 
 WEIGHT_SETS = 2
 WEIGHT_SEEDS = [101, 102]
@@ -88,6 +97,38 @@ def make_tokens(rng, count):
         if rng.random() < 0.2:
             ends = rng.random(192) < 0.05
             X[t][ends] = rng.choice([-128, 127], size=int(ends.sum()))
+    return X
+
+
+def class_directions(x0, weights):
+    """Directions of the keys that the class query favours (U), and of the queries that favour the class key (V)."""
+    y0 = model.layernorm_token(x0)
+    favoured = np.zeros(model.CHANNELS)
+    attending = np.zeros(model.CHANNELS)
+    for h in range(model.HEADS):
+        cols = slice(model.HEAD_DIM * h, model.HEAD_DIM * (h + 1))
+        u = weights["wk"][:, cols] @ (y0 @ weights["wq"][:, cols])
+        v = weights["wq"][:, cols] @ (y0 @ weights["wk"][:, cols])
+        favoured += u / np.linalg.norm(u)
+        attending += v / np.linalg.norm(v)
+    favoured -= favoured.mean()
+    attending -= attending.mean()
+    return favoured / np.abs(favoured).max(), attending / np.abs(attending).max()
+
+
+def shape_tokens(rng, X, weights, shape):
+    """Salient and DC-offset tokens in place of some random ones; an odd salient token copies its even neighbour."""
+    favoured, attending = class_directions(X[0], weights)
+    salient = shape.get("salient", [])
+    for t in salient:
+        X[t] = np.clip(np.round(60 * favoured - 60 * attending + rng.normal(0, 20, model.CHANNELS)), -128, 127)
+    for t in salient:
+        if t % 2 == 1 and t - 1 in salient and t > 1:
+            X[t] = np.clip(X[t - 1] + rng.integers(-3, 4, size=model.CHANNELS), -128, 127)
+    for t in shape.get("offset", []):
+        offset = int(rng.integers(20, 101)) * int(rng.choice([-1, 1]))
+        spread = int(rng.integers(1, 11))
+        X[t] = np.clip(offset + rng.integers(-spread, spread + 1, size=model.CHANNELS), -128, 127)
     return X
 
 
@@ -139,8 +180,10 @@ META_COMMENT = ("0 T, 1 L, 2 r, 3-9 S_Q S_K S_V S_SCORE S_O S_FC1 S_FC2, 10 tile
 def write_case(folder, name, tiles, tokens, layers, merge, weight_set, shifts, seed, sets):
     cfg = {"T": tokens, "L": layers, "r": merge, **shifts}
     rng = np.random.default_rng(seed)
-    tile_tokens = [make_tokens(rng, tokens) for _ in range(tiles)]
     layer_weights = [sets[n] for n in weight_set]
+    tile_tokens = [make_tokens(rng, tokens) for _ in range(tiles)]
+    if name in SHAPES:
+        tile_tokens = [shape_tokens(rng, X, layer_weights[0], SHAPES[name]) for X in tile_tokens]
     _, beats = model.run_top(tile_tokens, layer_weights, cfg)
 
     plan = []

@@ -112,7 +112,9 @@ class Dump:
         value = np.atleast_1d(np.asarray(value))
         path = os.path.join(self.folder, name + ".txt")
         with open(path, "w") as out:
-            if value.ndim == 1:
+            if value.size == 0:
+                out.write("\n")
+            elif value.ndim == 1:
                 out.write(" ".join(str(int(v)) for v in value) + "\n")
             else:
                 for row in value.reshape(value.shape[0], -1):

@@ -28,6 +28,9 @@ SHIFTS = {"s_q": 7, "s_k": 7, "s_v": 7, "s_score": 9, "s_o": 5, "s_fc1": 7, "s_f
 # rounds every projection to 0 or -1.
 CORNER_SHIFTS = {"s_q": 0, "s_k": 7, "s_v": 31, "s_score": 3, "s_o": 1, "s_fc1": 31, "s_fc2": 0}
 
+# Keys at a small shift, so that the key sums of three heads pass +-256
+WIDE_KEY_SHIFTS = {**SHIFTS, "s_k": 1}
+
 # --------------------------------------------------------------------------
 # Cases: name, tiles, T, L, r, weight set of each layer, shifts, seed
 # --------------------------------------------------------------------------
@@ -35,7 +38,7 @@ CORNER_SHIFTS = {"s_q": 0, "s_k": 7, "s_v": 31, "s_score": 3, "s_o": 1, "s_fc1":
 CASES = [
     # tile level
     ("tile_t1",       1,   1,  1, 16, [0],       SHIFTS, 11),
-    ("tile_t2",       1,   2,  1, 16, [1],       SHIFTS, 12),
+    ("tile_t2",       1,   2,  1, 16, [1],       WIDE_KEY_SHIFTS, 12),
     ("tile_t3",       1,   3,  1, 16, [0],       SHIFTS, 13),
     ("tile_t32",      1,  32,  1, 16, [1],       SHIFTS, 14),
     ("tile_t33",      1,  33,  1, 16, [0],       SHIFTS, 15),
@@ -59,8 +62,10 @@ CASES = [
 # token's attention while giving it little of theirs, so their importance
 # ratio saturates at 255 and the score sums reach 2^15 and beyond; "offset"
 # tokens sit on a DC offset of 20 to 100 with a spread of 1 to 10, where
-# LayerNorm's 192*s2 - s1^2 cancels in its upper bits.
+# LayerNorm's 192*s2 - s1^2 cancels in its upper bits; "flat" tokens hold
+# one value in every channel, so the variance is 0 and sd is clamped to 1.
 SHAPES = {
+    "tile_t2":       {"flat": [1]},
     "tile_t6_shift": {"salient": [2, 3, 4], "offset": [1, 5]},
 }
 
@@ -117,7 +122,7 @@ def class_directions(x0, weights):
 
 
 def shape_tokens(rng, X, weights, shape):
-    """Salient and DC-offset tokens in place of some random ones; an odd salient token copies its even neighbour."""
+    """Salient, DC-offset and flat tokens in place of some random ones; an odd salient token copies its even neighbour."""
     favoured, attending = class_directions(X[0], weights)
     salient = shape.get("salient", [])
     for t in salient:
@@ -129,6 +134,8 @@ def shape_tokens(rng, X, weights, shape):
         offset = int(rng.integers(20, 101)) * int(rng.choice([-1, 1]))
         spread = int(rng.integers(1, 11))
         X[t] = np.clip(offset + rng.integers(-spread, spread + 1, size=model.CHANNELS), -128, 127)
+    for t in shape.get("flat", []):
+        X[t] = int(rng.integers(-100, 101))
     return X
 
 

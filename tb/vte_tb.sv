@@ -220,6 +220,8 @@ module vte_tb;
   int      slices_begun = 0;
   longint  weight_beats_taken = 0;
   realtime slice_time [0:MAX_SLICE_TIMES-1];
+  longint  weight_hold_at = -1;
+  realtime weight_release_time = 0.0;
 
   always @(posedge clk) begin
     if (wgt_tvalid && wgt_tready) begin
@@ -239,7 +241,8 @@ module vte_tb;
 
     if (weight_restart || !(wgt_tvalid && !wgt_tready)) begin
       weight_restart = 1'b0;
-      if (weight_plan.size() > 0 && (weight_gap_percent == 0 || draw(100) >= weight_gap_percent)) begin
+      if (weight_plan.size() > 0 && weight_beats_taken != weight_hold_at &&
+          (weight_gap_percent == 0 || draw(100) >= weight_gap_percent)) begin
         wgt_tvalid <= 1'b1;
         wgt_tdata  <= weight_mem[weight_plan[0] * SLICE_BEATS + weight_beat];
         wgt_tlast  <= (weight_beat == SLICE_BEATS - 1);
@@ -348,8 +351,8 @@ module vte_tb;
   result_beat_t expect_queue [$];
   int           result_ready_percent = 100;
   longint       results_taken = 0;
-  longint       stall_at_result = -1;
-  int           stall_cycles = 0;
+  longint       stall_at [$];
+  int           stall_length [$];
   int           stall_left = 0;
   realtime      first_result_time = 0.0;
   realtime      last_result_time = 0.0;
@@ -386,18 +389,25 @@ module vte_tb;
     result_held      <= res_tvalid && !res_tready && rst_n;
     result_held_beat <= {res_tid, res_tlast, res_tdata};
 
-    // Back-pressure: a long stall at one beat, else a random share of cycles
+    // Back-pressure: long stalls before given beats, else a random share
+    // of cycles
     if (stall_left > 0) begin
       stall_left = stall_left - 1;
       res_tready <= 1'b0;
-    end else if (stall_at_result >= 0 && results_taken == stall_at_result) begin
-      stall_at_result = -1;
-      stall_left = stall_cycles - 1;
+    end else if (stall_at.size() > 0 && results_taken == stall_at[0]) begin
+      void'(stall_at.pop_front());
+      stall_left = stall_length.pop_front() - 1;
       res_tready <= 1'b0;
     end else begin
       res_tready <= (result_ready_percent >= 100) || (draw(100) < result_ready_percent);
     end
   end
+
+  // Stalls in ascending order of the beat they come before
+  task automatic add_stall(input longint beat, input int cycles);
+    stall_at.push_back(beat);
+    stall_length.push_back(cycles);
+  endtask
 
   task automatic queue_results();
     result_beat_t beat;
@@ -446,6 +456,18 @@ module vte_tb;
     if (wgt_tvalid && wgt_tready && tok_tvalid && tok_tready) begin
       fail("weight and token beat taken in the same cycle");
     end
+  end
+
+  // A token beat for tile 6 or 7 is always taken, and tokens come before
+  // weights, so no weight beat is taken once such a beat has waited a
+  // cycle. The first cycle is left free for the ready registers.
+  logic dropped_waiting = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n && dropped_waiting && tok_tvalid && tok_tdest >= 3'd6 && wgt_tvalid && wgt_tready) begin
+      fail($sformatf("weight beat taken while a beat for tile %0d waits", tok_tdest));
+    end
+    dropped_waiting <= rst_n && tok_tvalid && tok_tdest >= 3'd6 && !tok_tready;
   end
 
   // The stream outputs and reg_ack fall with rst_n, before any clock edge
@@ -612,22 +634,29 @@ module vte_tb;
   // Sustained workload, and every check that needs a whole frame, which
   // takes over 100,000 cycles at four lanes.
   //
-  // A 64-token frame measures a projection. With the weight source never
-  // idle, the first beat of slice k+2 is taken when slice k's buffer is
-  // freed, so the spacing between the first beats of slices 2 and 3 (Q_0
-  // and O_0) is the V_0 projection of 64 tokens.
+  // A 64-token frame measures a projection. The last beat of slice 0 (K_0)
+  // is held back until LayerNorm 1 has long finished, so K_0 starts when
+  // that beat is taken, and the first beat of slice 2 (Q_0) is taken when
+  // K_0 frees its buffer. The span between the two is the K_0 projection of
+  // 64 tokens plus a few cycles of bus latency; it came within 11 cycles of
+  // the V_0 projection measured between the first beats of slices 2 and 3,
+  // and saves one projection of simulation.
   //
   // rst_n alone then cuts that frame in mid-traffic, with a register write
   // raised during the reset. Tokens and weights of the next frame, both with
   // gaps, are presented in the first cycle after the reset, with a partial
-  // load cut by tok_tlast and beats for tiles 6 and 7, which are dropped.
-  // START is written while weights and beats for tile 6 are pending. During
-  // the frame: START while busy, reg_rst_n alone in mid-request with an
-  // access in its first cycle, register writes held for the next frame, and
-  // the next frame's tokens for tile 0, which wait until tile 0 is idle.
-  // The results see 1,000 cycles without res_tready and random stalls after
-  // the MLP, which gives the power windows.
+  // load cut by tok_tlast for every tile and beats for tiles 6 and 7, which
+  // are dropped. START is written while weights and beats for tile 6 are
+  // pending. During the frame: START while busy, reg_rst_n alone in
+  // mid-request with an access in its first cycle, register writes held for
+  // the next frame, and the next frame's tokens for tile 0, which wait until
+  // tile 0 is idle. The results see stalls of res_tready before the first
+  // beat, inside and at both ends of a tile's beats and before the last
+  // beat, and random stalls, after the MLP, which gives the power windows.
   logic pending_done;
+
+  // Three times LayerNorm 1 of 64 tokens at four channels a cycle
+  localparam int LAYERNORM_WAIT = 20000;
 
   task automatic test_workload();
     int base;
@@ -643,12 +672,17 @@ module vte_tb;
     // Throughput
     load_case("top_t64");
     write_frame_registers();
+    weight_hold_at = SLICE_BEATS - 1;
     queue_weights();
     queue_tokens(1'b0);
     wait_tokens_taken();
     reg_write_word(ADDR_CONTROL, START);
-    wait (slices_begun >= 4);
-    proj = (slice_time[3] - slice_time[2]) / period_ns;
+    repeat (LAYERNORM_WAIT) @(posedge clk);
+    weight_hold_at = -1;
+    wait (weight_beats_taken == SLICE_BEATS);
+    weight_release_time = $realtime;
+    wait (slices_begun >= 3);
+    proj = (slice_time[2] - weight_release_time) / period_ns;
     $display("FIGURE proj_cycles %0d", longint'(proj + 0.5));
     reg_read_word(ADDR_LANES, lanes);
     $display("FIGURE lanes %0d", lanes[4:0]);
@@ -673,8 +707,10 @@ module vte_tb;
     token_gap_percent = 25;
     load_case("top_t2");
     queue_weights();
-    for (int n = 0; n < 5; n++) begin
-      queue_token_raw({4{32'hDEAD_0000 | n}}, 3, n == 4);
+    for (int tile = 0; tile < TILES; tile++) begin
+      for (int n = 0; n <= (tile * 5) % 7; n++) begin
+        queue_token_raw({4{32'hDEAD_0000 | (tile << 8) | n}}, (tile + 3) % TILES, n == (tile * 5) % 7);
+      end
     end
     queue_token_raw({4{32'h0606_0606}}, 6, 1'b0);
     queue_token_raw({4{32'h0707_0707}}, 7, 1'b1);
@@ -687,6 +723,10 @@ module vte_tb;
     wait (pending_done);
     reg_expect(ADDR_TOKENS, 32'hFF, 32'd2, "write pending across a core reset");
     reg_expect(ADDR_LAYERS, 32'hF, 32'd12, "LAYERS after a core reset");
+    reg_expect(ADDR_MERGE, 32'h1F, 32'd16, "MERGE after a core reset");
+    reg_expect(ADDR_SHIFT_QKV, 32'h1F1F1F, 32'h070707, "SHIFT_QKV after a core reset");
+    reg_expect(ADDR_SHIFT_ATTN, 32'h1F1F, 32'h0707, "SHIFT_ATTN after a core reset");
+    reg_expect(ADDR_SHIFT_MLP, 32'h1F1F, 32'h0707, "SHIFT_MLP after a core reset");
     reg_expect(ADDR_STATUS, 32'hFFFF_3F03, 32'h0, "STATUS after a core reset");
     reg_write_word(ADDR_LAYERS, meta[1]);
     reg_write_word(ADDR_MERGE, meta[2]);
@@ -718,8 +758,12 @@ module vte_tb;
     reg_reset_in_request();
     reg_write_word(ADDR_TOKENS, 32'd1);
     reg_write_word(ADDR_MERGE, 32'd5);
-    stall_at_result = 20;
-    stall_cycles = 1000;
+    add_stall(0, 300);
+    add_stall(20, 1000);
+    add_stall(23, 200);
+    add_stall(24, 200);
+    add_stall(71, 150);
+    add_stall(143, 250);
     result_ready_percent = 60;
 
     // The next frame's tokens wait for tile 0
@@ -882,10 +926,14 @@ module vte_tb;
     check_bad_start(ADDR_MERGE, 32'd17, "MERGE = 17");
     check_bad_start(ADDR_MERGE, 32'd31, "MERGE = 31");
 
-    // A frame, START while busy, register writes held for the next start.
-    // The frame is left running: the workload run checks frame results.
-    start_case("top_t1", 1'b0);
-    expect_queue.delete();
+    // START at the upper end of every range, which starts a frame, then
+    // START while busy and register writes held for the next start. The
+    // frame is left running without tokens or weights: the workload run
+    // checks frame results.
+    reg_write_word(ADDR_TOKENS, 32'd128);
+    reg_write_word(ADDR_LAYERS, 32'd12);
+    reg_write_word(ADDR_MERGE, 32'd16);
+    reg_write_word(ADDR_CONTROL, START);
     read_status(busy, error, tiles, frames);
     if (!busy || tiles !== 6'h3F || error) begin
       fail($sformatf("STATUS during a frame: BUSY %0b ERROR %0b tiles %02h", busy, error, tiles));

@@ -43,7 +43,8 @@ The findings of the first review are listed in the following table.
      - minor
      - The MLP stays the IR load; the bench also bounds the attention window
        and its IR is reported beside it.
-     - open (power run)
+     - open: the bench prints the window (``attn_from_ns``,
+       ``attn_to_ns``); its drop has not been run
    * - R3
      - From 128 tokens at ``r`` = 16, layer 6 has 32 tokens and only 15 even
        candidates, so a stale list entry would be merged and the weight
@@ -51,29 +52,33 @@ The findings of the first review are listed in the following table.
      - serious
      - ``r_l = min(r, ceil(T_l/2) - 1)`` in every unit and the model, and a
        valid bit on every list entry.
-     - Tile bench runs at ``T`` = 1, 2, 3, 32 and 33 with ``r`` = 16;
-       ``T`` = 128 as a long run.
+     - Tile bench runs at ``T`` = 1, 32 and 33 with ``r`` = 16, and 2 and 3
+       as layers of the workload frame; ``T`` = 2, 3, 64 and 128 (one and
+       twelve layers) as long runs (``make long-runs``).
    * - R4
      - At 65 tokens, MLP groups of 32 leave a group of one token, which
        stalls 9,216 cycles on slice loads.
      - minor
      - ``ceil(T/32)`` groups of near-equal size.
-     - Model and tile bench at ``T`` = 33.
+     - Model and tile bench at ``T`` = 33 (two groups) and the long run
+       at 33 tokens without merging.
    * - R5
      - About 90 registers on ``reg_clk`` had no scan clock, so they would
        leave the chains or stall a top chain.
      - serious
      - A fifth multiplexer puts them on ``scan_clk_top`` in test mode, and
        the ``reg_rst_n`` synchronizer is bypassed.
-     - open (shift simulation through every chain)
+     - ``make check-shift``: every top chain shifts, the 75 ``reg_clk``
+       flops on ``scan_clk_top`` included
    * - R6
      - ``rst_n`` falling just after an edge with ``wgt_tready`` high clears
        the input register while the source retires the beat.
      - serious
      - ``wgt_tready``, ``tok_tready`` and ``res_tvalid`` are gated after
        their port registers by the asynchronously asserted reset.
-     - Top bench reset runs check that no handshake completes while a reset
-       is asserted.
+     - Top bench monitors in every run check that no handshake completes
+       while ``rst_n`` is low; the gates are timed within 1.48 ns of the
+       pin.
    * - R7
      - A core reset right after the core acknowledges shortens the
        acknowledge to one core cycle, so the port acknowledges during reset
@@ -82,14 +87,15 @@ The findings of the first review are listed in the following table.
      - ``reg_ack`` is never raised during a core reset, a pending request is
        served after it, and the acknowledge is taken on two successive
        ``reg_clk`` samples.
-     - Top bench run with a core reset at each handshake phase.
+     - Top bench run ``reset_handshake``: a core reset at 48 points of a
+       register write.
    * - R8
      - One ``scan_en`` with a 1.6 ns budget cannot be timed in shift against
        edges 1 ns apart.
      - serious
      - ``scan_en`` is held by case analysis in shift, timed in capture, and
        changed only after a full period with every scan clock low.
-     - open (capture timing, shift simulation)
+     - Capture-mode timing in sign-off; ``make check-shift``
    * - R9
      - The kit's SRAM view charges every clock edge, so 168 free-running
        macros draw about 610 mW.
@@ -101,20 +107,23 @@ The findings of the first review are listed in the following table.
        about 480 long wires.
      - serious
      - One 128-bit downstream bus and one 32-bit upstream bus.
-     - open (top placement congestion map)
+     - Run 003: the top's global route overflows by one track and routes
+       with no violation (``route_congestion.png``)
    * - R11
      - SRAM input hold at FF misses by about 2 ps on 3,900 inputs, and about
        30 ps behind a clock gate.
      - serious
      - The SRAM clock gate branches about three levels above the leaves.
-     - open (hold at FF, hold-buffer area)
+     - Run 003: the SRAMs lead their pin registers by 10 to 33 ps at FF;
+       hold buffers are 5.6% of the tile's cell area
    * - R12
      - The 12 um pin channels get no taps from the kit's script, while every
        cell needs a tap within 30 um.
      - serious
      - Taps placed by the project's own script; the floorplan check holds
        the 30 um rule.
-     - ``scripts/check_floorplan`` on the placed tile and top.
+     - ``scripts/check_floorplan.tcl`` on the placed tile and top, seen to
+       fail on a layout with its taps removed
    * - R13
      - The plan's own registers alone take 67% of the cell area assumed for
        the tile.
@@ -151,27 +160,27 @@ The second review worked cases through the plan and found the following.
      - serious
      - An arbiter at the west edge in the order frame start, token, weight;
        a beat is acknowledged only when it takes the bus.
-     - Top bench run with weights, tokens and START valid together.
+     - Top bench ``workload`` run: START with weights and tokens pending.
    * - S3
      - The registered SRAM enables hold passing scan data in shift, so the
        SRAMs are clocked at random, which the shift IR load leaves out.
      - serious
      - Every SRAM clock-gate enable is blocked while ``scan_en`` is high.
-     - open (shift simulation with no SRAM clock toggle)
+     - ``make check-shift`` watches every SRAM clock in shift: no edge
    * - S4
      - A long stall on the result port loses data, since the upstream bus
        has no flow control.
      - serious
      - Result credits from the east edge to the sending tile, with a buffer
        that covers the round trip; ``res_credit`` is a tile port.
-     - Top bench run with 1,000 cycles of back-pressure.
+     - Top bench ``workload`` run: 1,000 cycles without ``res_tready``.
    * - S5
      - A core reset after ``reg_ack`` clears the core's record, so the still
        pending request is served again.
      - serious
      - The ``reg_clk`` side withdraws its request when it raises ``reg_ack``
        until ``reg_req`` falls; an acknowledged request is never repeated.
-     - Top bench run with a core reset after the acknowledge.
+     - Top bench run ``reset_handshake``.
    * - S6
      - Two acknowledge samples taken before a core reset still raise
        ``reg_ack`` during the reset, for a write that the reset undid.
@@ -179,4 +188,4 @@ The second review worked cases through the plan and found the following.
      - The core reset clears the acknowledge synchronizer and samples in the
        ``reg_clk`` domain asynchronously and blocks ``reg_ack``; the request
        is served after the reset.
-     - Top bench run with a core reset between the samples.
+     - Top bench run ``reset_handshake``.

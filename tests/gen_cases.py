@@ -26,10 +26,7 @@ SHIFTS = {"s_q": 7, "s_k": 7, "s_v": 7, "s_score": 9, "s_o": 5, "s_fc1": 7, "s_f
 
 # Both ends of the shift range: 0 passes the accumulator through sat8, 31
 # rounds every projection to 0 or -1.
-CORNER_SHIFTS = {"s_q": 0, "s_k": 7, "s_v": 31, "s_score": 3, "s_o": 1, "s_fc1": 31, "s_fc2": 0}
-
-# Keys at a small shift, so that the key sums of three heads pass +-256
-WIDE_KEY_SHIFTS = {**SHIFTS, "s_k": 1}
+CORNER_SHIFTS = {"s_q": 0, "s_k": 0, "s_v": 31, "s_score": 3, "s_o": 1, "s_fc1": 31, "s_fc2": 0}
 
 # --------------------------------------------------------------------------
 # Cases: name, tiles, T, L, r, weight set of each layer, shifts, seed
@@ -38,14 +35,14 @@ WIDE_KEY_SHIFTS = {**SHIFTS, "s_k": 1}
 CASES = [
     # tile level
     ("tile_t1",       1,   1,  1, 16, [0],       SHIFTS, 11),
-    ("tile_t2",       1,   2,  1, 16, [1],       WIDE_KEY_SHIFTS, 12),
+    ("tile_t2",       1,   2,  1, 16, [1],       SHIFTS, 12),
     ("tile_t3",       1,   3,  1, 16, [0],       SHIFTS, 13),
     ("tile_t32",      1,  32,  1, 16, [1],       SHIFTS, 14),
     ("tile_t33",      1,  33,  1, 16, [0],       SHIFTS, 15),
     ("tile_t5_l3",    1,   5,  3, 16, [0, 1, 0], SHIFTS, 16),
     ("tile_t12_l2",   1,  12,  2,  3, [1, 0],    SHIFTS, 17),
     ("tile_t20_r0",   1,  20,  1,  0, [0],       SHIFTS, 18),
-    ("tile_t6_shift", 1,   6,  1,  2, [1],       CORNER_SHIFTS, 131),
+    ("tile_t6_shift", 1,   6,  1,  2, [1],       CORNER_SHIFTS, 39),
     ("tile_t33_r0",   1,  33,  1,  0, [1],       SHIFTS, 20),
     ("tile_t64",      1,  64,  1, 16, [0],       SHIFTS, 25),
     ("tile_t40",      1,  40,  1, 16, [0],       SHIFTS, 22),

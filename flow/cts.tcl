@@ -108,7 +108,9 @@ report_cts -out_file [report_file cts_tree.rpt]
 
 free_repair_cells
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+if {$tree_hold_repair} {
+  repair_timing -hold -hold_margin $hold_margin
+}
 bar_repair_cells
 
 detailed_placement

@@ -103,6 +103,7 @@ set sram_clock_lift   2
 
 # Hold inside the tile reads a few ps worse in flat timing at the top.
 set hold_margin       8
+set tree_hold_repair  1
 
 # ------------------------------------------------------------------- route --
 # The tile's overflow after repair lies on the horizontal layers of the

@@ -100,6 +100,11 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew    25
 set hold_margin       5
 
+# Hold is repaired on global routes only. Repaired here as well, on
+# placement estimates, the input ports kept delay cells that the routed
+# clocks did not need, and missed setup at the slow corner by them.
+set tree_hold_repair  0
+
 # ------------------------------------------------------------------- route --
 #                         layers adjustment
 set route_layer_adjustments {

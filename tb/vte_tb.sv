@@ -632,7 +632,9 @@ module vte_tb;
 
   // ================================================================ runs ==
   // Sustained workload, and every check that needs a whole frame, which
-  // takes over 100,000 cycles at four lanes.
+  // takes over 200,000 cycles at four lanes. The frame that is checked has
+  // four tokens and one merge, so the merge unit runs on every tile and the
+  // result length (three tokens) differs from the token count.
   //
   // A 64-token frame measures a projection. The last beat of slice 0 (K_0)
   // is held back until LayerNorm 1 has long finished, so K_0 starts when
@@ -697,7 +699,7 @@ module vte_tb;
     pending_done = 1'b0;
     fork
       begin
-        reg_write_word(ADDR_TOKENS, 32'd2);
+        reg_write_word(ADDR_TOKENS, 32'd4);
         pending_done = 1'b1;
       end
     join_none
@@ -705,7 +707,7 @@ module vte_tb;
     flush_streams();
     weight_gap_percent = 30;
     token_gap_percent = 25;
-    load_case("top_t2");
+    load_case("top_t4");
     queue_weights();
     for (int tile = 0; tile < TILES; tile++) begin
       for (int n = 0; n <= (tile * 5) % 7; n++) begin
@@ -721,7 +723,7 @@ module vte_tb;
 
     // The pending write is served after the reset, the rest are reset values
     wait (pending_done);
-    reg_expect(ADDR_TOKENS, 32'hFF, 32'd2, "write pending across a core reset");
+    reg_expect(ADDR_TOKENS, 32'hFF, 32'd4, "write pending across a core reset");
     reg_expect(ADDR_LAYERS, 32'hF, 32'd12, "LAYERS after a core reset");
     reg_expect(ADDR_MERGE, 32'h1F, 32'd16, "MERGE after a core reset");
     reg_expect(ADDR_SHIFT_QKV, 32'h1F1F1F, 32'h070707, "SHIFT_QKV after a core reset");
@@ -760,17 +762,17 @@ module vte_tb;
     reg_write_word(ADDR_MERGE, 32'd5);
     add_stall(0, 300);
     add_stall(20, 1000);
-    add_stall(23, 200);
-    add_stall(24, 200);
-    add_stall(71, 150);
-    add_stall(143, 250);
+    add_stall(35, 200);
+    add_stall(36, 200);
+    add_stall(107, 150);
+    add_stall(215, 250);
     result_ready_percent = 60;
 
     // The next frame's tokens wait for tile 0
     load_case("top_t1");
     tokens_taken[0] = 0;
     queue_tokens(1'b0);
-    load_case("top_t2");
+    load_case("top_t4");
     wait (tokens_taken[0] > 0 || results_taken > 0);
     if (tokens_taken[0] > 0 && results_taken == 0) begin
       fail("token beat for tile 0 taken while tile 0 runs a frame");
@@ -1037,15 +1039,22 @@ module vte_tb;
     reg_expect(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after the resets");
   endtask
 
-  // Any case as one frame, for long runs
+  // Any case as one frame, or as several back to back, for long runs
   task automatic test_frame();
     string name;
+    int frames;
     if (!$value$plusargs("case=%s", name)) begin
       name = "top_t1";
     end
+    if (!$value$plusargs("frames=%d", frames)) begin
+      frames = 1;
+    end
     load_case(name);
-    watchdog_cycles = case_cycles + 100000;
-    run_case(name);
+    watchdog_cycles = frames * (case_cycles + 100000);
+    for (int n = 0; n < frames; n++) begin
+      run_case(name);
+    end
+    reg_expect(ADDR_STATUS, 32'hFFFF_0000, 32'(frames) << 16, "frames completed");
   endtask
 
   // ================================================================ main ==

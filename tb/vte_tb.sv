@@ -538,8 +538,11 @@ module vte_tb;
     reg_access(1'b1, addr, data, unused);
   endtask
 
+  // reg_wdata is not used by a read, so reads drive all ones on it
+  localparam logic [31:0] READ_WDATA = 32'hFFFF_FFFF;
+
   task automatic reg_read_word(input logic [15:0] addr, output logic [31:0] data);
-    reg_access(1'b0, addr, 32'h0, data);
+    reg_access(1'b0, addr, READ_WDATA, data);
   endtask
 
   task automatic reg_expect(input logic [15:0] addr, input logic [31:0] mask, input logic [31:0] value,
@@ -872,31 +875,36 @@ module vte_tb;
     reg_expect(ADDR_SHIFT_ATTN, 32'h1F1F, 32'h0707, "SHIFT_ATTN after reset");
     reg_expect(ADDR_SHIFT_MLP, 32'h1F1F, 32'h0707, "SHIFT_MLP after reset");
 
-    // Read and write registers, two patterns each
+    // Read and write registers, two patterns each, each read twice so
+    // that a read that changes a register is seen
     reg_write_word(ADDR_TOKENS, 32'hFFFF_FF55);
     reg_write_word(ADDR_LAYERS, 32'hFFFF_FFFA);
     reg_write_word(ADDR_MERGE, 32'hFFFF_FFF5);
     reg_write_word(ADDR_SHIFT_QKV, 32'hFF15_0A15);
     reg_write_word(ADDR_SHIFT_ATTN, 32'hFFFF_0A15);
     reg_write_word(ADDR_SHIFT_MLP, 32'hFFFF_150A);
-    reg_expect(ADDR_TOKENS, 32'hFF, 32'h55, "TOKENS");
-    reg_expect(ADDR_LAYERS, 32'hF, 32'hA, "LAYERS");
-    reg_expect(ADDR_MERGE, 32'h1F, 32'h15, "MERGE");
-    reg_expect(ADDR_SHIFT_QKV, 32'h1F1F1F, 32'h150A15, "SHIFT_QKV");
-    reg_expect(ADDR_SHIFT_ATTN, 32'h1F1F, 32'h0A15, "SHIFT_ATTN");
-    reg_expect(ADDR_SHIFT_MLP, 32'h1F1F, 32'h150A, "SHIFT_MLP");
+    for (int pass = 0; pass < 2; pass++) begin
+      reg_expect(ADDR_TOKENS, 32'hFF, 32'h55, "TOKENS");
+      reg_expect(ADDR_LAYERS, 32'hF, 32'hA, "LAYERS");
+      reg_expect(ADDR_MERGE, 32'h1F, 32'h15, "MERGE");
+      reg_expect(ADDR_SHIFT_QKV, 32'h1F1F1F, 32'h150A15, "SHIFT_QKV");
+      reg_expect(ADDR_SHIFT_ATTN, 32'h1F1F, 32'h0A15, "SHIFT_ATTN");
+      reg_expect(ADDR_SHIFT_MLP, 32'h1F1F, 32'h150A, "SHIFT_MLP");
+    end
     reg_write_word(ADDR_TOKENS, 32'h0000_00AA);
     reg_write_word(ADDR_LAYERS, 32'h0000_0005);
     reg_write_word(ADDR_MERGE, 32'h0000_000A);
     reg_write_word(ADDR_SHIFT_QKV, 32'h000A_150A);
     reg_write_word(ADDR_SHIFT_ATTN, 32'h0000_150A);
     reg_write_word(ADDR_SHIFT_MLP, 32'h0000_0A15);
-    reg_expect(ADDR_TOKENS, 32'hFF, 32'hAA, "TOKENS");
-    reg_expect(ADDR_LAYERS, 32'hF, 32'h5, "LAYERS");
-    reg_expect(ADDR_MERGE, 32'h1F, 32'hA, "MERGE");
-    reg_expect(ADDR_SHIFT_QKV, 32'h1F1F1F, 32'h0A150A, "SHIFT_QKV");
-    reg_expect(ADDR_SHIFT_ATTN, 32'h1F1F, 32'h150A, "SHIFT_ATTN");
-    reg_expect(ADDR_SHIFT_MLP, 32'h1F1F, 32'h0A15, "SHIFT_MLP");
+    for (int pass = 0; pass < 2; pass++) begin
+      reg_expect(ADDR_TOKENS, 32'hFF, 32'hAA, "TOKENS");
+      reg_expect(ADDR_LAYERS, 32'hF, 32'h5, "LAYERS");
+      reg_expect(ADDR_MERGE, 32'h1F, 32'hA, "MERGE");
+      reg_expect(ADDR_SHIFT_QKV, 32'h1F1F1F, 32'h0A150A, "SHIFT_QKV");
+      reg_expect(ADDR_SHIFT_ATTN, 32'h1F1F, 32'h150A, "SHIFT_ATTN");
+      reg_expect(ADDR_SHIFT_MLP, 32'h1F1F, 32'h0A15, "SHIFT_MLP");
+    end
 
     // Read-only registers ignore writes
     reg_write_word(ADDR_ID, 32'h0);

@@ -1047,10 +1047,13 @@ module vte_tb;
     reg_expect(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after the resets");
   endtask
 
-  // Any case as one frame, or as several back to back, for long runs
+  // Any case as one frame, or as several back to back, for long runs. With
+  // +reset_at=N a first frame is cut by rst_n once N result beats are
+  // taken, while words are still on the upstream bus.
   task automatic test_frame();
     string name;
     int frames;
+    int reset_at;
     if (!$value$plusargs("case=%s", name)) begin
       name = "top_t1";
     end
@@ -1058,7 +1061,18 @@ module vte_tb;
       frames = 1;
     end
     load_case(name);
-    watchdog_cycles = frames * (case_cycles + 100000);
+    watchdog_cycles = (frames + 1) * (case_cycles + 100000);
+    if ($value$plusargs("reset_at=%d", reset_at)) begin
+      start_case(name, 1'b0);
+      wait (results_taken >= reset_at);
+      #0.3;
+      rst_n = 1'b0;
+      repeat (10) @(posedge clk);
+      flush_streams();
+      #0.2;
+      rst_n = 1'b1;
+      repeat (5) @(posedge clk);
+    end
     for (int n = 0; n < frames; n++) begin
       run_case(name);
     end

@@ -60,6 +60,12 @@ foreach tile $tiles {
 }
 
 # ------------------------------------------------------------ constraints --
+# On a layout with a tree the port budgets take a reference pin at the mean
+# register arrival, which the constraints find only when told the tree is
+# built. Without it every port is timed against the ideal clock.
+if {$::env(PROPAGATED)} {
+  set ::clock_tree_built 1
+}
 read_sdc constraints/vte_top.$mode.sdc
 report_parasitic_annotation -report_unannotated > $out.unannotated
 if {$::env(PROPAGATED)} {
@@ -83,9 +89,32 @@ foreach {check side} {setup max hold min} {
   }
   puts $report [format "%-8s %-6s %-6s %10.1f %12.1f  %s" $mode $corner $check $wns $tns $result]
 }
+
+# Worst slack by kind of path, which decides where a miss is mended
+set kinds [dict create \
+  reg_to_reg [list -from [all_registers -clock_pins] -to [all_registers -data_pins]] \
+  inputs     [list -from [all_inputs]] \
+  outputs    [list -to [all_outputs]]]
+foreach {check side} {setup max hold min} {
+  dict for {kind scope} $kinds {
+    set worst -
+    foreach path [find_timing_paths -path_delay $side -group_path_count 1 {*}$scope] {
+      set slack [get_property $path slack]
+      if {$worst eq "-" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+    if {$worst ne "-"} {
+      set worst [format %.1f $worst]
+    }
+    puts $report [format "%-8s %-6s %-6s %-10s %10s" $mode $corner $check $kind $worst]
+  }
+}
 close $report
 
 report_checks -path_delay max -group_path_count 10 -digits 1 > $out.setup_paths
+report_checks -path_delay max -from [all_inputs] -group_path_count 10 -digits 1 > $out.input_paths
+report_checks -path_delay max -to [all_outputs] -group_path_count 10 -digits 1 > $out.output_paths
 report_checks -path_delay min -group_path_count 10 -digits 1 > $out.hold_paths
 report_check_types -violators -max_slew -max_capacitance > $out.electrical
 

@@ -231,16 +231,16 @@ The weight stream is a sequence of slices of 768 beats of 128 bits. Byte
 
 The beat layout of each kind of slice is given in the following table.
 
-==========  =====================  ========================================
-Slice       Beat ``a``             Byte ``b`` of the beat
-==========  =====================  ========================================
-``K_h``     ``o*12 + w``           ``Wk[16w + b][64h + o]``, ``o`` < 64, ``w`` < 12
-``V_h``     ``o*12 + w``           ``Wv[16w + b][64h + o]``
-``Q_h``     ``o*12 + w``           ``Wq[16w + b][64h + o]``
-``O_h``     ``o*4 + w``            ``Wo[64h + 16w + b][o]``, ``o`` < 192, ``w`` < 4
-``F1_n``    ``o*12 + w``           ``W1[16w + b][64n + o]``
-``F2_(o,c)``  ``n*12 + w``         ``W2[192c + 16w + b][64o + n]``
-==========  =====================  ========================================
+==============  ==============  ==================================================
+Slice           Beat ``a``      Byte ``b`` of the beat
+==============  ==============  ==================================================
+``K_h``         ``o*12 + w``    ``Wk[16w + b][64h + o]``, ``o`` < 64, ``w`` < 12
+``V_h``         ``o*12 + w``    ``Wv[16w + b][64h + o]``
+``Q_h``         ``o*12 + w``    ``Wq[16w + b][64h + o]``
+``O_h``         ``o*4 + w``     ``Wo[64h + 16w + b][o]``, ``o`` < 192, ``w`` < 4
+``F1_n``        ``o*12 + w``    ``W1[16w + b][64n + o]``
+``F2_(o,c)``    ``n*12 + w``    ``W2[192c + 16w + b][64o + n]``
+==============  ==============  ==================================================
 
 A tile holds two slices, so the top may send two slices ahead of the
 computation. Each tile returns a credit when a slice buffer is free again,
@@ -500,3 +500,21 @@ placed slack at the slow corner, with scan flops, clock gates, 5% OCV and
 LVT with RVT for recovery, and SLVT is used only by repair, at most 25% of
 cells. Hold buffers must stay under 7% of cell area. The top's clock tree
 allows for the tile's clock latency as its timing view gives it.
+
+11 RTL freeze and outlines
+==========================
+
+The RTL is frozen at commit 782a618. A later change to it needs a reason
+from a report, a review or a failing test, and is recorded in ``runs/``.
+
+The frozen tile synthesizes to 56,385 cells (15,968 registers) at four
+lanes and 47,841 um² with its macros, of which 8,154 um² is standard cells.
+At the starting utilization of 66%, (39,687 + 8,154) / 0.66 gives
+72,490 um², or 329.8 x 219.8 um at 1.5:1. The flow rounds the height to
+whole rows and the width to the sites and pin channels that the 28 SRAMs
+need, which gives the tile an outline of 332.36 x 222.48 um (73,934 um²,
+65.8% at the start). Three tiles, two 12 um channels and the margins give
+the top 1,033.07 um, and two tile rows, the central channel and the 20 um
+north strip give 487.08 um, so the top is 1,033.07 x 487.08 um (2.12:1).
+Scan, the clock tree and repair raise the tile to about 70% and leave the
+top's own cells at 88% of what the tiles leave free.

@@ -269,14 +269,14 @@ views: tile-views top-views tile-gds top-gds tile-finish top-finish
 handoff: views
 
 # ----------------------------------------------------------- scan report --
-$(BUILD)/$(TILE)/reports/scan.rpt: $(BUILD)/$(TILE)/place/$(TILE).def scripts/scan_report.tcl
-	SCAN_DEF=$< SCAN_REPORT=$@.tmp openroad -exit scripts/scan_report.tcl > $@.log 2>&1
+$(BUILD)/$(TILE)/reports/scan.rpt: $(BUILD)/$(TILE)/place/$(TILE).odb scripts/scan_report.tcl
+	SCAN_DEF=$(BUILD)/$(TILE)/place/$(TILE).def SCAN_REPORT=$@.tmp openroad -exit scripts/scan_report.tcl > $@.log 2>&1
 	mv $@.tmp $@
 	mkdir -p build/dft && cp $@ build/dft/$(TILE).scan.rpt
 
-$(BUILD)/$(TOP)/reports/scan.rpt: $(BUILD)/$(TOP)/place/$(TOP).def $(BUILD)/$(TILE)/reports/scan.rpt \
+$(BUILD)/$(TOP)/reports/scan.rpt: $(BUILD)/$(TOP)/place/$(TOP).odb $(BUILD)/$(TILE)/reports/scan.rpt \
     $(TILE_ABSTRACT) $(TILE_TIMING) scripts/scan_report.tcl
-	SCAN_DEF=$< SCAN_REPORT=$@.tmp SCAN_TILE_REPORT=$(BUILD)/$(TILE)/reports/scan.rpt \
+	SCAN_DEF=$(BUILD)/$(TOP)/place/$(TOP).def SCAN_REPORT=$@.tmp SCAN_TILE_REPORT=$(BUILD)/$(TILE)/reports/scan.rpt \
 	  SCAN_LEF=$(TILE_ABSTRACT) SCAN_LIB=$(TILE_TIMING) openroad -exit scripts/scan_report.tcl > $@.log 2>&1
 	mv $@.tmp $@
 

@@ -295,13 +295,22 @@ ci-flow: route scan-report check-floorplan
 ci:
 	scripts/ci.sh
 
+# Sign-off of both levels from the finished layouts, the tile first since
+# the top's run reads its verdict, then the project's own checks.
+signoff: views
+	status=0; \
+	signoff run signoff/$(TILE).toml -j $(THREADS) || status=1; \
+	signoff run signoff/$(TOP).toml -j $(THREADS) || status=1; \
+	$(MAKE) -k CHECK_STAGE=finish checks || status=1; \
+	exit $$status
+
 clean:
 	rm -rf $(BUILD)/$(TILE) $(BUILD)/$(TOP)
 
 FORCE:
 
 .PHONY: FORCE clean synth floorplan pdn place cts route finish gds views handoff images check-floorplan \
-        scan-report long-runs ci-flow ci \
+        scan-report long-runs ci-flow ci signoff \
         tile-synth tile-floorplan tile-pdn tile-place tile-cts tile-route tile-finish tile-gds tile-views \
         tile-image tile-check top-synth top-floorplan top-pdn top-place top-cts top-route top-finish \
         top-gds top-views top-image top-check

@@ -21,6 +21,8 @@ Run   Commit   Level      Stage       WNS (ps)  TNS (ns)  Hold (ps)  Overflow  D
 002   8a234aa  vte_top    placement   -691      -72       —          —         —      531,850
 003   9a8ea8e  vte_tile   route       -5.5      -0.015    -9.2       6         0      73,943
 003   9a8ea8e  vte_top    route       -129.9    -10.6     -1.7       1         0      503,190
+004   f5580ef  vte_tile   route       -5.5      -0.015    -9.2       6         0      73,943
+004   f5580ef  vte_top    route       -75.0     -5.9      0.0        1         0      503,190
 ====  =======  =========  ==========  ========  ========  =========  ========  =====  ==========
 
 Area is the die. The records are:
@@ -28,3 +30,4 @@ Area is the die. The records are:
 * ``001-first-synthesis.rst``: cell counts and the choice of ``LANES``
 * ``002-first-placement.rst``: first placement of both levels
 * ``003-routing.rst``: clock tree, global and detailed routing
+* ``004-signoff.rst``: the first whole sign-off runs

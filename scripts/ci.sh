@@ -27,7 +27,7 @@ run() {
 run vte_tile.function signoff run signoff/vte_tile.toml -j 4 \
   --only lock,design,bench,mutants --out $OUT/vte_tile.function &
 tile_function=$!
-run vte_top.function signoff run signoff/vte_top.toml -j 4 \
+run vte_top.function signoff run signoff/vte_top.toml -j 6 \
   --only lock,design,bench,mutants --out $OUT/vte_top.function &
 top_function=$!
 

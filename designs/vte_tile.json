@@ -51,12 +51,12 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
       "+test=frame +case=tile_t1",
-      "+test=frame +case=tile_t32 +gaps=20 +credits=40",
-      "+test=frame +case=tile_t33 +token_delay=2000",
+      "+test=reset",
       "+test=frame +case=tile_t6_shift",
-      "+test=reset"
+      "+test=workload",
+      "+test=frame +case=tile_t32 +gaps=20 +credits=40",
+      "+test=frame +case=tile_t33 +token_delay=2000"
     ]
   },
   "spec": "doc/specification.rst",

@@ -90,10 +90,10 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
       "+test=registers",
       "+test=reg_reset",
-      "+test=reset_handshake"
+      "+test=reset_handshake",
+      "+test=workload"
     ]
   },
   "spec": "doc/specification.rst",

@@ -176,6 +176,9 @@ def test_layouts():
 def test_cases():
     folder = os.path.join(ROOT, "tests", "cases")
     for name in sorted(os.listdir(folder)):
+        # checks/ holds the bad inputs of the layout checks, not a frame case
+        if name == "checks":
+            continue
         if not os.path.isdir(os.path.join(folder, name)) or name.startswith("tile_t128"):
             continue
         run = subprocess.run([sys.executable, os.path.join(ROOT, "model", "vte_model.py"), "--case",

@@ -68,6 +68,8 @@ Open, each with its figure in `signoff/pending`:
 - Flat timing across the hierarchy and the shift-mode drop (both grids
   need more straps for shift) fail the project's own checks.
 - Equivalence of the top's routed netlist ends without an answer.
+- Each bench takes about 100 s at four lanes, over the 40 s that keeps the
+  mutant and gate-level runs short, so CI takes about 40 minutes.
 
 The design is not signed off.
 

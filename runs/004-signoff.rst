@@ -51,6 +51,22 @@ and macros, and failed two checks::
     fail synth/test=workload: Assertion failed in
       vte_tb.dut.u_u_tile5.u_mem: bank 0 has two requests in one cycle
 
+It then also passed placement, grid, LVS, power, macros, electrical and
+the drop at the bumps, and failed slack and structure::
+
+  FAIL  slack        63 of 72 items passed
+    fail setup/func/SS: -0.12256 ns, wgt_tdata[77] to u_dn_bus.bus0_data[77]
+    fail min_period/func/SS: -0.005469 ns, u_tile0/clk
+    fail hold/shift/SS: -0.80705 ns, scan_in[36] to u_tile2/scan_in[10]
+  FAIL  structure    5 of 6 items passed
+    fail unread_input: 15 unread inputs not listed under [[allow]]
+
+The unread inputs are the write-data bits that no register field uses and
+``wgt_tlast``, which the design does not use; they are now listed under
+``[[allow]]`` with that reason. The shift-mode hold miss on ``scan_in``
+into the chains of tile pair 2 is in the constraints, which count that
+input's budget from an edge that the pair's shifted clock does not share.
+
 The crossing entries were then written for the register port, the resets
 and the inputs that the tester holds, which took the crossing check to 8
 of 10 items. The gate-level failure comes from the tile's RTL, which the

@@ -64,8 +64,10 @@ the drop at the bumps, and failed slack and structure::
 The unread inputs are the write-data bits that no register field uses and
 ``wgt_tlast``, which the design does not use; they are now listed under
 ``[[allow]]`` with that reason. The shift-mode hold miss on ``scan_in``
-into the chains of tile pair 2 is in the constraints, which count that
-input's budget from an edge that the pair's shifted clock does not share.
+into the chains of tile pair 2 is in the constraints: no register of the
+top is on a pair's clock, so the budget of that input counts from the ideal
+edge, against about 680 ps of clock tree to the tile and the tile view's
+310 ps of hold.
 
 The crossing entries were then written for the register port, the resets
 and the inputs that the tester holds, which took the crossing check to 8

@@ -20,7 +20,11 @@ as black boxes), equivalence with the synthesized netlist, coverage
 SDC, constraints, routing, power, macros, gate-level simulation from three
 random starts and all ones, and the static drop (VDD 0.55%, VSS 0.61%
 against 0.8%, fed at the tile's M6 pins; an estimate, since the SRAMs have
-typical views only). Two checks failed::
+typical views only), mutants (26 of 30 and 16 of 20), goals and DRC. The
+workload's power over the MLP window is 32.7 mW. The verdict was
+``SIGNOFF FAIL vte_tile (not signed off): 26 passed; failed: slack,
+electrical, record``, where ``record`` fails only because
+``runs/signoff.csv`` has no row yet. Two checks failed on the design::
 
   FAIL  electrical   13 of 19 items passed
     fail slew/func/SS: 23 pins over; worst

@@ -32,7 +32,8 @@ the run records in `runs/` say how each was made. Timing is at SS, 0.63 V,
 | Shift and capture timing (tile sign-off) | no negative slack | shift met; capture -759 ps on `scan_en` | open |
 | SLVT share | at most 25% of cells | tile 9.0%, top 0% | met |
 | Hold buffers | under 7% of cell area | tile 5.6%, top 5.0% | met |
-| Static drop, functional, tile | 0.8% at the workload | VDD 0.55%, VSS 0.61% (sign-off, estimate) | met |
+| Static drop, functional, tile | 0.8% at the workload | VDD 0.55%, VSS 0.61% at 32.7 mW (sign-off, estimate) | met |
+| Static drop, functional, top | 1.6% at the workload | within limit at the bumps (sign-off ir passed, estimate) | met |
 | Static drop, shift | 0.8% tile, 1.6% top | tile 1.9 to 2.1%, top 1.85 to 1.97% (own check, estimate) | open |
 | Share of scan flops on one shift edge | at most 35% | 32.5% per tile pair, 2.6% top | met |
 | Chain balance | within 5% at each level | tile 0.08%, top 3.2% | met |
@@ -48,13 +49,14 @@ the run records in `runs/` say how each was made. Timing is at SS, 0.63 V,
 Closed: the specification and interface documents, the reference model,
 the RTL (frozen at 782a618), both benches with their mutant and coverage
 bars, synthesis, floorplan, power grid, placement, clock tree, routing and
-GDS of both levels at full size, the hand-off views, and the project's own
-checks (floorplan, scan report, scan shift simulation through every chain,
-four-state reset, flat timing, cell mix, shift-mode drop, equivalence,
-routing). The tile's whole sign-off run passes lock, design, bench, size,
-structure, crossings, placement, LVS, equivalence, coverage, RTL match,
-grid, exceptions, clocks, SDC, constraints, routing, power, macros, drop and
-gate-level simulation.
+GDS of both levels at full size, and the hand-off views. The project's own
+checks are in place (floorplan, scan report, scan shift simulation through
+every chain, four-state reset, flat timing, cell mix, shift-mode drop,
+equivalence, routing); flat timing and the shift-mode drop fail. The
+tile's whole sign-off run passes 26 checks, among them bench, gate-level
+simulation, mutants, coverage, equivalence, RTL match, crossings,
+placement, routing, grid, power, drop, DRC and LVS, and fails on slack,
+electrical and the figure record (runs/004).
 
 Open, each with its figure in `signoff/pending`:
 

@@ -26,7 +26,7 @@ define check_run
 	@mkdir -p $(dir $(1))
 	@start=$$(date +%s); if $(2); then status=0; else status=$$?; fi; \
 	  echo "$$(( $$(date +%s) - start )) s" > $(1).time; \
-	  grep -h -E "^(scan_shift|reset_x|flat_timing|cell_mix|shift_ir|mode|func|shift|capture|SCAN|RESET|eqcheck)" $(1).log | tail -n 40 || true; \
+	  grep -h -E "^(scan_shift|reset_x|flat_timing|cell_mix|shift_ir|mode|func|shift|capture|SCAN|RESET|equiv)" $(1).log | tail -n 40 || true; \
 	  echo "$(notdir $(1)): $$(cat $(1).time)"; \
 	  if [ $$status -ne 0 ]; then echo "$(notdir $(1)) FAILED, see $(1).log"; exit 1; fi
 	@cp $(1).log $(1)

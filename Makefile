@@ -296,13 +296,24 @@ ci:
 	scripts/ci.sh
 
 # Sign-off of both levels from the finished layouts, the tile first since
-# the top's run reads its verdict, then the project's own checks.
+# the top's run reads its verdict, then the project's own checks. A run that
+# is to renew runs/signoff.csv takes SIGNOFF_FLAGS=--record. The levels can
+# also be signed off side by side (signoff-tile, signoff-top), in which case
+# the top's levels check sees the tile's verdict only if it was there first.
+SIGNOFF_FLAGS ?=
+
 signoff: views
 	status=0; \
-	signoff run signoff/$(TILE).toml -j $(THREADS) || status=1; \
-	signoff run signoff/$(TOP).toml -j $(THREADS) || status=1; \
+	signoff run signoff/$(TILE).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k CHECK_STAGE=finish checks || status=1; \
 	exit $$status
+
+signoff-tile: views
+	signoff run signoff/$(TILE).toml -j $(THREADS) $(SIGNOFF_FLAGS)
+
+signoff-top: views
+	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 clean:
 	rm -rf $(BUILD)/$(TILE) $(BUILD)/$(TOP)
@@ -310,7 +321,7 @@ clean:
 FORCE:
 
 .PHONY: FORCE clean synth floorplan pdn place cts route finish gds views handoff images check-floorplan \
-        scan-report long-runs ci-flow ci signoff \
+        scan-report long-runs ci-flow ci signoff signoff-tile signoff-top \
         tile-synth tile-floorplan tile-pdn tile-place tile-cts tile-route tile-finish tile-gds tile-views \
         tile-image tile-check top-synth top-floorplan top-pdn top-place top-cts top-route top-finish \
         top-gds top-views top-image top-check

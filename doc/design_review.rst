@@ -101,7 +101,9 @@ The findings of the first review are listed in the following table.
        macros draw about 610 mW.
      - serious
      - A clock gate per SRAM, enabled by its registered chip enable.
-     - open (power run)
+     - Run 004: over the tile's MLP window, sign-off's power run gives the
+       29 SRAMs 6.7 mW of the tile's 32.7 mW, against about 100 mW
+       free-running
    * - R10
      - The 12 um central channel has about 550 east-west tracks against
        about 480 long wires.

@@ -44,6 +44,35 @@ set_power_activity -input -activity 0.0
 set_power_activity -input_ports [get_ports scan_in*] -activity 0.5
 set scan_flops [get_cells -filter "ref_name =~ SDF*" *]
 set_power_activity -pins [get_pins -of_objects $scan_flops -filter "direction == output"] -activity 0.5
+
+# The power engine reads a port's activity, not its case analysis, so a
+# held port left at the default duty of one half opens each SRAM clock gate
+# a quarter of the time. Held ports get the duty of the mode's constant.
+sta::redirect_string_begin
+foreach port [get_ports -filter "direction == input" *] {
+  report_constant $port
+}
+set constants [sta::redirect_string_end]
+set held 0
+foreach {match name value} [regexp -all -inline -line {^(\S+) [01] case=([01])$} $constants] {
+  set_power_activity -input_ports [get_ports $name] -activity 0.0 -duty $value
+  incr held
+}
+if {!$held} {
+  error "no port is held by constants/$level.shift.sdc"
+}
+
+# Scan enable holds every register clock gate open, but the engine gates
+# the clock by the functional enable alone. Those gates pass the clock.
+set open_gates {}
+foreach gate [get_cells -filter "ref_name =~ ICG*" *] {
+  if {[lindex [get_property [get_pins [get_full_name $gate]/SE] activity] 1] == 1.0} {
+    lappend open_gates [get_pins [get_full_name $gate]/GCLK]
+  }
+}
+if {[llength $open_gates]} {
+  set_power_activity -pins $open_gates -activity 2.0 -duty 0.5
+}
 set own_power [lindex [sta::design_power [sta::cmd_scene]] 3]
 
 # Each tile draws its own shift power through its supply pins.
@@ -66,10 +95,11 @@ if {[llength $tiles]} {
 }
 
 # ---------------------------------------------------------------- sources --
-# Bumps sit on the M9 straps every 50 um along each strap, VDD and VSS
-# straps alternating. The tile takes one feed at each crossing of a 10.8 um
-# grid of the top's M7 straps with its own M6 pins.
-proc strap_sources {net layer_name step file} {
+# Bumps stand in rows 50 um apart, centred on the die, with VDD and VSS in
+# alternate rows and one bump on each M9 strap of the row's net, as in the
+# top's sign-off sources. The tile takes one feed at each crossing of a
+# 10.8 um grid of the top's M7 straps with its own M6 pins.
+proc strap_sources {net layer_name first step file} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set count 0
   set out [open $file w]
@@ -83,7 +113,7 @@ proc strap_sources {net layer_name step file} {
       set low   [expr {double($vertical ? [$box yMin] : [$box xMin]) / $dbu}]
       set high  [expr {double($vertical ? [$box yMax] : [$box xMax]) / $dbu}]
       set centre [expr {double($vertical ? [$box xMin] + [$box xMax] : [$box yMin] + [$box yMax]) / 2 / $dbu}]
-      for {set at [expr {ceil($low / $step) * $step}]} {$at <= $high} {set at [expr {$at + $step}]} {
+      for {set at [expr {$first + ceil(($low - $first) / $step) * $step}]} {$at <= $high} {set at [expr {$at + $step}]} {
         set point [expr {$vertical ? "$centre, $at" : "$at, $centre"}]
         puts $out [format "%s, %.3f, %.3f" $point $width [expr {[$net getSigType] eq "POWER" ? $::supply : 0.0}]]
         incr count
@@ -104,9 +134,12 @@ foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   set sources $::env(CHECK_DIR)/$level.$net_name.vsrc
   if {$level eq "vte_top"} {
-    set count [strap_sources $net M9 50.0 $sources]
+    set height [expr {double([[$block getDieArea] dy]) / $dbu}]
+    set rows   [expr {int($height / 50.0)}]
+    set first  [expr {($height - ($rows - 1) * 50.0) / 2 + ($net_name eq "VDD" ? 0.0 : 50.0)}]
+    set count  [strap_sources $net M9 $first 100.0 $sources]
   } else {
-    set count [strap_sources $net M6 10.8 $sources]
+    set count  [strap_sources $net M6 0.0 10.8 $sources]
   }
   if {!$count} {
     error "no sources found for $net_name"

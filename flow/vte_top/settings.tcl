@@ -53,7 +53,10 @@ set pin_groups {
 
 # --------------------------------------------------------------------- pdn --
 # M7 straps cross the tiles and pick up their M6 supply pins. M8 and M9
-# carry only the mesh that the bumps feed, VDD and VSS alternating.
+# carry only the mesh that the bumps feed, VDD and VSS alternating. Each
+# rail's bumps stand in every other row, up to 93 um from the die's edge,
+# so the tiles' current runs that far along M9 to reach one. M9 is made
+# 4.8 um wide for it, which costs no signal track.
 set rail_width         0.018
 set supply_pin_layers  M9
 
@@ -63,7 +66,7 @@ set core_straps {
                    M6    0.288 0.096   5.400  0.513
                    M7    0.544 0.256  10.800  2.000
                    M8    1.600 10.900 25.000  5.000
-                   M9    1.600 23.400 50.000 12.500
+                   M9    4.800 20.200 50.000 12.500
 }
 
 # The default via arrays break the V6 and V8 spacing rules, so those
@@ -81,8 +84,9 @@ set macro_connections {
                    tiles vte_tile  M6    M7    0.078
 }
 
-# The kit's layer rules give M8 and M9 no resistance.
-set supply_layer_rc {M8 8.4e-3 M9 8.9e-3}
+# The kit's layer rules give M8 and M9 no resistance. They are taken at
+# 0.4 ohm a square, as M7 and as sign-off's drop analysis takes them.
+set supply_layer_rc {M8 1.0025e-2 M9 1.0025e-2}
 
 # ------------------------------------------------------------------- place --
 set signal_layers    M2-M7

@@ -53,12 +53,12 @@ foreach port [get_ports -filter "direction == input" *] {
   report_constant $port
 }
 set constants [sta::redirect_string_end]
-set held 0
+set held {}
 foreach {match name value} [regexp -all -inline -line {^(\S+) [01] case=([01])$} $constants] {
   set_power_activity -input_ports [get_ports $name] -activity 0.0 -duty $value
-  incr held
+  lappend held $name=$value
 }
-if {!$held} {
+if {![llength $held]} {
   error "no port is held by constants/$level.shift.sdc"
 }
 
@@ -129,6 +129,8 @@ set report [open $out w]
 puts $report [format "%-18s %12.6f" shift_power_w [expr {$own_power + [llength $tiles] * $tile_power}]]
 puts $report [format "%-18s %12.6f" own_power_w $own_power]
 puts $report [format "%-18s %12.6f" tile_power_w $tile_power]
+puts $report [format "%-18s %12d" open_clock_gates [llength $open_gates]]
+puts $report [format "%-18s %12s" held_ports [join $held ,]]
 puts $report [format "%-8s %8s %10s %12s %12s %10s  %s" rail sources drop_mv drop_pct x1.25_pct limit_pct worst_um]
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]

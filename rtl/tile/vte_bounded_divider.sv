@@ -67,11 +67,25 @@ module vte_bounded_divider #(
     end
   end
 
+`ifndef SYNTHESIS
+  // The simulator can start from random state with the reset
+  // released, so the checks wait until a reset has been seen.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Quotient range
   always_ff @(posedge clk) begin
-    if (rst_n && start) begin
+    if (rst_n && reset_seen && start) begin
       assert (dividend[DIVISOR_WIDTH+QUOTIENT_WIDTH-1:QUOTIENT_WIDTH] < divisor);
     end
   end
+`endif
 
 endmodule

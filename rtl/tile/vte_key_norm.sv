@@ -372,13 +372,27 @@ module vte_key_norm (
     end
   end
 
+`ifndef SYNTHESIS
+  // The simulator can start from random state with the reset
+  // released, so the checks wait until a reset has been seen.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Reads and writes apart
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(read && write_pending));
       assert (read_ce == (read ? 4'(1) << {token[0], read_word[2]} : 4'd0));
     end
   end
+`endif
 
   // ------------------------------------------------------------------------
   // Token loop

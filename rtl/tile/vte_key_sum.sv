@@ -308,18 +308,32 @@ module vte_key_sum (
 
   assign busy = entry_valid[0] || entry_valid[1] || entry_valid[2] || (write_delay != '0);
 
+`ifndef SYNTHESIS
+  // The simulator can start from random state with the reset
+  // released, so the checks wait until a reset has been seen.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Queue overflow
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(stage_valid[2] && write_delay[0]));
       assert (reading == (issue && !issue_first));
       assert (!(reading && write_delay[1]));
     end
     for (int e = 0; e < DEPTH; e++) begin
-      if (rst_n && k_valid && write_pointer == 2'(e)) begin
+      if (rst_n && reset_seen && k_valid && write_pointer == 2'(e)) begin
         assert (!entry_valid[e] || (retire && retire_entry[e]));
       end
     end
   end
+`endif
 
 endmodule

@@ -202,14 +202,28 @@ module vte_layer_seq
     end
   end
 
+`ifndef SYNTHESIS
+  // The simulator can start from random state with the reset
+  // released, so the checks wait until a reset has been seen.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(wgt_valid && buffer_full[fill_buffer]))
         else $error("weight beat for a full slice buffer");
       assert (!(wgt_valid && tok_valid))
         else $error("weight and token beat in one cycle");
     end
   end
+`endif
 
   // ------------------------------------------------------------------------
   // Token load

@@ -475,11 +475,25 @@ module vte_merge_score (
   assign pipeline_busy = (stage_valid != '0) || (steps_left != '0) || product_valid || score_valid
                        || insert_valid;
 
+`ifndef SYNTHESIS
+  // The simulator can start from random state with the reset
+  // released, so the checks wait until a reset has been seen.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // One product at a time
   always_ff @(posedge clk) begin
-    if (rst_n && !clear) begin
+    if (rst_n && reset_seen && !clear) begin
       assert (!(multiply_start && steps_left != '0));
     end
   end
+`endif
 
 endmodule

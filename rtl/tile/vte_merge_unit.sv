@@ -294,13 +294,27 @@ module vte_merge_unit (
   assign im_addr  = importance_im_addr | score_im_addr;
   assign im_wdata = importance_im_wdata | score_im_wdata;
 
+`ifndef SYNTHESIS
+  // The simulator can start from random state with the reset
+  // released, so the checks wait until a reset has been seen.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // One requester a port
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert ($countones({sum_ks_ce != '0, norm_ks_ce != '0, similarity_ks_ce != '0}) <= 1);
       assert (!(similarity_wk_ce != '0 && score_wk_ce != '0));
       assert (!(importance_im_ce && score_im_ce));
     end
   end
+`endif
 
 endmodule

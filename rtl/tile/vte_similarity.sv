@@ -628,9 +628,22 @@ module vte_similarity (
     end
   end
 
+`ifndef SYNTHESIS
+  // The simulator can start from random state with the reset
+  // released, so the checks wait until a reset has been seen.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Divider turns and read enables
   always_ff @(posedge clk) begin
-    if (rst_n && !clear) begin
+    if (rst_n && reset_seen && !clear) begin
       assert (read_ce == (running ? (step[0] ? 2'b01 : 2'b10) : 2'b00));
       assert (!(cosine_valid && (magnitude_valid || factor_step[4:0] != '0)));
       assert (row_load[0] == row_arrived && column_load[0] == column_arrived);
@@ -638,9 +651,10 @@ module vte_similarity (
       assert (!(divider_done[0] && divider_done[1]));
       assert (!(result_valid && write_pending));
     end
-    if (rst_n && start) begin
+    if (rst_n && reset_seen && start) begin
       assert (term_word == '0);
     end
   end
+`endif
 
 endmodule

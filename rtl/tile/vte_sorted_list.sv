@@ -92,11 +92,25 @@ module vte_sorted_list (
     end
   end
 
+`ifndef SYNTHESIS
+  // The simulator can start from random state with the reset
+  // released, so the checks wait until a reset has been seen.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Token parity of new entries
   always_ff @(posedge clk) begin
-    if (rst_n && insert_valid) begin
+    if (rst_n && reset_seen && insert_valid) begin
       assert (!insert_src[0] && insert_dst[0]);
     end
   end
+`endif
 
 endmodule

@@ -161,15 +161,29 @@ module vte_tile_mem
     end
   end
 
+`ifndef SYNTHESIS
+  // The simulator can start from random state with the reset
+  // released, so the checks wait until a reset has been seen.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // One access per bank and cycle
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       for (int b = 0; b < BANKS; b++) begin
         assert ((bank_sources[b] & (bank_sources[b] - 1'b1)) == '0)
           else $error("bank %0d has two requests in one cycle", b);
       end
     end
   end
+`endif
 
   // ------------------------------------------------------------------------
   // Write buses, one register for the banks of each bus
@@ -227,8 +241,9 @@ module vte_tile_mem
     bus_data_d[8]  = beat_data;
   end
 
+`ifndef SYNTHESIS
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       for (int bus = 0; bus < BUSES; bus++) begin
         assert ((bus_writers[bus] & (bus_writers[bus] - 1'b1)) == '0)
           else $error("write bus %0d has two writers in one cycle", bus);
@@ -239,6 +254,7 @@ module vte_tile_mem
       end
     end
   end
+`endif
 
   for (genvar bus = 0; bus < BUSES; bus++) begin : g_bus
     logic         bus_clk;
@@ -304,12 +320,14 @@ module vte_tile_mem
   assign im_addr  = ({7{merge_im_owned}} & merge_im_addr) | ({7{stream_im_ce}} & stream_im_addr);
   assign im_wdata = ({64{merge_im_owned}} & merge_im_wdata) | ({64{stream_im_ce}} & stream_im_wdata);
 
+`ifndef SYNTHESIS
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(merge_im_owned && stream_im_ce))
         else $error("importance memory has two requests in one cycle");
     end
   end
+`endif
 
   vte_sram_128x64 u_importance (
     .clk     (clk),

@@ -959,13 +959,27 @@ module vte_vector_unit
   assign copy_read  = cmd_valid && cmd_ready && cmd_op != COPY_STORE;
   assign copy_store = cmd_valid && cmd_ready && cmd_op == COPY_STORE;
 
+`ifndef SYNTHESIS
+  // The simulator can start from random state with the reset
+  // released, so the checks wait until a reset has been seen.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(cmd_valid && cmd_ready && cmd_op == COPY_AVG)
               || 26'(cmd_weight) * (26'(cmd_size_a) + 26'(cmd_size_b)) <= 26'd65536)
         else $error("copy weight above 2^16 / (size_a + size_b)");
     end
   end
+`endif
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1091,12 +1105,14 @@ module vte_vector_unit
                            sum_valid, r2_valid && r2_tag.kind != KIND_SCORE};
   assign gather_load    = |gather_sources;
 
+`ifndef SYNTHESIS
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert ((gather_sources & (gather_sources - 1'b1)) == '0)
         else $error("gather register has two sources in one cycle");
     end
   end
+`endif
 
   vte_clk_gate u_gather_gate (
     .clk         (clk),

@@ -368,11 +368,25 @@ module vte_res_router (
   // Checks
   // ------------------------------------------------------------------------
 
+`ifndef SYNTHESIS
+  // The simulator can start from random state with the reset
+  // released, so the checks wait until a reset has been seen.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_q_n) begin
+    if (!rst_q_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_q_n && reset_seen) begin
       assert (!push || queue_count != 3'(QUEUE_BEATS) || pop);
       assert (reserved <= 5'(CAP_WORDS));
     end
   end
+`endif
 
 endmodule

@@ -63,6 +63,18 @@ module = "vte_tile"
 reason = "the tile is a hardened block with its own mutant check at its own level"
 
 # ------------------------------------------------------------- crossings --
+# Synthesis builds the test bypass of the register port's reset synchronizer
+# as an OA222 that keeps the redundant term (reg_rst_n or the synchronized
+# reset). With test_mode low that term never decides the output, because
+# reg_rst_n low clears the synchronizer's flops at once and its release
+# passes them two edges later.
+[[crossing]]
+scheme = "other"
+from   = ["reg_rst_n"]
+to     = ["u_reg_port.port_state", "u_reg_port.cross_req", "u_reg_port.ack_q", "u_reg_port.ack_shown", "u_reg_port.ack_missed", "u_reg_port.reg_rdata"]
+modes  = ["func"]
+reason = "reg_rst_n reaches these flops only through a redundant term of the synchronizer's bypass multiplexer, which cannot change the synchronized reset while test_mode is low"
+
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "reg_rst_n"]
@@ -74,6 +86,14 @@ scheme = "synchroniser"
 from   = ["u_reg_port.cross_req", "u_reg_port.core_ack"]
 modes  = ["func"]
 reason = "the register handshake's request and acknowledge each pass a two-flop synchronizer"
+
+# The layout's stitching ends the top's own chain on a held-address flop.
+[[crossing]]
+scheme = "other"
+from   = ["u_reg_port.hold_addr"]
+to     = ["scan_out"]
+modes  = ["func"]
+reason = "scan_out carries no function in functional mode, where it has a false path and the tester does not read it"
 
 [[crossing]]
 scheme = "qualified"

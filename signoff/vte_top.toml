@@ -75,6 +75,19 @@ to     = ["u_reg_port.port_state", "u_reg_port.cross_req", "u_reg_port.ack_q", "
 modes  = ["func"]
 reason = "reg_rst_n reaches these flops only through a redundant term of the synchronizer's bypass multiplexer, which cannot change the synchronized reset while test_mode is low"
 
+# The register port samples the core reset's assertion in one flop each.
+# ack_missed must judge reg_ack at the edge at which the host samples it.
+# A reset that ended just before that edge lets reg_ack show at the next
+# one, so a second stage would decide too late. ack_taken takes inputs that
+# the same reset clears at once. The handshake reads both a full reg_clk
+# period later.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_reg_port.ack_taken", "u_reg_port.ack_missed"]
+modes  = ["func"]
+reason = "single sampling flops of the core reset's assertion, which the handshake reads a full reg_clk period later, as the host does with reg_ack"
+
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "reg_rst_n"]

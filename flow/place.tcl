@@ -9,6 +9,44 @@ load_stage pdn
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# ------------------------------------------------------- input registers --
+# The spine runs between the west column's two tiles, and the input
+# registers' area takes its first input_region_length of it.
+if {$level eq "vte_top"} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set tiles [macros_of $tile_master]
+  set west_x [tcl::mathfunc::min {*}[lmap tile $tiles { [$tile getBBox] xMin }]]
+  set column {}
+  foreach tile $tiles {
+    set box [$tile getBBox]
+    if {[$box xMin] == $west_x} {
+      lappend column [list [$box yMin] [$box yMax]]
+    }
+  }
+  if {[llength $column] != 2} {
+    error "expected two tiles in the west column, found [llength $column]"
+  }
+  lassign [lsort -integer -index 0 $column] south north
+  set spine_low  [lindex $south 1]
+  set spine_high [lindex $north 0]
+  set halo [expr {round($macro_halo * $dbu)}]
+
+  set region [odb::dbRegion_create $block input_registers]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region 0 [expr {$spine_low + $halo}] \
+    [expr {round($input_region_length * $dbu)}] [expr {$spine_high - $halo}]
+  set group [odb::dbGroup_create $region input_registers]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[regexp -- $input_registers [string map {\\ {}} [$inst getName]]]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  puts "region input_registers: $members cells"
+}
+
 # ------------------------------------------------------- first placement --
 # The chains are ordered by location, so the cells need places first.
 global_placement -skip_io -density $place_density

@@ -89,6 +89,13 @@ set signal_layers    M2-M7
 set clock_layers     M4-M7
 set place_density    0.60
 
+# The registers that take the west stream pins are held at the west end of
+# the spine, beside their pins. Left free, the placer drew them along the
+# spine toward the next bus stage, up to 250 um from the pins, and the
+# input paths missed their budgets by the wire.
+set input_registers      {^u_dn_bus\.(bus0_|wgt_ready_|tok_ready_|wgt_take_q)}
+set input_region_length  20.0
+
 # Synthesis maps to LVT and RVT. SLVT is kept for timing repair, which at
 # the top only buys speed on paths that wires dominate, so the top uses none.
 set repair_only_cells {*_ASAP7_75t_SL}

@@ -42,6 +42,47 @@ proc pin_of {inst name} {
   return [get_pins -of_objects [get_cells [$inst getName]] -filter "name == $name"]
 }
 
+# ------------------------------------------------------------- branches --
+# Puts count clock buffers in a row between a multiplexer and its loads.
+proc buffers_behind {mux count branch} {
+  if {$count < 1} {
+    return
+  }
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::clock_buffers]
+  lassign [$mux getLocation] x y
+  set loads [[$mux findITerm Y] getNet]
+  [$mux findITerm Y] disconnect
+  set net [odb::dbNet_create $block clknet_balance_${branch}_0]
+  $net setSigType CLOCK
+  [$mux findITerm Y] connect $net
+  for {set stage 1} {$stage <= $count} {incr stage} {
+    set buffer [odb::dbInst_create $block $master clkbuf_balance_${branch}_$stage]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    if {$stage < $count} {
+      set net [odb::dbNet_create $block clknet_balance_${branch}_$stage]
+      $net setSigType CLOCK
+    } else {
+      set net $loads
+    }
+    [$buffer findITerm Y] connect $net
+  }
+}
+
+# Mean clock arrival at the slow corner of the registers that a clock
+# reaches, macros left out
+proc register_arrival {clock} {
+  set times {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {![get_property [get_cells -of_objects $pin] is_macro]} {
+      lappend times [get_property $pin arrival_max_rise]
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
 # ------------------------------------------------------------------ tree --
 # Clock wires are priced as M5, where the trunks will run. The skew bound
 # (clock_max_skew) keeps the tree builder from trading skew for slack.
@@ -52,6 +93,137 @@ clock_tree_synthesis \
   -buf_list $clock_buffers \
   -root_buf $clock_root_buffer \
   {*}[tool_cts_options]
+
+# -------------------------------------------------------- branch balance --
+# The tree builder balances the branches of the clock multiplexers by
+# delay buffers on clk ahead of each multiplexer, which the scan clocks
+# bypass. In capture the top's registers then clocked some 200 ps ahead of
+# the tiles. Each branch's buffers past the trunk that all branches share
+# are rebuilt behind its multiplexer, so that every mode passes them.
+if {[info exists balanced_muxes]} {
+  set muxes {}
+  foreach inst [$block getInsts] {
+    if {[regexp -- $balanced_muxes [string map {\\ {}} [$inst getName]] -> branch]} {
+      dict set muxes $branch $inst
+    }
+  }
+
+  # Buffers ahead of each multiplexer's clk input, from the root down
+  set chains {}
+  dict for {branch mux} $muxes {
+    set chain {}
+    set net [[$mux findITerm A1] getNet]
+    while {[set output [$net getFirstOutput]] ne "NULL" &&
+           [regexp {^BUF} [[[$output getInst] getMaster] getName]]} {
+      set chain [linsert $chain 0 [$output getInst]]
+      set net [[[$output getInst] findITerm A] getNet]
+    }
+    dict set chains $branch $chain
+  }
+
+  # The trunk ends where the branches' buffers first differ.
+  set names [lmap chain [dict values $chains] { lmap buffer $chain { $buffer getName } }]
+  set shared 0
+  while {1} {
+    set here [lsort -unique [lmap list $names { lindex $list $shared }]]
+    if {[llength $here] != 1 || [lindex $here 0] eq ""} {
+      break
+    }
+    incr shared
+  }
+  set root [lindex [dict values $chains] 0]
+  if {$shared > 0} {
+    set trunk [[[lindex $root [expr {$shared - 1}]] findITerm Y] getNet]
+  } elseif {[llength $root]} {
+    set trunk [[[lindex $root 0] findITerm A] getNet]
+  } else {
+    set trunk [[[lindex [dict values $muxes] 0] findITerm A1] getNet]
+  }
+  puts "clock trunk: $shared shared buffers, ending on [$trunk getName]"
+
+  # A direct trunk keeps its root and its last buffer only.
+  if {[info exists direct_clock_trunk] && $direct_clock_trunk && $shared >= 3} {
+    set inner [lrange $root 1 [expr {$shared - 2}]]
+    set alone 1
+    foreach buffer $inner {
+      if {[llength [[[$buffer findITerm Y] getNet] getITerms]] != 2} {
+        set alone 0
+      }
+    }
+    if {$alone} {
+      set last [lindex $root [expr {$shared - 1}]]
+      [$last findITerm A] disconnect
+      [$last findITerm A] connect [[[lindex $root 0] findITerm Y] getNet]
+      foreach buffer $inner {
+        set net [[$buffer findITerm Y] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+      }
+      puts "clock trunk: [llength $inner] buffers taken out"
+    }
+  }
+
+  set retired {}
+  set moved {}
+  dict for {branch mux} $muxes {
+    set chain [lrange [dict get $chains $branch] $shared end]
+    lappend retired {*}[lmap buffer $chain { $buffer getName }]
+    [$mux findITerm A1] disconnect
+    [$mux findITerm A1] connect $trunk
+    buffers_behind $mux [llength $chain] $branch
+    dict set moved $branch [llength $chain]
+    puts "clock branch $branch: [llength $chain] buffers moved behind its multiplexer"
+  }
+
+  # The old buffers, once they drive nothing
+  set retired [lsort -unique $retired]
+  set removed 1
+  while {$removed} {
+    set removed 0
+    foreach name $retired {
+      set buffer [$block findInst $name]
+      if {$buffer eq "NULL"} {
+        continue
+      }
+      set net [[$buffer findITerm Y] getNet]
+      if {$net eq "NULL" || [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+        odb::dbInst_destroy $buffer
+        if {$net ne "NULL"} {
+          odb::dbNet_destroy $net
+        }
+        set removed 1
+      }
+    }
+  }
+}
+
+# -------------------------------------------------------- test balance --
+# In test mode the register port's branch also takes scan_clk_top, so it
+# gets buffers behind its multiplexer until its registers clock with the
+# top's own, which hold checks between the two domains need in shift and
+# capture. On reg_clk, in functional mode, they only add latency.
+if {[info exists test_balanced_mux]} {
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp -- $test_balanced_mux $name -> branch]} {
+      set follower $inst
+    }
+  }
+  set leader [dict get $muxes top]
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set pin_of_leader   [get_pins [$leader getName]/Y]
+  set pin_of_follower [get_pins [$follower getName]/Y]
+  set leader_delay   [expr {[register_arrival clk] - [get_property $pin_of_leader arrival_max_rise]}]
+  set follower_delay [expr {[register_arrival reg_clk] - [get_property $pin_of_follower arrival_max_rise]}]
+  set top_count [dict get $moved top]
+  set stage_delay [expr {([get_property [get_pins clkbuf_balance_top_$top_count/Y] arrival_max_rise] -
+                          [get_property $pin_of_leader arrival_max_rise]) / $top_count}]
+  set count [expr {max(0, round(($leader_delay - $follower_delay) / $stage_delay))}]
+  buffers_behind $follower $count $branch
+  puts [format "clock branch %s: %d buffers behind its multiplexer, %.1f ps short of the top's %.1f ps" \
+    $branch $count [expr {$leader_delay - $follower_delay}] $leader_delay]
+}
 
 # ------------------------------------------------------------ SRAM clocks --
 # The tree builder balances each SRAM's clock gate like a register, about

@@ -107,6 +107,21 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew    25
 set hold_margin       5
 
+# The trunk from the clk pin to the clock controller runs as one wire from
+# the root buffer to the last buffer before the multiplexers. The tree
+# builder's repeaters on it added about 100 ps to every register's latency
+# at SS, which the 5% derates charge on every input path twice over.
+set direct_clock_trunk 1
+
+# Multiplexers of the clock controller whose branch delays are rebuilt
+# behind them, so that the scan clocks pass them too (the match names the
+# branch)
+set balanced_muxes    {^u_clk_ctrl\.u_clk_mux_(top|p[0-2])\.u_mux$}
+
+# The register port's multiplexer, whose branch is matched to the top's in
+# test mode
+set test_balanced_mux {^u_clk_ctrl\.u_clk_mux_(reg)\.u_mux$}
+
 # Hold is repaired on global routes only. Repaired here as well, on
 # placement estimates, the input ports kept delay cells that the routed
 # clocks did not need, and missed setup at the slow corner by them.

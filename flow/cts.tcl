@@ -42,6 +42,17 @@ proc pin_of {inst name} {
   return [get_pins -of_objects [get_cells [$inst getName]] -filter "name == $name"]
 }
 
+# The input pins on a net
+proc net_loads {net} {
+  set loads {}
+  foreach term [$net getITerms] {
+    if {[$term getIoType] eq "INPUT"} {
+      lappend loads $term
+    }
+  }
+  return $loads
+}
+
 # ------------------------------------------------------------- branches --
 # Puts count clock buffers in a row between a multiplexer and its loads.
 proc buffers_behind {mux count branch} {
@@ -223,6 +234,48 @@ if {[info exists test_balanced_mux]} {
   buffers_behind $follower $count $branch
   puts [format "clock branch %s: %d buffers behind its multiplexer, %.1f ps short of the top's %.1f ps" \
     $branch $count [expr {$leader_delay - $follower_delay}] $leader_delay]
+}
+
+# ------------------------------------------------------------ scan clocks --
+# The scan clocks reach the clock controller from their pins through the
+# port buffer and a row of repair buffers, some 340 ps at SS, which the
+# derates charge on every scan port path in test mode. Each row keeps its
+# port buffer and its last buffer only, both sized as clock buffers, over a
+# wire routed as a clock.
+if {[info exists scan_clock_ports]} {
+  foreach port [$block getBTerms] {
+    if {![regexp -- $scan_clock_ports [$port getName]]} {
+      continue
+    }
+    set row {}
+    set net [$port getNet]
+    while {[llength [set loads [net_loads $net]]] == 1} {
+      set load [lindex $loads 0]
+      set buffer [$load getInst]
+      if {![regexp {^BUF} [[$buffer getMaster] getName]] || [[$load getMTerm] getName] ne "A"} {
+        break
+      }
+      lappend row $buffer
+      set net [[$buffer findITerm Y] getNet]
+    }
+    if {[llength $row] < 3} {
+      continue
+    }
+    set first [lindex $row 0]
+    set last  [lindex $row end]
+    [$last findITerm A] disconnect
+    [$last findITerm A] connect [[$first findITerm Y] getNet]
+    foreach buffer [lrange $row 1 end-1] {
+      set net [[$buffer findITerm Y] getNet]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+    }
+    $first swapMaster [[ord::get_db] findMaster $clock_root_buffer]
+    $last swapMaster [[ord::get_db] findMaster $clock_buffers]
+    [[$first findITerm Y] getNet] setSigType CLOCK
+    [[$last findITerm Y] getNet] setSigType CLOCK
+    puts "scan clock [$port getName]: [expr {[llength $row] - 2}] buffers taken out"
+  }
 }
 
 # ------------------------------------------------------------ SRAM clocks --

@@ -122,6 +122,10 @@ set balanced_muxes    {^u_clk_ctrl\.u_clk_mux_(top|p[0-2])\.u_mux$}
 # test mode
 set test_balanced_mux {^u_clk_ctrl\.u_clk_mux_(reg)\.u_mux$}
 
+# Scan clock pins, whose rows of repair buffers to the controller are cut
+# to a port buffer and a last buffer
+set scan_clock_ports  {^scan_clk_(top|p[0-2])$}
+
 # Hold is repaired on global routes only. Repaired here as well, on
 # placement estimates, the input ports kept delay cells that the routed
 # clocks did not need, and missed setup at the slow corner by them.

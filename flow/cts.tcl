@@ -274,6 +274,13 @@ if {[info exists scan_clock_ports]} {
     $last swapMaster [[ord::get_db] findMaster $clock_buffers]
     [[$first findITerm Y] getNet] setSigType CLOCK
     [[$last findITerm Y] getNet] setSigType CLOCK
+
+    # Functional timing sees no clock on these nets, so repair is kept off them.
+    foreach buffer [list $first $last] {
+      set_dont_touch [get_cells [$buffer getName]]
+      set_dont_touch [get_nets [[[$buffer findITerm Y] getNet] getName]]
+    }
+    set_dont_touch [get_nets [[$port getNet] getName]]
     puts "scan clock [$port getName]: [expr {[llength $row] - 2}] buffers taken out"
   }
 }

@@ -93,6 +93,13 @@ set signal_layers    M2-M7
 set clock_layers     M4-M7
 set place_density    0.60
 
+# The registers that take the west stream pins are held at the west end of
+# the spine, beside their pins. Left free, the placer drew them along the
+# spine toward the next bus stage, up to 250 um from the pins, and the
+# input paths missed their budgets by the wire.
+set input_registers      {^u_dn_bus\.(bus0_|wgt_ready_|tok_ready_|wgt_take_q)}
+set input_region_length  20.0
+
 # Synthesis maps to LVT and RVT. SLVT is kept for timing repair, which at
 # the top only buys speed on paths that wires dominate, so the top uses none.
 set repair_only_cells {*_ASAP7_75t_SL}
@@ -103,6 +110,25 @@ set clock_buffers     BUFx12f_ASAP7_75t_L
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew    25
 set hold_margin       5
+
+# The trunk from the clk pin to the clock controller runs as one wire from
+# the root buffer to the last buffer before the multiplexers. The tree
+# builder's repeaters on it added about 100 ps to every register's latency
+# at SS, which the 5% derates charge on every input path twice over.
+set direct_clock_trunk 1
+
+# Multiplexers of the clock controller whose branch delays are rebuilt
+# behind them, so that the scan clocks pass them too (the match names the
+# branch)
+set balanced_muxes    {^u_clk_ctrl\.u_clk_mux_(top|p[0-2])\.u_mux$}
+
+# The register port's multiplexer, whose branch is matched to the top's in
+# test mode
+set test_balanced_mux {^u_clk_ctrl\.u_clk_mux_(reg)\.u_mux$}
+
+# Scan clock pins, whose rows of repair buffers to the controller are cut
+# to a port buffer and a last buffer
+set scan_clock_ports  {^scan_clk_(top|p[0-2])$}
 
 # Hold is repaired on global routes only. Repaired here as well, on
 # placement estimates, the input ports kept delay cells that the routed

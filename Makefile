@@ -84,8 +84,9 @@ vte_tile_FAST_LIBERTY := $(LAYOUT_FAST_LIB) $(SRAM_LIB)
 vte_top_FAST_LIBERTY  := $(LAYOUT_FAST_LIB) $(SRAM_LIB) $(TILE_TIMING_FAST)
 
 FLOW_COMMON = flow/lib.tcl flow/$(1)/settings.tcl tools/tools.mk $(LAYOUT_OPTIONS)
-SCAN_SWAP   := flow/scan_swap.tcl
-SCAN_STITCH := flow/scan_stitch.tcl
+SCAN_SWAP        := flow/scan_swap.tcl
+SCAN_STITCH      := flow/scan_stitch.tcl
+SCAN_ENABLE_TREE := flow/scan_enable_tree.tcl
 
 # ------------------------------------------------------------ hash stamps --
 # A stage reads a stamp that holds the hashes of its inputs. The stamp is
@@ -147,7 +148,7 @@ $(foreach level,$(TILE) $(TOP),$(eval $(call synth_rules,$(level))))
 $(foreach level,$(TILE) $(TOP), \
   $(eval $(call layout_rules,$(level),floorplan,$(BUILD)/$(level)/synth/$(level).v,$(SCAN_SWAP))) \
   $(eval $(call layout_rules,$(level),pdn,$(BUILD)/$(level)/floorplan/$(level).odb,)) \
-  $(eval $(call layout_rules,$(level),place,$(BUILD)/$(level)/pdn/$(level).odb,$(SCAN_STITCH))) \
+  $(eval $(call layout_rules,$(level),place,$(BUILD)/$(level)/pdn/$(level).odb,$(SCAN_STITCH) $(SCAN_ENABLE_TREE))) \
   $(eval $(call layout_rules,$(level),cts,$(BUILD)/$(level)/place/$(level).odb,)) \
   $(eval $(call layout_rules,$(level),route,$(BUILD)/$(level)/cts/$(level).odb,,$(call congestion_image,$(level)))) \
   $(eval $(call layout_rules,$(level),finish,$(BUILD)/$(level)/route/$(level).odb,)))

@@ -80,6 +80,55 @@ proc bar_repair_cells {} {
   set_dont_use [get_lib_cells $::repair_only_cells]
 }
 
+# -------------------------------------------------------------- scan tree --
+# The buffers and nets of a level's own scan enable tree are set dont_touch,
+# or freed again for a repair of slew on new wires.
+proc keep_scan_enable_tree {keep} {
+  set port [[ord::get_db_block] findBTerm scan_en]
+  if {![info exists ::scan_enable_levels] || $port eq "NULL" || [$port getNet] eq "NULL"} {
+    return
+  }
+  set cells {}
+  set nets {}
+  set pending [list [$port getNet]]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      if {[$term isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+        lappend cells [$inst getName]
+        set output [[$inst findITerm Y] getNet]
+        lappend nets [$output getName]
+        lappend pending $output
+      }
+    }
+  }
+  if {$keep} {
+    set_dont_touch [get_cells $cells]
+    set_dont_touch [get_nets $nets]
+  } else {
+    unset_dont_touch [get_cells $cells]
+    unset_dont_touch [get_nets $nets]
+  }
+}
+
+# Slew and load repair on routed or globally routed wires. The timer gives
+# a net under case analysis no slew, so the case on scan_en is lifted for
+# this repair alone, and the scan enable tree is freed for it.
+proc repair_electrical {slew_margin} {
+  set tree [info exists ::scan_enable_levels]
+  if {$tree} {
+    keep_scan_enable_tree 0
+    unset_case_analysis [get_ports scan_en]
+  }
+  repair_design -slew_margin $slew_margin {*}[tool_repair_design_options]
+  if {$tree} {
+    read_sdc $::env(SDC)
+    set_propagated_clock [all_clocks]
+    keep_scan_enable_tree 1
+  }
+}
+
 # ------------------------------------------------------------------ saving --
 # The database restarts the next stage. The DEF is for the open tools and
 # sign-off, which can't read this database.

@@ -22,7 +22,16 @@ global_placement -timing_driven -skip_initial_place -density $place_density
 # Every port that switches gets a buffer of its own.
 buffer_ports
 
+# ----------------------------------------------------------- scan enable --
 # scan_en is held by case analysis, so its net is buffered only on request.
+# Where the level gives its tree, the tree is built here by location and
+# kept from repair, which would string it into a chain.
+if {[info exists scan_enable_levels]} {
+  source flow/scan_enable_tree.tcl
+  keep_scan_enable_tree 1
+}
+
+# ------------------------------------------------------------ slew, load --
 estimate_parasitics -placement
 repair_design {*}[tool_repair_design_options]
 

@@ -28,6 +28,13 @@ global_route -congestion_report_file [report_file route_congestion.rpt] -allow_c
 estimate_parasitics -global_routing
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+
+# Slew and load on the global routes, the scan enable tree's included,
+# where the level keeps a slew margin
+if {[info exists slew_margin]} {
+  repair_electrical $slew_margin
+}
+
 free_repair_cells
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin

@@ -87,6 +87,20 @@ set signal_layers    M2-M6
 set clock_layers     M4-M6
 set place_density    0.50
 
+# Scan enable tree, leaves first. Each level's buffers drive at most the
+# given number of loads. The root stands at the middle of the top level,
+# so that the trunks are short, and repeaters bring the port to it.
+#                        cell                  fanout
+set scan_enable_levels {
+                         BUFx4_ASAP7_75t_L     24
+                         BUFx8_ASAP7_75t_L     12
+                         BUFx12f_ASAP7_75t_L   6
+                         BUFx16f_ASAP7_75t_L   4
+}
+set scan_enable_root           BUFx16f_ASAP7_75t_L
+set scan_enable_repeater       BUFx12f_ASAP7_75t_L
+set scan_enable_repeater_pitch 80.0
+
 # Synthesis maps to LVT and RVT. SLVT is kept for timing repair.
 set repair_only_cells {*_ASAP7_75t_SL}
 set repair_uses_slvt  1
@@ -125,6 +139,10 @@ set route_overflow_limit 40
 # A route that has not closed within this many seconds stops with its
 # violations left, for the reports to show.
 set detail_route_time_limit 3600
+
+# Slew repair on routed wires keeps this share of each limit in hand, in
+# percent, since sign-off extracts the wires on its own.
+set slew_margin      10
 
 # ------------------------------------------------------------------ finish --
 # Each threshold's rows need fillers of their own implant.

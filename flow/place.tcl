@@ -22,6 +22,71 @@ global_placement -timing_driven -skip_initial_place -density $place_density
 # Every port that switches gets a buffer of its own.
 buffer_ports
 
+# --------------------------------------------------------- port registers --
+# The cells that a port reaches through buffers and inverters alone,
+# ending in registers, or nothing where it meets other logic.
+proc port_cells {port} {
+  set net [$port getNet]
+  set cells {}
+  if {[$port getIoType] eq "INPUT"} {
+    set pending [list $net]
+    while {[llength $pending]} {
+      set pending [lassign $pending net]
+      foreach term [$net getITerms] {
+        if {![$term isInputSignal]} {
+          continue
+        }
+        set inst [$term getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|INV)} $master]} {
+          lappend pending [[$inst findITerm Y] getNet]
+        } elseif {![regexp {^(SDF|DFF)} $master] || [[$term getMTerm] getName] ne "D"} {
+          return {}
+        }
+        lappend cells $inst
+      }
+    }
+    return $cells
+  }
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    lappend cells $inst
+    if {[regexp {^(SDF|DFF)} $master]} {
+      return $cells
+    }
+    if {![regexp {^(BUF|INV)} $master]} {
+      return {}
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return {}
+}
+
+# The placer pulls a port's register towards the logic that it feeds or
+# reads, which leaves too little of the port's budget for the wire from
+# the pin. Each such register and its port buffers are moved to the pin.
+# Scan ports are left out, since their registers are the chains' ends.
+if {[info exists port_registers_at_pins] && $port_registers_at_pins} {
+  set moved 0
+  foreach port [[ord::get_db_block] getBTerms] {
+    if {[$port getNet] eq "NULL" || [$port getSigType] ne "SIGNAL" ||
+        [regexp {^(clk|scan_)} [$port getName]]} {
+      continue
+    }
+    set box [$port getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach inst [port_cells $port] {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setLocation $x $y
+        incr moved
+      }
+    }
+  }
+  puts "port registers and buffers moved to their pins: $moved"
+}
+
 # ----------------------------------------------------------- scan enable --
 # scan_en is held by case analysis, so its net is buffered only on request.
 # Where the level gives its tree, the tree is built here by location and

@@ -87,6 +87,9 @@ set signal_layers    M2-M6
 set clock_layers     M4-M6
 set place_density    0.50
 
+# Every tile port is registered beside its pin.
+set port_registers_at_pins 1
+
 # Scan enable tree, leaves first. Each level's buffers drive at most the
 # given number of loads. The root stands at the middle of the top level,
 # so that the trunks are short, and repeaters bring the port to it.

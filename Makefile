@@ -151,7 +151,8 @@ $(foreach level,$(TILE) $(TOP), \
   $(eval $(call layout_rules,$(level),place,$(BUILD)/$(level)/pdn/$(level).odb,$(SCAN_STITCH) $(SCAN_ENABLE_TREE))) \
   $(eval $(call layout_rules,$(level),cts,$(BUILD)/$(level)/place/$(level).odb,)) \
   $(eval $(call layout_rules,$(level),route,$(BUILD)/$(level)/cts/$(level).odb,,$(call congestion_image,$(level)))) \
-  $(eval $(call layout_rules,$(level),finish,$(BUILD)/$(level)/route/$(level).odb,)))
+  $(eval $(call layout_rules,$(level),eco,$(BUILD)/$(level)/route/$(level).odb,)) \
+  $(eval $(call layout_rules,$(level),finish,$(BUILD)/$(level)/eco/$(level).odb,)))
 
 # ----------------------------------------------------------------- views --
 # Each corner's timing view and parasitics are written in a session of its
@@ -235,6 +236,7 @@ tile-pdn:       $(BUILD)/$(TILE)/pdn/$(TILE).odb
 tile-place:     $(BUILD)/$(TILE)/place/$(TILE).odb
 tile-cts:       $(BUILD)/$(TILE)/cts/$(TILE).odb
 tile-route:     $(BUILD)/$(TILE)/route/$(TILE).odb
+tile-eco:       $(BUILD)/$(TILE)/eco/$(TILE).odb
 tile-finish:    $(BUILD)/$(TILE)/finish/$(TILE).odb
 tile-gds:       $(BUILD)/$(TILE)/$(TILE).gds
 tile-views:     $(BUILD)/$(TILE)/views/$(TILE).lef $(call corner_views,$(TILE))
@@ -247,6 +249,7 @@ top-pdn:        $(BUILD)/$(TOP)/pdn/$(TOP).odb
 top-place:      $(BUILD)/$(TOP)/place/$(TOP).odb
 top-cts:        $(BUILD)/$(TOP)/cts/$(TOP).odb
 top-route:      $(BUILD)/$(TOP)/route/$(TOP).odb
+top-eco:        $(BUILD)/$(TOP)/eco/$(TOP).odb
 top-finish:     $(BUILD)/$(TOP)/finish/$(TOP).odb
 top-gds:        $(BUILD)/$(TOP)/$(TOP).gds
 top-views:      $(BUILD)/$(TOP)/views/$(TOP).lef $(call corner_views,$(TOP))
@@ -259,6 +262,7 @@ pdn:       tile-pdn top-pdn
 place:     tile-place top-place tile-check top-check
 cts:       tile-cts top-cts
 route:     tile-route top-route
+eco:       tile-eco top-eco
 finish:    tile-finish top-finish
 gds:       tile-gds top-gds
 images:    tile-image top-image
@@ -310,10 +314,10 @@ clean:
 
 FORCE:
 
-.PHONY: FORCE clean synth floorplan pdn place cts route finish gds views handoff images check-floorplan \
+.PHONY: FORCE clean synth floorplan pdn place cts route eco finish gds views handoff images check-floorplan \
         scan-report long-runs ci-flow ci signoff \
-        tile-synth tile-floorplan tile-pdn tile-place tile-cts tile-route tile-finish tile-gds tile-views \
-        tile-image tile-check top-synth top-floorplan top-pdn top-place top-cts top-route top-finish \
+        tile-synth tile-floorplan tile-pdn tile-place tile-cts tile-route tile-eco tile-finish tile-gds tile-views \
+        tile-image tile-check top-synth top-floorplan top-pdn top-place top-cts top-route top-eco top-finish \
         top-gds top-views top-image top-check
 
 # ---------------------------------------------------------------- checks --

@@ -6,7 +6,7 @@
 source flow/lib.tcl
 
 set ::clock_tree_built 1
-load_stage route
+load_stage eco
 
 # ------------------------------------------------------------------ fill --
 # Decap-free fill, so that no new metal meets the routed wires.
@@ -40,4 +40,4 @@ report_checks -path_delay min -group_path_count 20 -sort_by_slack \
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
   > [report_file finish_electrical.rpt]
 report_utilization [report_file finish_utilization.rpt]
-write_summary finish [dict create router_violations [drc_count [report_file route_drc.rpt]] parasitics $parasitics]
+write_summary finish [dict create router_violations [drc_count [report_file eco_drc.rpt]] parasitics $parasitics]

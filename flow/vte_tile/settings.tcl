@@ -147,6 +147,11 @@ set detail_route_time_limit 3600
 # percent, since sign-off extracts the wires on its own.
 set slew_margin      10
 
+# --------------------------------------------------------------------- eco --
+# The last setup misses on extracted wires are repaired with a few ps in
+# hand, in ps. Hold takes hold_margin, as in the stages before.
+set eco_setup_margin 3
+
 # ------------------------------------------------------------------ finish --
 # Each threshold's rows need fillers of their own implant.
 set filler_cells        {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R

@@ -1,0 +1,172 @@
+# ==========================================================================
+# eco.tcl
+# Repair on extracted wires and incremental routing
+# ==========================================================================
+
+source flow/lib.tcl
+
+set ::clock_tree_built 1
+load_stage route
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------ snapshots --
+# What each net connects to, and where, so that the nets whose pins the
+# repair changed or moved can be found afterwards.
+proc net_signatures {block} {
+  set signatures [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set terms {}
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      lappend terms [list [$inst getName] [[$term getMTerm] getName] \
+        [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    dict set signatures [$net getName] [lsort $terms]
+  }
+  return $signatures
+}
+
+proc cell_masters {block} {
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+# Setup repair keeps hold buffers, so a port path that hold repair padded
+# on global routes beyond what its extracted wires need stays short of
+# setup. On each path under the setup margin, hold buffers are taken out
+# from the endpoint back while the endpoint keeps its hold margin.
+proc trim_hold_padding {setup_margin hold_margin} {
+  set candidates {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 100 -slack_max $setup_margin] {
+    set cells {}
+    foreach point [lreverse [get_property $path points]] {
+      if {[regexp {^(hold[0-9]+)/Y$} [get_full_name [get_property $point pin]] -> cell]} {
+        lappend cells $cell
+      }
+    }
+    lappend candidates [get_full_name [get_property $path endpoint]] $cells
+  }
+  set removed 0
+  foreach {endpoint cells} $candidates {
+    foreach cell $cells {
+      if {![llength [get_cells -quiet $cell]]} {
+        continue
+      }
+      set output [get_pins $cell/Y]
+      set input  [get_pins $cell/A]
+      set delay [expr {max([get_property $output arrival_min_rise] - [get_property $input arrival_min_rise],
+                           [get_property $output arrival_min_fall] - [get_property $input arrival_min_fall])}]
+      if {[get_property [get_pins $endpoint] slack_min] - $delay < $hold_margin} {
+        break
+      }
+      remove_buffers $cell
+      incr removed
+    }
+  }
+  puts "eco: $removed hold buffers taken off paths short of setup"
+}
+
+# ------------------------------------------------------------- parasitics --
+# Every routed net is timed on the route stage's extraction at both
+# corners. Nets that the repair makes or changes are estimated from their
+# placement until they are routed.
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/route/$level.spef
+}
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+report_checks -path_delay max -group_path_count 20 -sort_by_slack \
+  -fields {slew cap fanout} -digits 1 > [report_file eco_before_setup.rpt]
+report_checks -path_delay min -group_path_count 20 -sort_by_slack \
+  -fields {slew cap fanout} -digits 1 > [report_file eco_before_hold.rpt]
+write_summary eco_before
+
+set signatures_before [net_signatures $block]
+set masters_before    [cell_masters $block]
+
+# ----------------------------------------------------------------- repair --
+# Cells are sized and added here, and surplus hold buffers taken out, but
+# no other cell moves, since that would reopen wires that are routed and
+# extracted. A level without a setup margin for this stage passes its
+# routed database on unchanged.
+global_route -start_incremental -allow_congestion
+
+if {[info exists eco_setup_margin]} {
+  if {[info exists slew_margin]} {
+    repair_electrical $slew_margin
+  }
+  free_repair_cells
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
+  repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+  trim_hold_padding $eco_setup_margin $hold_margin
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
+  bar_repair_cells
+}
+
+# ------------------------------------------------------------- legalizing --
+# Cells that kept their master are locked, so that only new and resized
+# cells move to legal sites.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name] &&
+      [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ---------------------------------------------------------------- routing --
+# The wires of every net whose pins changed or moved are taken out, so
+# that the router draws them anew from their new guides.
+set signatures_after [net_signatures $block]
+set touched 0
+dict for {name terms} $signatures_after {
+  if {[dict exists $signatures_before $name] && [dict get $signatures_before $name] eq $terms} {
+    continue
+  }
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr touched
+}
+puts "eco: [expr {[llength [$block getInsts]] - [dict size $masters_before]}] cells added, $touched nets to route again"
+
+global_route -end_incremental -allow_congestion
+detailed_route -output_drc [report_file eco_drc.rpt] -droute_time_limit $detail_route_time_limit -verbose 1
+set violations [drc_count [report_file eco_drc.rpt]]
+
+save_stage eco
+
+# ---------------------------------------------------------------- reports --
+set parasitics extracted
+if {[catch {read_extracted $build_dir/eco/$level.spef} message]} {
+  puts "parasitics estimated from global routes, extraction refused: $message"
+  estimate_parasitics -global_routing
+  set parasitics estimated
+}
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+report_checks -path_delay max -group_path_count 20 -sort_by_slack \
+  -fields {slew cap fanout} -digits 1 > [report_file eco_setup.rpt]
+report_checks -path_delay min -group_path_count 20 -sort_by_slack \
+  -fields {slew cap fanout} -digits 1 > [report_file eco_hold.rpt]
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+  > [report_file eco_electrical.rpt]
+write_summary eco [dict create touched_nets $touched router_violations $violations parasitics $parasitics]

@@ -25,6 +25,13 @@ rename set_driving_cell {}
 rename set_driving_cell_of_sdc set_driving_cell
 set_propagated_clock [all_clocks]
 
+# The view serves the top in every mode, so scan enable is left free:
+# held by case analysis, it would get no setup or hold arc, and the top
+# could not time it into the tile in capture.
+if {[llength [get_ports -quiet scan_en]]} {
+  unset_case_analysis [get_ports scan_en]
+}
+
 # The abstract's obstructions reach 23 nm past the outline, where the top's
 # wires meet the pins on the edge and short with them, so they are cut back
 # to the outline.

@@ -74,6 +74,47 @@ proc trim_hold_padding {setup_margin hold_margin} {
   puts "eco: $removed hold buffers taken off paths short of setup"
 }
 
+# Hold repair on global routes pads some paths far beyond what their
+# extracted wires need. Each hold buffer whose worst hold path keeps the
+# margin at both corners without it is taken out, its own delay at each
+# corner counted from the path itself.
+proc trim_hold_surplus {hold_margin} {
+  set removed 0
+  set names [lsort -dictionary [lmap cell [get_cells -quiet hold*] {get_full_name $cell}]]
+  foreach name $names {
+    if {![llength [get_cells -quiet $name]]} {
+      continue
+    }
+    set output [get_pins $name/Y]
+    set keep 0
+    foreach corner {slow fast} {
+      set paths [find_timing_paths -through $output -path_delay min -corner $corner -group_path_count 1]
+      if {![llength $paths]} {
+        continue
+      }
+      set path [lindex $paths 0]
+      set delay 0.0
+      set previous {}
+      foreach point [get_property $path points] {
+        set pin [get_full_name [get_property $point pin]]
+        if {$pin eq "$name/Y" && $previous ne ""} {
+          set delay [expr {[get_property $point arrival] - $previous}]
+        }
+        set previous [get_property $point arrival]
+      }
+      if {[get_property $path slack] - $delay < $hold_margin + 2.0} {
+        set keep 1
+        break
+      }
+    }
+    if {!$keep} {
+      remove_buffers $name
+      incr removed
+    }
+  }
+  puts "eco: $removed hold buffers taken out whose paths keep the hold margin without them"
+}
+
 # ------------------------------------------------------------- parasitics --
 # Every routed net is timed on the route stage's extraction at both
 # corners. Nets that the repair makes or changes are estimated from their
@@ -106,6 +147,9 @@ if {[info exists eco_setup_margin]} {
     repair_electrical $slew_margin
   }
   free_repair_cells
+  if {[info exists eco_trim_hold_surplus] && $eco_trim_hold_surplus} {
+    trim_hold_surplus $hold_margin
+  }
   repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
   repair_timing -hold -hold_margin $hold_margin -hold_missed_only
   trim_hold_padding $eco_setup_margin $hold_margin

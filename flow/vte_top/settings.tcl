@@ -154,3 +154,11 @@ set detail_route_time_limit 3600
 set filler_cells        {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R
                          FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set physical_only_cells [concat $filler_cells TAPCELL_ASAP7_75t_L]
+
+# --------------------------------------------------------------------- eco --
+# On extracted wires, hold buffers that global-route estimates put on the
+# tile-to-top result paths and the stream inputs beyond their need are
+# taken out first; the last setup misses are then repaired with a few ps
+# in hand. Hold takes hold_margin, as in the stages before.
+set eco_trim_hold_surplus 1
+set eco_setup_margin      3

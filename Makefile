@@ -293,9 +293,10 @@ long-runs:
 	tools/long_runs.sh $(BUILD)/long_runs tests/long_runs.txt
 
 # The layout part of continuous integration: every level through detailed
-# routing, with the project's own floorplan, scan and routing checks.
-ci-flow: route scan-report check-floorplan
-	python3 scripts/check_route.py $(TILE) $(TOP) --build $(BUILD)
+# routing, the ECO and fill, with the project's own floorplan, scan and
+# routing checks on the finished layouts.
+ci-flow: finish scan-report check-floorplan
+	python3 scripts/check_route.py $(TILE) $(TOP) --build $(BUILD) --stage finish
 
 ci:
 	scripts/ci.sh

@@ -5,8 +5,9 @@
 # ==========================================================================
 """Fail on negative routed slack or a router violation not listed as open.
 
-Reads build/LEVEL/reports/route.summary for each level given. A figure may
-stand open only under a row of signoff/pending whose key is
+Reads build/LEVEL/reports/STAGE.summary for each level given, by default
+that of the finish stage, the last routed database of the flow. A figure
+may stand open only under a row of signoff/pending whose key is
 route.LEVEL.FIGURE (for example route.vte_top.setup_wns_slow_ps).
 """
 
@@ -35,12 +36,13 @@ def main():
     parser.add_argument("levels", nargs="+")
     parser.add_argument("--build", default="build")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--stage", default="finish")
     args = parser.parse_args()
 
     listed = open_rows(pathlib.Path(args.pending))
     failures = []
     for level in args.levels:
-        summary = pathlib.Path(args.build) / level / "reports" / "route.summary"
+        summary = pathlib.Path(args.build) / level / "reports" / (args.stage + ".summary")
         if not summary.exists():
             failures.append("%s: no route summary (%s)" % (level, summary))
             continue

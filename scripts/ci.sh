@@ -45,7 +45,7 @@ top_early=$!
 # Equivalence of each level's routed netlist with its RTL. An undecided
 # proof fails unless signoff/pending lists it as open (equiv.LEVEL).
 for level in vte_tile vte_top; do
-  if ! run $level.equiv make CHECK_STAGE=route build/checks/$level/equiv.rpt; then
+  if ! run $level.equiv make CHECK_STAGE=finish build/checks/$level/equiv.rpt; then
     if grep -q "^equiv\.$level " signoff/pending 2>/dev/null; then
       echo "[ci] $level.equiv: open, listed in signoff/pending"
       failed=("${failed[@]/$level.equiv}")

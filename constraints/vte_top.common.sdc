@@ -34,9 +34,9 @@ set scan_bits   [llength [get_ports scan_in[*]]]
 # all. The figures follow the views whenever the tile is laid out again.
 #                    view              least greatest
 set tile_insertion {
-                     vte_tile_slow     266   457
-                     vte_tile_typical  210   370
-                     vte_tile_fast     175   318
+                     vte_tile_slow     282   446
+                     vte_tile_typical  217   360
+                     vte_tile_fast     182   309
 }
 if {[catch {lmap cell [get_lib_cells -quiet */vte_tile] { get_name [$cell liberty_library] }} loaded]} {
   set loaded {}

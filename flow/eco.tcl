@@ -115,6 +115,34 @@ proc trim_hold_surplus {hold_margin} {
   puts "eco: $removed hold buffers taken out whose paths keep the hold margin without them"
 }
 
+# The stages before time the functional mode alone, so hold between
+# registers that only the test modes clock together (the register port and
+# the top's own registers, on one scan clock) is not repaired there. Each
+# test mode becomes a mode of its own with a scene at each corner, beside
+# the functional one, so that hold repair sees every mode at once and keeps
+# what it mends in one from breaking another. A scene gets its mode's
+# constraints only once it exists, since the port budgets count from the
+# clock arrivals that it times.
+proc time_test_modes {modes spef} {
+  set_mode func
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+  read_spef -name routed $spef
+  foreach {mode sdc} $modes {
+    set_mode $mode
+    define_scene ${mode}_slow -mode $mode -liberty $::env(LIBERTY) -spef routed
+    define_scene ${mode}_fast -mode $mode -liberty $::env(FAST_LIBERTY) -spef routed
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
+  }
+  set_mode func
+  foreach scene [concat slow fast {*}[lmap {mode sdc} $modes {list ${mode}_slow ${mode}_fast}]] {
+    set paths [find_timing_paths -path_delay min -scenes $scene -group_path_count 1]
+    set worst [expr {[llength $paths] ? [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]] : "none"}]
+    puts "eco: hold in scene $scene before test-mode repair: $worst"
+  }
+}
+
 # ------------------------------------------------------------- parasitics --
 # Every routed net is timed on the route stage's extraction at both
 # corners. Nets that the repair makes or changes are estimated from their
@@ -154,6 +182,10 @@ if {[info exists eco_setup_margin]} {
   repair_timing -hold -hold_margin $hold_margin -hold_missed_only
   trim_hold_padding $eco_setup_margin $hold_margin
   repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
+  if {[info exists eco_test_modes]} {
+    time_test_modes $eco_test_modes $build_dir/route/$level.spef
+    repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+  }
   bar_repair_cells
 }
 

@@ -162,3 +162,11 @@ set physical_only_cells [concat $filler_cells TAPCELL_ASAP7_75t_L]
 # in hand. Hold takes hold_margin, as in the stages before.
 set eco_trim_hold_surplus 1
 set eco_setup_margin      3
+
+# Hold in the test modes is repaired in the ECO beside the functional mode:
+# in shift and capture the register port's registers and the top's own take
+# one scan clock through different branches of the clock controller.
+set eco_test_modes {
+  shift   constraints/vte_top.shift.sdc
+  capture constraints/vte_top.capture.sdc
+}

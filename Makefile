@@ -307,19 +307,21 @@ ci:
 # also be signed off side by side (signoff-tile, signoff-top), in which case
 # the top's levels check sees the tile's verdict only if it was there first.
 SIGNOFF_FLAGS ?=
+# Sign-off's parallel jobs, which change no layout (THREADS does)
+SIGNOFF_JOBS  ?= $(THREADS)
 
 signoff: views
 	status=0; \
-	signoff run signoff/$(TILE).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(TILE).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k CHECK_STAGE=finish checks || status=1; \
 	exit $$status
 
 signoff-tile: views
-	signoff run signoff/$(TILE).toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/$(TILE).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-top: views
-	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 clean:
 	rm -rf $(BUILD)/$(TILE) $(BUILD)/$(TOP)

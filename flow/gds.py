@@ -75,6 +75,9 @@ for info in list(layout.layer_infos()):
 # ----------------------------------------------------------------- write --
 save = pya.SaveLayoutOptions()
 save.format = "GDS2"
+# Without the write date, the same layout gives the same bytes, so that a
+# rebuilt GDS matches the one that a sign-off run read.
+save.gds2_write_timestamps = False
 save.select_cell(top.cell_index())
 layout.write(out, save)
 print(f"gds: {out} written, top cell {top.name}")

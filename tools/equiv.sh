@@ -42,6 +42,23 @@ body = re.sub(r"^(\s*)output(\s*\[\d+:\d+\])?\s+scan_out;", r"\1wire\2 scan_out;
 open(sys.argv[2], "w").write(header + body)
 PYTHON
 
+# The synthesis stages that guide the proof may name black boxes that no
+# Liberty file defines (a hardened level), and such a stage is not read:
+# it gets the boxes' definitions.
+if [ -s "$work/ref/ref.v.boxes" ]; then
+  box_names=$(sed -n 's/^module \([A-Za-z0-9_$]*\).*/\1/p' "$work/ref/ref.v.boxes")
+  for stage in "$work"/stages/*.v; do
+    undefined=0
+    for name in $box_names; do
+      zgrep -q -E "^\s*cell\s*\(\s*\"?$name\"?\s*\)" $EQUIV_LIBERTY && continue
+      grep -q "^module $name\b" "$stage" || undefined=1
+    done
+    if [ "$undefined" = 1 ]; then
+      cat "$work/ref/ref.v.boxes" >> "$stage"
+    fi
+  done
+fi
+
 # ------------------------------------------------------------------- job --
 quote_list() {
   local items=()

@@ -56,7 +56,9 @@ set pin_groups {
 # carry only the mesh that the bumps feed, VDD and VSS alternating. Each
 # rail's bumps stand in every other row, up to 93 um from the die's edge,
 # so the tiles' current runs that far along M9 to reach one. M9 is made
-# 4.8 um wide for it, which costs no signal track.
+# 4.8 um wide for it, which costs no signal track. M8 takes a strap pair
+# every 12.5 um, 2 um wide: with the tiles' own power counted, the drop at
+# 25 um was estimated at 1.7% of VDD against 1.6%.
 set rail_width         0.018
 set supply_pin_layers  M9
 
@@ -65,7 +67,7 @@ set core_straps {
                    M5    0.120 0.072   5.400  0.300
                    M6    0.288 0.096   5.400  0.513
                    M7    0.544 0.256  10.800  2.000
-                   M8    1.600 10.900 25.000  5.000
+                   M8    2.000  4.250 12.500  5.000
                    M9    4.800 20.200 50.000 12.500
 }
 

@@ -60,3 +60,35 @@ reason = "scan flops are swapped in and stitched by the layout flow"
 workload = "test=workload"
 from_ns  = "mlp_from_ns"
 to_ns    = "mlp_to_ns"
+
+# --------------------------------------------------------------- mutants --
+# Eight mutants survive the check with the default draw. Each was run
+# against the unmutated tile in lockstep, in the bench's frames and after a
+# reset taken while the importance unit was mid-update, and none changed an
+# output in any cycle. Each changes nothing that an input can reach:
+#
+#   vte_tile_pkg.sv:63, 'code < 4'd9' stuck at 0, bank 15 of the
+#     weighted-sum write: a weighted sum always carries the Q code, and
+#     only the K code selects bank 15.
+#   vte_tile_mem.sv:141, vector read address bit 6 stuck at 1 for bank 17:
+#     the vector unit reads only the token banks 0 to 11.
+#   vte_importance.sv:79, stage_valid[2] loses its reset: the stale update
+#     is written after the reset, and every frame start rewrites all 128
+#     words of the importance memory before any is read.
+#   vte_sram_128x64.sv:30, read_q resets to 1: the output register reloads
+#     during reset, and every reader takes the data only three cycles after
+#     its own read.
+#   vte_token_stream.sv:329, the IDLE match of init_done stuck at 1: the
+#     sequencer raises frame_start only from its idle state, in which the
+#     token stream is always idle.
+#   vte_similarity.sv:592, the word-end condition of write_row inverted:
+#     a word end then takes the row of the result before it, which is
+#     always the same row, since a row ends at column 0 only with two or
+#     three tokens, which give no row or one.
+#   vte_vector_unit.sv:391, softmax_start stuck at 0 in the clear of
+#     exp_sum[1]: the sum pass ends before softmax_done, so the next
+#     softmax_start never meets an exponent add.
+#   vte_key_norm.sv:419, done inverted: the similarity then starts without
+#     waiting for the key norm, but the key norm takes at most about 180
+#     cycles a token (5,889 for 33 tokens), and the head's V and Q slices
+#     that come first take 384 cycles a token each even at sixteen lanes.

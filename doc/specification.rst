@@ -514,7 +514,9 @@ At the starting utilization of 66%, (39,687 + 8,154) / 0.66 gives
 whole rows and the width to the sites and pin channels that the 28 SRAMs
 need, which gives the tile an outline of 332.36 x 222.48 um (73,934 um²,
 65.8% at the start). Three tiles, two 12 um channels and the margins give
-the top 1,033.07 um, and two tile rows, the central channel and the 20 um
-north strip give 487.08 um, so the top is 1,033.07 x 487.08 um (2.12:1).
+the top 1,034.37 um, and two tile rows, the central channel and the 20 um
+north strip give 487.08 um, so the top is 1,034.37 x 487.08 um (2.12:1).
+The west margin is 7.3 um, so that its rows reach the second pair of M5
+straps and their rails are fed at both ends.
 Scan, the clock tree and repair raise the tile to about 70% and leave the
 top's own cells at 88% of what the tiles leave free.

@@ -15,7 +15,10 @@ set tile_channel     12.0
 set spine_channel    12.0
 set north_strip      20.0
 set south_strip      10.0
-set west_strip       6.0
+# The west strip's rows reach past the second M5 strap pair at 5.7 um, so
+# that their rails are fed at both ends. Fed at the edge alone, the rail of
+# the short row beside the spine's clock buffers dropped 2.6% of VDD.
+set west_strip       7.3
 set east_strip       6.0
 set macro_halo       1.0
 

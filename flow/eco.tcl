@@ -143,6 +143,40 @@ proc time_test_modes {modes spef} {
   }
 }
 
+# Register-to-register ends that the test modes leave under the allowance
+# get a delay buffer before their data pin, round by round. Sign-off's own
+# extraction reads some of them slower at FF than the route stage's does.
+# Ends fed from the ports are left to the repair above, since the stream
+# inputs have no setup slack to give, and an end that has less setup slack
+# than the guard keeps its wires as they are.
+proc pad_test_hold {scenes allowance buffer setup_guard} {
+  for {set round 1} {$round <= 3} {incr round} {
+    set ends {}
+    foreach scene $scenes {
+      set paths [find_timing_paths -path_delay min -scenes $scene -group_path_count 500 -slack_max $allowance]
+      foreach path $paths {
+        set start [get_full_name [get_property $path startpoint]]
+        set end [get_full_name [get_property $path endpoint]]
+        if {[string first / $start] < 0 || [string first / $end] < 0} {
+          continue
+        }
+        if {[get_property [get_pins $end] slack_max] < $setup_guard} {
+          continue
+        }
+        dict set ends $end 1
+      }
+    }
+    puts "eco: test-mode hold round $round: [dict size $ends] ends under $allowance"
+    if {![dict size $ends]} {
+      break
+    }
+    foreach end [dict keys $ends] {
+      insert_buffer -buffer_cell $buffer -load_pins [get_pins $end] \
+        -buffer_name hold -net_name test_hold_net
+    }
+  }
+}
+
 # ------------------------------------------------------------- parasitics --
 # Every routed net is timed on the route stage's extraction at both
 # corners. Nets that the repair makes or changes are estimated from their
@@ -185,6 +219,13 @@ if {[info exists eco_setup_margin]} {
   if {[info exists eco_test_modes]} {
     time_test_modes $eco_test_modes $build_dir/route/$level.spef
     repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+    if {[info exists eco_test_hold_allowance]} {
+      set test_scenes [lmap {mode sdc} $eco_test_modes {string cat ${mode}_fast}]
+      pad_test_hold $test_scenes $eco_test_hold_allowance $eco_test_hold_buffer $eco_test_hold_setup_guard
+    }
+    # Setup once more with the test modes timed: scan_en reaches the tiles
+    # through the top's repair buffers, which no functional scene times.
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
   }
   bar_repair_cells
 }

@@ -175,3 +175,12 @@ set eco_test_modes {
   shift   constraints/vte_top.shift.sdc
   capture constraints/vte_top.capture.sdc
 }
+
+# Sign-off's extraction read the register port's paths from its reg_clk
+# registers to its core registers up to 11 ps slower at FF in the test
+# modes than the route stage's, where they take the scan clock through two
+# branches of the clock controller. Register-to-register ends under 15 ps
+# of hold there get a delay buffer each, if they keep 100 ps of setup.
+set eco_test_hold_allowance   15
+set eco_test_hold_buffer      BUFx2_ASAP7_75t_R
+set eco_test_hold_setup_guard 100

@@ -658,6 +658,7 @@ module vte_tb;
   // tile 0 is idle. The results see stalls of res_tready before the first
   // beat, inside and at both ends of a tile's beats and before the last
   // beat, and random stalls, after the MLP, which gives the power windows.
+  // A two-token frame follows with no reset between.
   logic pending_done;
 
   // Three times LayerNorm 1 of 64 tokens at four channels a cycle
@@ -772,7 +773,7 @@ module vte_tb;
     result_ready_percent = 60;
 
     // The next frame's tokens wait for tile 0
-    load_case("top_t1");
+    load_case("top_t2");
     tokens_taken[0] = 0;
     queue_tokens(1'b0);
     load_case("top_t4");
@@ -796,6 +797,21 @@ module vte_tb;
     reg_expect(ADDR_TOKENS, 32'hFF, 32'd1, "TOKENS written during the frame");
     reg_expect(ADDR_MERGE, 32'h1F, 32'd5, "MERGE written during the frame");
     reg_expect(ADDR_SHIFT_ATTN, 32'h1F1F, meta[6] | (meta[7] << 8), "SHIFT_ATTN kept across reg_rst_n");
+
+    // Second frame, with no reset after the first. Its two tokens keep
+    // their count through the layer, while the frame before ended with
+    // three tokens after one merge, so a result length left over from that
+    // frame, or result credits still held for tile 5, stop the drain.
+    reg_write_word(ADDR_CONTROL, CLEAR_ERR);
+    load_case("top_t2");
+    write_frame_registers();
+    queue_weights();
+    wait_tokens_taken();
+    reg_write_word(ADDR_CONTROL, START);
+    queue_results();
+    wait_results();
+    wait_idle();
+    reg_expect(ADDR_STATUS, 32'hFFFF_3F03, 32'h0002_0000, "STATUS after the second frame");
   endtask
 
   // reg_rst_n alone while a read waits for its acknowledge, a request
@@ -1079,6 +1095,74 @@ module vte_tb;
     reg_expect(ADDR_STATUS, 32'hFFFF_0000, 32'(frames) << 16, "frames completed");
   endtask
 
+  // ============================================================ test mode ==
+  localparam real SCAN_PERIOD_NS = 4.0;
+
+  // One shift period: scan_clk_top rises at 0 ns and each pair clock 1 ns
+  // after the one before
+  task automatic shift_cycle();
+    fork
+      begin
+        scan_clk_top = 1'b1;
+        #(SCAN_PERIOD_NS / 2.0) scan_clk_top = 1'b0;
+      end
+      begin
+        #1.0 scan_clk_p0 = 1'b1;
+        #(SCAN_PERIOD_NS / 2.0) scan_clk_p0 = 1'b0;
+      end
+      begin
+        #2.0 scan_clk_p1 = 1'b1;
+        #(SCAN_PERIOD_NS / 2.0) scan_clk_p1 = 1'b0;
+      end
+      begin
+        #3.0 scan_clk_p2 = 1'b1;
+        #(SCAN_PERIOD_NS / 2.0) scan_clk_p2 = 1'b0;
+      end
+    join
+    #(SCAN_PERIOD_NS - 3.0);
+  endtask
+
+  // Every scan clock is low here. The branch multiplexers switch while
+  // clk and reg_clk are low too, so no branch sees an extra edge.
+  task automatic set_test_mode(input logic test, input logic shift);
+    #SCAN_PERIOD_NS;
+    @(negedge reg_clk);
+    @(negedge clk);
+    #0.05;
+    test_mode = test;
+    scan_en   = shift;
+    #SCAN_PERIOD_NS;
+  endtask
+
+  // rst_n given in shift mode, with every shift clock running, ends a
+  // running frame on all six tiles, so the tile pairs' branches carry their
+  // own shift clocks.
+  task automatic test_test_mode();
+    logic busy, error;
+    logic [5:0] tiles;
+    logic [15:0] frames;
+
+    reg_write_word(ADDR_TOKENS, 32'd1);
+    reg_write_word(ADDR_LAYERS, 32'd1);
+    reg_write_word(ADDR_MERGE, 32'd0);
+    reg_write_word(ADDR_CONTROL, START);
+    read_status(busy, error, tiles, frames);
+    if (!busy || tiles !== 6'h3F) begin
+      fail($sformatf("STATUS before the shift reset: BUSY %0b tiles %02h", busy, tiles));
+    end
+
+    // Reset in shift
+    set_test_mode(1'b1, 1'b1);
+    rst_n = 1'b0;
+    repeat (8) shift_cycle();
+    rst_n = 1'b1;
+    repeat (4) shift_cycle();
+    set_test_mode(1'b0, 1'b0);
+    repeat (10) @(posedge clk);
+    reg_expect(ADDR_STATUS, 32'hFFFF_3F03, 32'h0, "STATUS after a reset in shift");
+    reg_expect(ADDR_TOKENS, 32'hFF, 32'd128, "TOKENS after a reset in shift");
+  endtask
+
   // ================================================================ main ==
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -1090,6 +1174,7 @@ module vte_tb;
       "reg_reset":       test_reg_reset();
       "reset_handshake": test_reset_handshake();
       "frame":           test_frame();
+      "test_mode":       test_test_mode();
       default:           fail({"unknown test ", test_name});
     endcase
 

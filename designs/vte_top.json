@@ -47,22 +47,22 @@
     },
     {
       "port": "scan_clk_top",
-      "period_ns": null,
+      "period_ns": 4.0,
       "target_ns": 4.0
     },
     {
       "port": "scan_clk_p0",
-      "period_ns": null,
+      "period_ns": 4.0,
       "target_ns": 4.0
     },
     {
       "port": "scan_clk_p1",
-      "period_ns": null,
+      "period_ns": 4.0,
       "target_ns": 4.0
     },
     {
       "port": "scan_clk_p2",
-      "period_ns": null,
+      "period_ns": 4.0,
       "target_ns": 4.0
     }
   ],

@@ -1099,32 +1099,28 @@ module vte_tb;
   localparam real SCAN_PERIOD_NS = 4.0;
 
   // One shift period: scan_clk_top rises at 0 ns and each pair clock 1 ns
-  // after the one before
+  // after the one before, each high for half the period. scan_clk_p2 falls
+  // 1 ns into the next period, or in set_test_mode after the last one.
   task automatic shift_cycle();
-    fork
-      begin
-        scan_clk_top = 1'b1;
-        #(SCAN_PERIOD_NS / 2.0) scan_clk_top = 1'b0;
-      end
-      begin
-        #1.0 scan_clk_p0 = 1'b1;
-        #(SCAN_PERIOD_NS / 2.0) scan_clk_p0 = 1'b0;
-      end
-      begin
-        #2.0 scan_clk_p1 = 1'b1;
-        #(SCAN_PERIOD_NS / 2.0) scan_clk_p1 = 1'b0;
-      end
-      begin
-        #3.0 scan_clk_p2 = 1'b1;
-        #(SCAN_PERIOD_NS / 2.0) scan_clk_p2 = 1'b0;
-      end
-    join
-    #(SCAN_PERIOD_NS - 3.0);
+    scan_clk_top = 1'b1;
+    #1.0;
+    scan_clk_p2 = 1'b0;
+    scan_clk_p0 = 1'b1;
+    #1.0;
+    scan_clk_top = 1'b0;
+    scan_clk_p1  = 1'b1;
+    #1.0;
+    scan_clk_p0 = 1'b0;
+    scan_clk_p2 = 1'b1;
+    #1.0;
+    scan_clk_p1 = 1'b0;
   endtask
 
-  // Every scan clock is low here. The branch multiplexers switch while
-  // clk and reg_clk are low too, so no branch sees an extra edge.
+  // Every scan clock is low from 1 ns on. The branch multiplexers switch
+  // while clk and reg_clk are low too, so no branch sees an extra edge.
   task automatic set_test_mode(input logic test, input logic shift);
+    #1.0;
+    scan_clk_p2 = 1'b0;
     #SCAN_PERIOD_NS;
     @(negedge reg_clk);
     @(negedge clk);

@@ -227,6 +227,9 @@ if {[info exists eco_setup_margin]} {
     # through the top's repair buffers, which no functional scene times.
     repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
   }
+  if {[info exists eco_slew_margin]} {
+    repair_electrical $eco_slew_margin
+  }
   bar_repair_cells
 }
 

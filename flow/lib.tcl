@@ -113,18 +113,23 @@ proc keep_scan_enable_tree {keep} {
 }
 
 # Slew and load repair on routed or globally routed wires. The timer gives
-# a net under case analysis no slew, so the case on scan_en is lifted for
-# this repair alone, and the scan enable tree is freed for it.
+# a net under case analysis no slew, so the case on scan_en and test_mode
+# is lifted for this repair alone, and the scan enable tree is freed for it.
 proc repair_electrical {slew_margin} {
   set tree [info exists ::scan_enable_levels]
+  set held [get_ports -quiet {scan_en test_mode}]
   if {$tree} {
     keep_scan_enable_tree 0
-    unset_case_analysis [get_ports scan_en]
+  }
+  if {[llength $held]} {
+    unset_case_analysis $held
   }
   repair_design -slew_margin $slew_margin {*}[tool_repair_design_options]
-  if {$tree} {
+  if {[llength $held]} {
     read_sdc $::env(SDC)
     set_propagated_clock [all_clocks]
+  }
+  if {$tree} {
     keep_scan_enable_tree 1
   }
 }

@@ -184,3 +184,8 @@ set eco_test_modes {
 set eco_test_hold_allowance   15
 set eco_test_hold_buffer      BUFx2_ASAP7_75t_R
 set eco_test_hold_setup_guard 100
+
+# Slew is repaired last, with test_mode and scan_en free. Held by case
+# analysis, the test control nets had no slew in any repair, and sign-off,
+# which reads slew without the case, found 0.45 ns against 0.32 on one.
+set eco_slew_margin 10

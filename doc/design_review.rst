@@ -43,8 +43,12 @@ The findings of the first review are listed in the following table.
      - minor
      - The MLP stays the IR load; the bench also bounds the attention window
        and its IR is reported beside it.
-     - open: the bench prints the window (``attn_from_ns``,
-       ``attn_to_ns``); its drop has not been run
+     - Run 005: sign-off's power and drop runs over both windows of the
+       bench's workload frame (``signoff/vte_tile.attention.toml`` for the
+       last head's attention): attention 32.3 mW, MLP 32.7 mW, and in both
+       windows VDD 0.73% and VSS 0.68% against 0.8%, worst at the same
+       clock buffer. The frame has five tokens, so the 128-token case of
+       the finding is not run.
    * - R3
      - From 128 tokens at ``r`` = 16, layer 6 has 32 tokens and only 15 even
        candidates, so a stale list entry would be merged and the weight
@@ -68,8 +72,9 @@ The findings of the first review are listed in the following table.
      - serious
      - A fifth multiplexer puts them on ``scan_clk_top`` in test mode, and
        the ``reg_rst_n`` synchronizer is bypassed.
-     - ``make check-shift``: every top chain shifts, the 75 ``reg_clk``
-       flops on ``scan_clk_top`` included
+     - ``make check-shift`` on the finished netlists: the 13 tile chains and
+       the 40 top chains shift, the 75 ``reg_clk`` flops on
+       ``scan_clk_top`` included (run 005)
    * - R6
      - ``rst_n`` falling just after an edge with ``wgt_tready`` high clears
        the input register while the source retires the beat.
@@ -95,29 +100,36 @@ The findings of the first review are listed in the following table.
      - serious
      - ``scan_en`` is held by case analysis in shift, timed in capture, and
        changed only after a full period with every scan clock low.
-     - Capture-mode timing in sign-off; ``make check-shift``
+     - Run 005: the tile's sign-off times ``scan_en`` in capture through
+       its fanout tree and meets setup and hold in every mode (slack 51 of
+       51 items); at the top, sign-off meets capture setup and hold, ``scan_en`` included; flat timing across both levels
+       misses capture setup by 27.3 ps from ``scan_en`` into the tiles'
+       clock gates, listed; ``make check-shift``
    * - R9
      - The kit's SRAM view charges every clock edge, so 168 free-running
        macros draw about 610 mW.
      - serious
      - A clock gate per SRAM, enabled by its registered chip enable.
-     - Run 004: over the tile's MLP window, sign-off's power run gives the
-       29 SRAMs 6.7 mW of the tile's 32.7 mW, against about 100 mW
-       free-running
+     - Run 005: over the tile's MLP window, sign-off's power run gives the
+       29 SRAMs 6.7 mW of the tile's 32.7 mW (6.7 mW of 32.3 mW over the
+       attention window), against about 100 mW free-running
    * - R10
      - The 12 um central channel has about 550 east-west tracks against
        about 480 long wires.
      - serious
      - One 128-bit downstream bus and one 32-bit upstream bus.
-     - Run 003: the top's global route overflows by one track and routes
-       with no violation (``route_congestion.png``)
+     - Run 005: the top's global route still overflows by one track on one
+       gcell edge near (661, 232) um (capacity 3, usage 4), and detailed
+       routing clears it with no violation; not yet without overflow
    * - R11
      - SRAM input hold at FF misses by about 2 ps on 3,900 inputs, and about
        30 ps behind a clock gate.
      - serious
      - The SRAM clock gate branches about three levels above the leaves.
-     - Run 003: the SRAMs lead their pin registers by 10 to 33 ps at FF;
-       hold buffers are 5.6% of the tile's cell area
+     - Run 005: 22 of the 29 SRAMs lead the registers at their pins (by up
+       to 51 ps) and 7 lag by up to 19 ps; 20 hold buffers remain on SRAM
+       inputs, and hold buffers are 4.41% of the tile's cell area (3.59% at
+       the top)
    * - R12
      - The 12 um pin channels get no taps from the kit's script, while every
        cell needs a tap within 30 um.

@@ -23,6 +23,8 @@ Run   Commit   Level      Stage       WNS (ps)  TNS (ns)  Hold (ps)  Overflow  D
 003   9a8ea8e  vte_top    route       -129.9    -10.6     -1.7       1         0      503,190
 004   f5580ef  vte_tile   route       -5.5      -0.015    -9.2       6         0      73,943
 004   f5580ef  vte_top    route       -75.0     -5.9      0.0        1         0      503,190
+005   0a2dff6  vte_tile   finish      0.0       0.0       0.0        5         0      73,943
+005   b463f2b  vte_top    finish      -24.2     -1.1      -3.3       1         0      503,821
 ====  =======  =========  ==========  ========  ========  =========  ========  =====  ==========
 
 Area is the die. The records are:
@@ -31,3 +33,5 @@ Area is the die. The records are:
 * ``002-first-placement.rst``: first placement of both levels
 * ``003-routing.rst``: clock tree, global and detailed routing
 * ``004-signoff.rst``: the first whole sign-off runs
+* ``005-closing.rst``: the ECO stages and the whole sign-off runs of both
+  levels from a clean checkout

@@ -11,67 +11,91 @@ broadcast, token and result routing, the register port and test control.
 ![The top level as placed: six tiles in two rows around the bus spine](doc/images/vte_top.png)
 
 **Status: not signed off.** Both levels run from RTL to GDS at full size,
-and the benches pass against the reference model, but sign-off is open on
-the items listed below and in `signoff/pending`.
+and the benches pass against the reference model. The tile's whole
+sign-off run gives SIGNOFF PASS; the top's gives SIGNOFF FAIL, on a DRC rule
+that it found last (M9 maximum width), and is open on
+the items below and in `signoff/pending`.
 
 ## Targets and results
 
-The figures come from commit f5580ef (the flow as CI runs it, and the tile sign-off run of runs/004) unless a row says otherwise, and
-the run records in `runs/` say how each was made. Timing is at SS, 0.63 V,
-100 C with 5% derates and 25 ps of setup uncertainty, hold also at FF.
+The figures come from run 005 in `runs/`: the tile's whole sign-off run
+at commit 0a2dff6 and the top's at commit b463f2b, each from a clean
+checkout built by make (the tile's layout is the same at both commits),
+unless a row says otherwise. Timing is at SS, 0.63 V, 100 C with 5%
+derates and 25 ps of setup uncertainty, hold also at FF.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| Function against the reference model | every bench run passes | tile 6 runs and top 4 runs pass; 14 long runs pass | met |
-| Throughput, 64-token 192x64 projection | `proj_cycles x LANES / 16` within 5% of 24,576 | 98,245 cycles at 4 lanes, 24,561 | met |
+| Function against the reference model | every bench run passes | every sign-off bench run passes (tile 9 items, top 13); 14 long runs pass (run 004); the top's `test_mode` run fails on the finished netlist only | met on the RTL |
+| Throughput, 64-token 192x64 projection | `proj_cycles x LANES / 16` within 5% of 24,576 | 98,234 cycles at 4 lanes, 24,558 (sign-off goal) | met |
 | Lane count | nearest 44,000 cells per tile, 4 to 16 | 4 (runs/001) | met |
-| Cells per tile, at the top | about 44,000 and 26,000 | 56,385 and 6,518 synthesized | off estimate, reported |
+| Cells per tile, at the top | about 44,000 and 26,000 | 56,385 and 6,542 synthesized; 71,190 and 11,139 routed | off estimate, reported |
 | SRAM macros | 174 | 29 per tile, 174 | met |
-| Setup at SS, func (routed) | no negative slack | tile -5.5 ps, top -75 ps | open |
-| Hold at FF (routed) | no negative slack | tile -9.2 ps, top met | open |
-| Shift and capture timing (tile sign-off) | no negative slack | shift met; capture -759 ps on `scan_en` | open |
-| SLVT share | at most 25% of cells | tile 9.0%, top 0% | met |
-| Hold buffers | under 7% of cell area | tile 5.6%, top 5.0% | met |
-| Static drop, functional, tile | 0.8% at the workload | VDD 0.55%, VSS 0.61% at 32.7 mW (sign-off, estimate) | met |
-| Static drop, functional, top | 1.6% at the workload | within limit at the bumps (sign-off ir passed, estimate) | met |
-| Static drop, shift | 0.8% tile, 1.6% top | tile 1.9 to 2.1%, top 1.85 to 1.97% (own check, estimate) | open |
+| Setup at SS, func (routed) | no negative slack | tile met; top -22.4 ps at 110 ends on the stream inputs | open |
+| Hold at FF (routed) | no negative slack | tile met; top -8.0 ps at 88 ends on the stream inputs | open |
+| Shift and capture timing | no negative slack | tile met (sign-off); top met (sign-off) | met |
+| SLVT share | at most 25% of cells | tile 15.1%, top 0% | met |
+| Hold buffers | under 7% of cell area | tile 4.41%, top 3.59% | met |
+| Static drop, functional, tile | 0.8% at the workload | MLP window VDD 0.73%, VSS 0.68% at 32.7 mW (sign-off, estimate); last attention window VDD 0.73%, VSS 0.68% at 32.3 mW (sign-off, estimate) | met |
+| Static drop, functional, top | 1.6% at the workload | VDD 1.34%, VSS 1.41% (sign-off, estimate) | met |
+| Static drop, shift | 0.8% tile, 1.6% top | tile VDD 0.31%, VSS 0.24%; top VDD 0.52%, VSS 0.79% (own check, estimate) | met |
 | Share of scan flops on one shift edge | at most 35% | 32.5% per tile pair, 2.6% top | met |
 | Chain balance | within 5% at each level | tile 0.08%, top 3.2% | met |
-| Starting utilization, tile | 66% | 65.8% at the start, 69.7% routed | met |
+| Starting utilization, tile | 66% | 65.8% at the start, 69.5% routed | met |
 | Router DRC | none | 0 at both levels | met |
-| Mutants | 26 of 30, 14 of 20 | tile 26 and 16, top 26 and 16 | met |
-| Coverage | 90% of lines and branches | tile 99.4% and 98.9%, top 98.9% and 97.9% | met |
-| Equivalence of the routed netlist | proved | tile proved; top ends without an answer | open |
-| Sign-off | SIGNOFF PASS | tile and top FAIL on the items below | open |
+| Sign-off DRC | no class beyond a stock block's | tile met; top M9.W.5 on each of 41 M9 straps (4.8 um against 2.0 um) | open |
+| Mutants | 26 of 30, 14 of 20 | tile 26 and 16, top 28 and 18 | met |
+| Coverage | 90% of lines and branches | tile 99.4% and 98.9%, top passed at 90% (run 005) | met |
+| Equivalence of the finished netlist (eqcheck) | proved | tile proved; top ends without an answer | open |
+| Sign-off | SIGNOFF PASS | tile SIGNOFF PASS; top SIGNOFF FAIL (drc), open on gatesim, slack and sdc | open |
 
 ## Closed and open
 
 Closed: the specification and interface documents, the reference model,
-the RTL (frozen at 782a618), both benches with their mutant and coverage
-bars, synthesis, floorplan, power grid, placement, clock tree, routing and
-GDS of both levels at full size, and the hand-off views. The project's own
-checks are in place (floorplan, scan report, scan shift simulation through
-every chain, four-state reset, flat timing, cell mix, shift-mode drop,
-equivalence, routing); flat timing and the shift-mode drop fail. The
-tile's whole sign-off run passes 26 checks, among them bench, gate-level
-simulation, mutants, coverage, equivalence, RTL match, crossings,
-placement, routing, grid, power, drop, DRC and LVS, and fails on slack,
-electrical and the figure record (runs/004).
+the RTL (frozen at 782a618; one change since, for gate-level simulation,
+recorded in run 005), both benches with their mutant and coverage bars,
+synthesis, floorplan, power grid, scan insertion and stitching, placement,
+clock trees, routing, the ECO on extracted wires, fill and GDS of both
+levels at full size, and the hand-off views. The project's own checks are
+in place and pass: floorplan, scan report, scan shift simulation through
+every chain on the finished netlists, four-state reset, cell mix and the
+shift-mode drop. The tile is signed off: its whole sign-off run from a clean
+checkout gives SIGNOFF PASS, with 2.5 ps of setup slack at SS and 5.0 ps
+of hold slack at FF (run 005).
 
-Open, each with its figure in `signoff/pending`:
+Open, each with its figure and cause in `signoff/pending`:
 
-- Tile: capture-mode setup from `scan_en` (-759 ps, a chain of repair
-  buffers in place of a fanout tree), slew on the `scan_en` tree, and hold
-  at FF on input ports (-11 ps).
-- Top: setup on the stream input ports (-75 ps), where 5% derates on about
-  740 ps of clock latency leave too little room between setup and hold;
-  the register port's reset crossing; gate-level simulation, where the
-  tile RTL's bank-conflict assertion fires at time 0 from a random start.
-- Flat timing across the hierarchy and the shift-mode drop (both grids
-  need more straps for shift) fail the project's own checks.
-- Equivalence of the top's routed netlist ends without an answer.
-- Each bench takes about 100 s at four lanes, over the 40 s that keeps the
-  mutant and gate-level runs short, so CI takes about 40 minutes.
+- Top, `drc`: the M9 straps are 4.8 um wide, over the deck's 2.0 um
+  maximum for M9 (rule M9.W.5, one marker on each of the 41 straps). The
+  top's whole run found it last; narrower straps, paired to keep the
+  drop under 1.6%, are not yet laid out.
+
+- Top: setup at SS and hold at FF on the stream input ports. The port
+  budgets count from the mean clock arrival, and the input delay's
+  reference pin earns no reconvergence credit, so the 5% derates act on
+  all of the capture register's latency (about 750 ps at SS), while the
+  hold buffers that FF needs cost two to three times their delay at SS.
+  The attempts listed there (latency and derate analysis, input registers
+  at the pins, a useful-skew branch capped by the clocks check, SLVT hold
+  buffers) did not close it.
+- Top, `sdc`: a `tool:` row, tried again under sign-off 1.6d with the same
+  result. The check reads the tile pairs' scan-input budgets, which count
+  from the tile's clock pin plus its insertion delay, as a hold budget
+  above zero, since it sees no register inside a hardened tile. Flat
+  timing across both levels stands in: shift meets setup and hold there.
+- Top, `gatesim`: the bench's `test_mode` run resets in shift mode, which
+  the RTL allows and the finished netlist can't, since its scan flops take
+  their scan inputs in shift. It stays in as a listed miss.
+- Flat timing (the project's own check across both levels) misses setup
+  on the stream inputs and hold on the result outputs in the functional
+  mode, where flat budgets count from a mean over the tiles' registers
+  too, and setup in capture from `scan_en` into the tiles, which reach it
+  through a chain of repair buffers with no tree of their own at the top.
+- Equivalence of the top's finished netlist (eqcheck) ends without an
+  answer; sign-off's own equivalence check of the top passes.
+- The benches take about 74 s (tile) and 120 s (top) in all, over the
+  40 s that keeps the mutant and gate-level runs short. Twelve mutants
+  survive with written reasons in `signoff/`.
 
 The design is not signed off.
 
@@ -79,20 +103,22 @@ The design is not signed off.
 
 `make ci` is the test command, and `.ci/run` calls it. It runs the sign-off
 command's lock, design, bench and mutant checks at both levels, the layout
-flow at full size through detailed routing, the floorplan, scan and routing
-checks, equivalence of each routed netlist with its RTL, and the early
-sign-off of each placed level.
+flow at full size through detailed routing, the ECO and fill, the
+floorplan, scan and routing checks on the finished layouts, equivalence of
+each finished netlist with its RTL, and the early sign-off of each placed
+level.
 
 | Command | What it does |
 |---|---|
-| `make place`, `make route`, `make gds` | the flow of both levels up to that stage |
+| `make place`, `make route`, `make eco`, `make gds` | the flow of both levels up to that stage |
 | `make views` | every hand-off view: GDS, LEF, Liberty and SPEF per corner, netlist, SDC |
-| `make checks` | the project's own checks: scan shift, reset, flat timing, cell mix, shift-mode drop, equivalence |
+| `make checks CHECK_STAGE=finish` | the project's own checks: scan shift, reset, flat timing, cell mix, shift-mode drop, equivalence |
+| `make signoff-tile`, `make signoff-top` | a whole sign-off run of one level (tile first); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `SIGNOFF_JOBS` sets its jobs |
 | `make long-runs` | bench runs too long for the sign-off budget |
-| `signoff run signoff/vte_tile.toml` | sign-off of the tile, then `signoff/vte_top.toml` for the top |
 
 Everything is written under `build/`, which may be a link to a cache
-folder. Stages rerun when the content of their inputs changes.
+folder. Stages rerun when the content of their inputs changes. The layout
+runs at four threads (`THREADS`); another count gives other results.
 
 ## Tools
 
@@ -108,4 +134,5 @@ kit in `$FLOW_HOME/platforms/asap7` are used where they are installed.
 - `doc/interface.rst`: ports, registers and transfer rules
 - `doc/integration.rst`: notes for the chip team
 - `doc/design_review.rst`: the review findings and what covers them
-- `runs/`: the table of layout runs and a record of each run that decided something
+- `runs/`: the table of layout runs, a record of each run that decided
+  something, and `signoff.csv`, the figures of the recorded sign-off runs

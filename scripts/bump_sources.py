@@ -7,13 +7,16 @@
 
 Bumps sit at a 50 um pitch over the whole outline, VDD and VSS in
 alternate rows, each row shifted by half a pitch so that every bump lands on
-an M9 strap of its own net. The strap positions are read from the DEF.
+an M9 strap group of its own net and feeds each strap of the group. The
+strap positions are read from the DEF. A group cut short by the die's edge
+has no bump over it and gets no source.
 """
 
 import re
 import sys
 
 PITCH = 50.0
+GROUP_GAP = 6.0   # straps of one net closer than this, centre to centre, form a group
 
 
 def main():
@@ -42,7 +45,14 @@ def main():
                 xs.add(round((int(place.group(1)) + (int(x1) + int(x2)) / 2) / units, 3))
         if not xs:
             sys.exit("bump_sources: no M9 strap of %s in %s" % (net, path))
-        centres[net] = sorted(xs)
+        groups = []
+        for x in sorted(xs):
+            if groups and x - groups[-1][-1] < GROUP_GAP:
+                groups[-1].append(x)
+            else:
+                groups.append([x])
+        full = max(len(group) for group in groups)
+        centres[net] = [x for group in groups if len(group) == full for x in group]
 
     width, height = die
     rows = int(height // PITCH)

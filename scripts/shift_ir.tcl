@@ -96,28 +96,50 @@ if {[llength $tiles]} {
 
 # ---------------------------------------------------------------- sources --
 # Bumps stand in rows 50 um apart, centred on the die, with VDD and VSS in
-# alternate rows and one bump on each M9 strap of the row's net, as in the
-# top's sign-off sources. The tile takes one feed at each crossing of a
-# 10.8 um grid of the top's M7 straps with its own M6 pins.
-proc strap_sources {net layer_name first step file} {
+# alternate rows and one bump on each M9 strap group of the row's net,
+# feeding each strap of the group, as in the top's sign-off sources; each
+# feed spans a square of pad um, the bump's pad across the group (pad 0:
+# the strap's width). A strap with no strap of its net within group_gap um
+# either side is a group cut short by the die's edge, with no bump over
+# it. The tile takes one feed at each crossing of a 10.8 um grid of the
+# top's M7 straps with its own M6 pins (group_gap 0: every strap).
+proc strap_sources {net layer_name first step group_gap pad file} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set count 0
-  set out [open $file w]
+  set boxes {}
+  set centres {}
   foreach wire [$net getSWires] {
     foreach box [$wire getWires] {
-      if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne $layer_name} {
+      if {[$box isVia] || [$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne $layer_name} {
         continue
       }
+      lappend boxes $box
       set vertical [expr {[$box getDY] > [$box getDX]}]
-      set width [expr {double($vertical ? [$box getDX] : [$box getDY]) / $dbu}]
-      set low   [expr {double($vertical ? [$box yMin] : [$box xMin]) / $dbu}]
-      set high  [expr {double($vertical ? [$box yMax] : [$box xMax]) / $dbu}]
-      set centre [expr {double($vertical ? [$box xMin] + [$box xMax] : [$box yMin] + [$box yMax]) / 2 / $dbu}]
-      for {set at [expr {$first + ceil(($low - $first) / $step) * $step}]} {$at <= $high} {set at [expr {$at + $step}]} {
-        set point [expr {$vertical ? "$centre, $at" : "$at, $centre"}]
-        puts $out [format "%s, %.3f, %.3f" $point $width [expr {[$net getSigType] eq "POWER" ? $::supply : 0.0}]]
-        incr count
+      lappend centres [expr {double($vertical ? [$box xMin] + [$box xMax] : [$box yMin] + [$box yMax]) / 2 / $dbu}]
+    }
+  }
+  set out [open $file w]
+  foreach box $boxes {
+    set vertical [expr {[$box getDY] > [$box getDX]}]
+    set centre [expr {double($vertical ? [$box xMin] + [$box xMax] : [$box yMin] + [$box yMax]) / 2 / $dbu}]
+    if {$group_gap > 0} {
+      set grouped 0
+      foreach other $centres {
+        if {$other != $centre && abs($other - $centre) < $group_gap} {
+          set grouped 1
+        }
       }
+      if {!$grouped} {
+        continue
+      }
+    }
+    set width [expr {$pad > 0 ? $pad : double($vertical ? [$box getDX] : [$box getDY]) / $dbu}]
+    set low   [expr {double($vertical ? [$box yMin] : [$box xMin]) / $dbu}]
+    set high  [expr {double($vertical ? [$box yMax] : [$box xMax]) / $dbu}]
+    for {set at [expr {$first + ceil(($low - $first) / $step) * $step}]} {$at <= $high} {set at [expr {$at + $step}]} {
+      set point [expr {$vertical ? "$centre, $at" : "$at, $centre"}]
+      puts $out [format "%s, %.3f, %.3f" $point $width [expr {[$net getSigType] eq "POWER" ? $::supply : 0.0}]]
+      incr count
     }
   }
   close $out
@@ -139,9 +161,9 @@ foreach net_name {VDD VSS} {
     set height [expr {double([[$block getDieArea] dy]) / $dbu}]
     set rows   [expr {int($height / 50.0)}]
     set first  [expr {($height - ($rows - 1) * 50.0) / 2 + ($net_name eq "VDD" ? 0.0 : 50.0)}]
-    set count  [strap_sources $net M9 $first 100.0 $sources]
+    set count  [strap_sources $net M9 $first 100.0 6.0 12.0 $sources]
   } else {
-    set count  [strap_sources $net M6 0.0 10.8 $sources]
+    set count  [strap_sources $net M6 0.0 10.8 0 0 $sources]
   }
   if {!$count} {
     error "no sources found for $net_name"

@@ -58,8 +58,12 @@ set pin_groups {
 # M7 straps cross the tiles and pick up their M6 supply pins. M8 and M9
 # carry only the mesh that the bumps feed, VDD and VSS alternating. Each
 # rail's bumps stand in every other row, up to 93 um from the die's edge,
-# so the tiles' current runs that far along M9 to reach one. M9 is made
-# 4.8 um wide for it, which costs no signal track. M8 takes a strap pair
+# so the tiles' current runs that far along M9 to reach one. The layer
+# rules allow M9 no wider than 2.0 um, so each net's M9 strap is a group of
+# three, 2.0 um wide with centres 5.0 um apart: 6.0 um of metal per net
+# every 50 um, which costs no signal track. (With the straps 1 or 2 um
+# apart, the grid generator drew only one of each group's neighbours.) A
+# bump, 12 um across the group, feeds all three. M8 takes a strap pair
 # every 12.5 um, 2 um wide: with the tiles' own power counted, the drop at
 # 25 um was estimated at 1.7% of VDD against 1.6%.
 set rail_width         0.018
@@ -71,7 +75,9 @@ set core_straps {
                    M6    0.288 0.096   5.400  0.513
                    M7    0.544 0.256  10.800  2.000
                    M8    2.000  4.250 12.500  5.000
-                   M9    4.800 20.200 50.000 12.500
+                   M9    2.000 23.000 50.000  7.500
+                   M9    2.000 23.000 50.000 12.500
+                   M9    2.000 23.000 50.000 17.500
 }
 
 # The default via arrays break the V6 and V8 spacing rules, so those

@@ -25,6 +25,7 @@ Run   Commit   Level      Stage       WNS (ps)  TNS (ns)  Hold (ps)  Overflow  D
 004   f5580ef  vte_top    route       -75.0     -5.9      0.0        1         0      503,190
 005   0a2dff6  vte_tile   finish      0.0       0.0       0.0        5         0      73,943
 005   b463f2b  vte_top    finish      -24.2     -1.1      -3.3       1         0      503,821
+006   051b776  vte_top    finish      -37.8     -2.9      -0.5       1         0      503,821
 ====  =======  =========  ==========  ========  ========  =========  ========  =====  ==========
 
 Area is the die. The records are:
@@ -35,3 +36,5 @@ Area is the die. The records are:
 * ``004-signoff.rst``: the first whole sign-off runs
 * ``005-closing.rst``: the ECO stages and the whole sign-off runs of both
   levels from a clean checkout
+* ``006-m9-straps.rst``: M9 straps within the layer's maximum width, and
+  the top's whole sign-off run again

@@ -12,42 +12,44 @@ broadcast, token and result routing, the register port and test control.
 
 **Status: not signed off.** Both levels run from RTL to GDS at full size,
 and the benches pass against the reference model. The tile's whole
-sign-off run gives SIGNOFF PASS; the top's gives SIGNOFF FAIL, on a DRC rule
-that it found last (M9 maximum width), and is open on
+sign-off run gives SIGNOFF PASS; the top's gives SIGNOFF OPEN, open on
 the items below and in `signoff/pending`.
 
 ## Targets and results
 
-The figures come from run 005 in `runs/`: the tile's whole sign-off run
-at commit 0a2dff6 and the top's at commit b463f2b, each from a clean
-checkout built by make (the tile's layout is the same at both commits),
-unless a row says otherwise. Timing is at SS, 0.63 V, 100 C with 5%
-derates and 25 ps of setup uncertainty, hold also at FF.
+The figures come from the whole sign-off runs in `runs/`: the tile's
+(run 005) at commit 0a2dff6 and the top's (run 006) at commit 051b776,
+each from a clean checkout built by make, unless a row says otherwise.
+The tile's layout is the same at both commits (its finished DEF was
+rebuilt as the same bytes), so the top's clone took the tile's sign-off
+report of run 005 into its build folder for its `levels` check. Timing is
+at SS, 0.63 V, 100 C with 5% derates and 25 ps of setup uncertainty, hold
+also at FF.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
 | Function against the reference model | every bench run passes | every sign-off bench run passes (tile 9 items, top 13); 14 long runs pass (run 004); the top's `test_mode` run fails on the finished netlist only | met on the RTL |
 | Throughput, 64-token 192x64 projection | `proj_cycles x LANES / 16` within 5% of 24,576 | 98,234 cycles at 4 lanes, 24,558 (sign-off goal) | met |
 | Lane count | nearest 44,000 cells per tile, 4 to 16 | 4 (runs/001) | met |
-| Cells per tile, at the top | about 44,000 and 26,000 | 56,385 and 6,542 synthesized; 71,190 and 11,139 routed | off estimate, reported |
+| Cells per tile, at the top | about 44,000 and 26,000 | 56,385 and 6,542 synthesized; 71,190 and 11,078 routed | off estimate, reported |
 | SRAM macros | 174 | 29 per tile, 174 | met |
-| Setup at SS, func (routed) | no negative slack | tile met; top -22.4 ps at 110 ends on the stream inputs | open |
-| Hold at FF (routed) | no negative slack | tile met; top -8.0 ps at 88 ends on the stream inputs | open |
+| Setup at SS, func (routed) | no negative slack | tile met; top -35.5 ps at 136 ends on the stream inputs | open |
+| Hold at FF (routed) | no negative slack | tile met; top -4.6 ps at 54 ends on the stream inputs | open |
 | Shift and capture timing | no negative slack | tile met (sign-off); top met (sign-off) | met |
 | SLVT share | at most 25% of cells | tile 15.1%, top 0% | met |
-| Hold buffers | under 7% of cell area | tile 4.41%, top 3.59% | met |
+| Hold buffers | under 7% of cell area | tile 4.41%, top 3.35% | met |
 | Static drop, functional, tile | 0.8% at the workload | MLP window VDD 0.73%, VSS 0.68% at 32.7 mW (sign-off, estimate); last attention window VDD 0.73%, VSS 0.68% at 32.3 mW (sign-off, estimate) | met |
-| Static drop, functional, top | 1.6% at the workload | VDD 1.34%, VSS 1.41% (sign-off, estimate) | met |
-| Static drop, shift | 0.8% tile, 1.6% top | tile VDD 0.31%, VSS 0.24%; top VDD 0.52%, VSS 0.79% (own check, estimate) | met |
+| Static drop, functional, top | 1.6% at the workload | VDD 1.29%, VSS 1.39% (sign-off, estimate) | met |
+| Static drop, shift | 0.8% tile, 1.6% top | tile VDD 0.31%, VSS 0.24%; top VDD 0.40%, VSS 0.62% (own check, estimate) | met |
 | Share of scan flops on one shift edge | at most 35% | 32.5% per tile pair, 2.6% top | met |
 | Chain balance | within 5% at each level | tile 0.08%, top 3.2% | met |
 | Starting utilization, tile | 66% | 65.8% at the start, 69.5% routed | met |
 | Router DRC | none | 0 at both levels | met |
-| Sign-off DRC | no class beyond a stock block's | tile met; top M9.W.5 on each of 41 M9 straps (4.8 um against 2.0 um) | open |
+| Sign-off DRC | no class beyond a stock block's | tile met; top met (M9 straps in groups of 2.0 um straps, run 006) | met |
 | Mutants | 26 of 30, 14 of 20 | tile 26 and 16, top 28 and 18 | met |
-| Coverage | 90% of lines and branches | tile 99.4% and 98.9%, top passed at 90% (run 005) | met |
+| Coverage | 90% of lines and branches | tile 99.4% and 98.9%, top 99.1% and 98.3% (run 006) | met |
 | Equivalence of the finished netlist (eqcheck) | proved | tile proved; top ends without an answer | open |
-| Sign-off | SIGNOFF PASS | tile SIGNOFF PASS; top SIGNOFF FAIL (drc), open on gatesim, slack and sdc | open |
+| Sign-off | SIGNOFF PASS | tile SIGNOFF PASS; top SIGNOFF OPEN, on gatesim, slack and sdc, each listed | open |
 
 ## Closed and open
 
@@ -64,11 +66,6 @@ checkout gives SIGNOFF PASS, with 2.5 ps of setup slack at SS and 5.0 ps
 of hold slack at FF (run 005).
 
 Open, each with its figure and cause in `signoff/pending`:
-
-- Top, `drc`: the M9 straps are 4.8 um wide, over the deck's 2.0 um
-  maximum for M9 (rule M9.W.5, one marker on each of the 41 straps). The
-  top's whole run found it last; narrower straps, paired to keep the
-  drop under 1.6%, are not yet laid out.
 
 - Top: setup at SS and hold at FF on the stream input ports. The port
   budgets count from the mean clock arrival, and the input delay's
@@ -87,12 +84,16 @@ Open, each with its figure and cause in `signoff/pending`:
   the RTL allows and the finished netlist can't, since its scan flops take
   their scan inputs in shift. It stays in as a listed miss.
 - Flat timing (the project's own check across both levels) misses setup
-  on the stream inputs and hold on the result outputs in the functional
-  mode, where flat budgets count from a mean over the tiles' registers
-  too, and setup in capture from `scan_en` into the tiles, which reach it
-  through a chain of repair buffers with no tree of their own at the top.
+  on the stream inputs (-56.1 ps) and hold on the result outputs
+  (-9.6 ps) in the functional mode, where flat budgets count from a mean
+  over the tiles' registers too. Shift and capture meet it; the top's
+  `scan_en` still reaches the tiles through repair buffers, with no tree
+  of its own (a trial tree is recorded in run 006, not kept).
 - Equivalence of the top's finished netlist (eqcheck) ends without an
   answer; sign-off's own equivalence check of the top passes.
+- The top's global route overflows by one track on one gcell edge near
+  (661, 232) um; detailed routing clears it with no violation (review
+  finding R10 in `doc/design_review.rst`).
 - The benches take about 74 s (tile) and 120 s (top) in all, over the
   40 s that keeps the mutant and gate-level runs short. Twelve mutants
   survive with written reasons in `signoff/`.

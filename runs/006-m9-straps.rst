@@ -190,6 +190,21 @@ weakness stands in section 6.
   the derates leave on about 700 ps of clock latency; the ECO's outcome
   there moves by 10 to 15 ps with unrelated changes (run 005: -24.2 and
   -3.3 ps; this run: -37.8 and -0.5 ps).
+* Not yet tried for the stream inputs: clocking their capture registers
+  early on purpose, listed under ``[[timing.offset]]`` with the reason,
+  in place of hold buffers. By the path figures above, an advance of about
+  45 ps at FF (70 ps at SS) would meet hold with no hold buffer on those
+  paths (about 35 ps of data delay at FF against 73 needed) and leave
+  about 10 ps of setup at SS (about 108 ps of data delay against 191
+  allowed, less the advance); a clock lead costs setup at about 1.6 times
+  its FF value where a hold buffer costs 2.5 to 3 times. The tree builder
+  sets no such lead by itself. Read on this run's finished top at SS: 108
+  of the 140 capture registers hang under one buffer
+  (``clkbuf_13_0__f__02804_``) that sits below five single-fanout
+  balance buffers (``clkbuf_8_0_0`` to ``clkbuf_12_0_0``, 15 to 25 ps
+  each); taking three of them out would lead those registers by about
+  47 ps at SS. The other 32 hang under a branch that they share with
+  other registers and would need leaf buffers of their own.
 * The top's ``scan_en`` still has no designed tree: flat capture setup
   rests on what the ECO's repairs give it (-27.3 ps in run 005, +25.8 ps
   here).

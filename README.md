@@ -74,7 +74,10 @@ Open, each with its figure and cause in `signoff/pending`:
   hold buffers that FF needs cost two to three times their delay at SS.
   The attempts listed there (latency and derate analysis, input registers
   at the pins, a useful-skew branch capped by the clocks check, SLVT hold
-  buffers) did not close it.
+  buffers) did not close it, and the ECO's outcome there moves by 10 to
+  15 ps with unrelated changes (best sign-off setup -22.4 ps, run 005).
+  Not yet tried: a deliberate clock lead for the capture registers,
+  listed as an offset, in place of hold buffers (run 006, section 6).
 - Top, `sdc`: a `tool:` row, tried again under sign-off 1.6d with the same
   result. The check reads the tile pairs' scan-input budgets, which count
   from the tile's clock pin plus its insertion delay, as a hold budget

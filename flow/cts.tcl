@@ -53,6 +53,22 @@ proc net_loads {net} {
   return $loads
 }
 
+# Cut a list of {x y object} into count clusters of nearly equal size,
+# each cut across the wider side of its box.
+proc split_by_location {points count} {
+  if {$count <= 1} {
+    return [list $points]
+  }
+  set xs [lsort -integer [lmap point $points {lindex $point 0}]]
+  set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $points]
+  set first_count [expr {$count / 2}]
+  set cut [expr {round(double([llength $sorted]) * $first_count / $count)}]
+  return [concat [split_by_location [lrange $sorted 0 $cut-1] $first_count] \
+                 [split_by_location [lrange $sorted $cut end] [expr {$count - $first_count}]]]
+}
+
 # ------------------------------------------------------------- branches --
 # Puts count clock buffers in a row between a multiplexer and its loads.
 proc buffers_behind {mux count branch} {
@@ -313,6 +329,90 @@ foreach macro [macros_of fakeram*] {
   lappend sram_gates [list $macro $register]
 }
 puts "SRAM clock gates lifted: [llength $sram_gates]"
+
+# ------------------------------------------------------------ clock lead --
+# The stream inputs' capture registers (lead_registers) are clocked
+# input_clock_lead ps ahead of where the tree put them, at the slow
+# corner, in place of the hold buffers that their port paths would need at
+# the fast corner: a clock lead costs setup at about 1.6 times its fast
+# value, a hold buffer 2.5 to 3 times. Each register's clock pin moves to
+# a leaf buffer of its own, driven from the lowest net above its old leaf
+# that is early enough; the old leaves that then drive nothing go.
+if {[info exists input_clock_lead] && $input_clock_lead > 0} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set leaf_master [[ord::get_db] findMaster $clock_buffers]
+  set groups {}
+  set old_leaves {}
+  foreach inst [$block getInsts] {
+    if {![regexp -- $lead_registers [string map {\\ {}} [$inst getName]]]} {
+      continue
+    }
+    set clk [$inst findITerm CLK]
+    if {$clk eq "NULL" || [$clk getNet] eq "NULL"} {
+      continue
+    }
+    set leaf [[[$clk getNet] getFirstOutput] getInst]
+    if {![regexp {^BUF} [[$leaf getMaster] getName]]} {
+      error "clock lead: [$inst getName] has no leaf buffer"
+    }
+    set arrival [get_property [pin_of $inst CLK] arrival_max_rise]
+    set leaf_delay [expr {[get_property [pin_of $leaf Y] arrival_max_rise] -
+                          [get_property [pin_of $leaf A] arrival_max_rise]}]
+    set want [expr {$arrival - $input_clock_lead - $leaf_delay}]
+    set net [[$leaf findITerm A] getNet]
+    while {1} {
+      set driver [[$net getFirstOutput] getInst]
+      set time [get_property [pin_of $driver Y] arrival_max_rise]
+      if {$time <= $want || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+    lassign [$inst getLocation] x y
+    dict lappend groups [$net getName] [list $x $y $clk]
+    lappend old_leaves [$leaf getName]
+  }
+  set count 0
+  dict for {net_name loads} $groups {
+    set above [$block findNet $net_name]
+    set chunks [expr {int(ceil(double([llength $loads]) / $input_clock_leaf_fanout))}]
+    foreach cluster [split_by_location $loads $chunks] {
+      set name "clkbuf_lead_$count"
+      set buffer [odb::dbInst_create $block $leaf_master $name]
+      set net [odb::dbNet_create $block "clknet_lead_$count"]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $above
+      [$buffer findITerm Y] connect $net
+      set x_sum 0
+      set y_sum 0
+      foreach point $cluster {
+        lassign $point x y clk
+        $clk disconnect
+        $clk connect $net
+        incr x_sum $x
+        incr y_sum $y
+      }
+      set master_w [$leaf_master getWidth]
+      set master_h [$leaf_master getHeight]
+      $buffer setLocation [expr {$x_sum / [llength $cluster] - $master_w / 2}] \
+                          [expr {$y_sum / [llength $cluster] - $master_h / 2}]
+      $buffer setPlacementStatus PLACED
+      incr count
+    }
+  }
+  set removed 0
+  foreach name [lsort -unique $old_leaves] {
+    set leaf [$block findInst $name]
+    set net [[$leaf findITerm Y] getNet]
+    if {[llength [$net getITerms]] == 1} {
+      odb::dbInst_destroy $leaf
+      odb::dbNet_destroy $net
+      incr removed
+    }
+  }
+  puts "clock lead: [dict size $groups] nets above the old leaves, $count new leaf buffers, $removed old leaves removed"
+}
 
 # ---------------------------------------------------------------- repair --
 # Port budgets move with the tree, so the constraints are read again once

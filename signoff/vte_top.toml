@@ -155,6 +155,16 @@ from   = ["wgt_*", "tok_*", "res_tready", "reg_req", "reg_write", "reg_addr", "r
 modes  = ["shift", "capture"]
 reason = "the tester holds the stream and register inputs steady in the test modes"
 
+# ---------------------------------------------------------------- timing --
+# The stream data registers at the west pins are clocked ahead of the
+# tree's mean on purpose (flow/vte_top/settings.tcl, input_clock_lead),
+# so that their port paths meet FF hold without the hold buffers that the
+# SS setup window can't hold. Their slack is timed from their own clock
+# arrival like any other register's.
+[[timing.offset]]
+name   = ["u_dn_bus.bus0_*", "u_dn_bus.wgt_take_q*"]
+reason = "the stream data capture registers are clocked about 85 ps (SS) ahead of the tree on leaf buffers of their own, in place of hold buffers on their port paths: the derates on some 700 ps of latency leave their window between FF hold and SS setup narrower than the hold buffers' delay at SS"
+
 # ----------------------------------------------------------------- power --
 # The MLP window of the workload run is the functional load; the SRAMs'
 # power follows their gated clocks, and rests on their typical-only views.

@@ -111,6 +111,19 @@ set place_density    0.60
 set input_registers      {^u_dn_bus\.(bus0_|wgt_ready_|tok_ready_|wgt_take_q)}
 set input_region_length  20.0
 
+# The stream data registers (lead_registers) are clocked ahead of the tree
+# by input_clock_lead ps at SS, on leaf buffers of their own of at most
+# input_clock_leaf_fanout registers. Their port paths' window between FF
+# hold and SS setup is narrower than the derates leave on about 700 ps of
+# latency: with no hold buffer the data takes about 35 ps at FF against 73
+# needed, and 108 ps at SS against 191 allowed. A clock lead costs setup at
+# about 1.6 times its FF value, where a hold buffer costs 2.5 to 3 times.
+# The ready registers take their port paths through four levels of logic
+# and need no lead. Sign-off lists the led registers as clocked apart.
+set lead_registers          {^u_dn_bus\.(bus0_|wgt_take_q)}
+set input_clock_lead        85.0
+set input_clock_leaf_fanout 24
+
 # Synthesis maps to LVT and RVT. SLVT is kept for timing repair, which at
 # the top only buys speed on paths that wires dominate, so the top uses none.
 set repair_only_cells {*_ASAP7_75t_SL}

@@ -112,6 +112,28 @@ proc keep_scan_enable_tree {keep} {
   }
 }
 
+# The buffer between each signal port and its logic is set dont_touch, so
+# that no repair removes it. Returns the count.
+proc keep_port_buffers {} {
+  set kept {}
+  foreach port [[ord::get_db_block] getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      if {[regexp {^BUF} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+        lappend kept [$inst getName]
+      }
+    }
+  }
+  if {[llength $kept]} {
+    set_dont_touch [get_cells $kept]
+  }
+  return [llength $kept]
+}
+
 # Slew and load repair on routed or globally routed wires. The timer gives
 # a net under case analysis no slew, so the case on scan_en and test_mode
 # is lifted for this repair alone, and the scan enable tree is freed for it.

@@ -35,6 +35,13 @@ if {[info exists slew_margin]} {
   repair_electrical $slew_margin
 }
 
+# Where the level asks for it, the buffers at its ports are kept from
+# timing repair, which would take some out to gain setup and leave a port
+# that meets logic directly.
+if {[info exists keep_port_buffers] && $keep_port_buffers} {
+  puts "port buffers kept: [keep_port_buffers]"
+}
+
 free_repair_cells
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin

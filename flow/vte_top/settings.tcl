@@ -120,6 +120,11 @@ set input_region_length  20.0
 # about 1.6 times its FF value, where a hold buffer costs 2.5 to 3 times.
 # The ready registers take their port paths through four levels of logic
 # and need no lead. Sign-off lists the led registers as clocked apart.
+# The route stage's setup repair took out five stream port buffers once
+# the stream paths ran close to setup, which left those ports meeting an
+# AO332 directly; the port buffers are kept from repair.
+set keep_port_buffers 1
+
 set lead_registers          {^u_dn_bus\.(bus0_|wgt_take_q)}
 set input_clock_lead        85.0
 set input_clock_leaf_fanout 24

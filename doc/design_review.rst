@@ -102,10 +102,10 @@ The findings of the first review are listed in the following table.
        changed only after a full period with every scan clock low.
      - Run 005: the tile's sign-off times ``scan_en`` in capture through
        its fanout tree and meets setup and hold in every mode (slack 51 of
-       51 items). Run 006: at the top, sign-off meets capture setup and
-       hold, ``scan_en`` included, and flat timing across both levels
-       meets capture setup from ``scan_en`` into the tiles' clock gates
-       with 25.8 ps (-27.3 ps in run 005); ``make check-shift``
+       51 items). Runs 006 and 007: at the top, sign-off meets capture
+       setup and hold, ``scan_en`` included, and flat timing across both
+       levels meets capture setup (25.8 ps in run 006, 425.7 ps in run
+       007; -27.3 ps in run 005); ``make check-shift``
    * - R9
      - The kit's SRAM view charges every clock edge, so 168 free-running
        macros draw about 610 mW.
@@ -119,7 +119,7 @@ The findings of the first review are listed in the following table.
        about 480 long wires.
      - serious
      - One 128-bit downstream bus and one 32-bit upstream bus.
-     - Runs 005 and 006: the top's global route still overflows by one
+     - Runs 005 to 007: the top's global route still overflows by one
        track on one gcell edge near (661, 232) um (capacity 3, usage 4),
        and detailed routing clears it with no violation; not yet without
        overflow
@@ -130,8 +130,8 @@ The findings of the first review are listed in the following table.
      - The SRAM clock gate branches about three levels above the leaves.
      - Run 005: 22 of the 29 SRAMs lead the registers at their pins (by up
        to 51 ps) and 7 lag by up to 19 ps; 20 hold buffers remain on SRAM
-       inputs, and hold buffers are 4.41% of the tile's cell area (3.35% at
-       the top, run 006)
+       inputs, and hold buffers are 4.41% of the tile's cell area (1.93% at
+       the top, run 007)
    * - R12
      - The 12 um pin channels get no taps from the kit's script, while every
        cell needs a tap within 30 um.

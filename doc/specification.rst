@@ -499,7 +499,10 @@ placed slack at the slow corner, with scan flops, clock gates, 5% OCV and
 25 ps uncertainty, is within about 5% of the period. The base threshold is
 LVT with RVT for recovery, and SLVT is used only by repair, at most 25% of
 cells. Hold buffers must stay under 7% of cell area. The top's clock tree
-allows for the tile's clock latency as its timing view gives it.
+allows for the tile's clock latency as its timing view gives it, and clocks
+the west stream data registers about 85 ps (SS) ahead of its mean, in place
+of hold buffers on their port paths (run 007); the port budgets still count
+from the mean.
 
 11 RTL freeze and outlines
 ==========================

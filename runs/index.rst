@@ -26,6 +26,8 @@ Run   Commit   Level      Stage       WNS (ps)  TNS (ns)  Hold (ps)  Overflow  D
 005   0a2dff6  vte_tile   finish      0.0       0.0       0.0        5         0      73,943
 005   b463f2b  vte_top    finish      -24.2     -1.1      -3.3       1         0      503,821
 006   051b776  vte_top    finish      -37.8     -2.9      -0.5       1         0      503,821
+007   e10c290  vte_top    finish      -2.3      -0.003    0.0        1         0      503,821
+007   c49c4c6  vte_top    finish      -7.1      -0.007    0.0        1         0      503,821
 ====  =======  =========  ==========  ========  ========  =========  ========  =====  ==========
 
 Area is the die. The records are:
@@ -38,3 +40,5 @@ Area is the die. The records are:
   levels from a clean checkout
 * ``006-m9-straps.rst``: M9 straps within the layer's maximum width, and
   the top's whole sign-off run again
+* ``007-clock-lead.rst``: the stream data registers clocked ahead of the
+  tree at the top, and the top's whole sign-off run again

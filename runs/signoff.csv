@@ -26,17 +26,17 @@ vte_top,bench_lanes,4
 vte_top,bench_mlp_from_ns,199794
 vte_top,bench_mlp_to_ns,218046
 vte_top,bench_proj_cycles,98245
-vte_top,cell_area_um2,1825.65
+vte_top,cell_area_um2,1797.86
 vte_top,core_area_um2,503821
 vte_top,die_area_um2,503821
 vte_top,excepted_endpoints,1276
 vte_top,exceptions,23
-vte_top,hold_slack_ns,-0.004618
+vte_top,hold_slack_ns,-0.00285
 vte_top,max_delays_ns,20.62
 vte_top,period_ns,0.74
-vte_top,power_mw,204.904
+vte_top,power_mw,204.943
 vte_top,proj_cycles_at_16_lanes,24561.2
-vte_top,setup_slack_ns,-0.035486
+vte_top,setup_slack_ns,-0.017766
 vte_top,synth_cells,6536
 vte_top,timed_endpoints,20650
-vte_top,wire_length_um,313126
+vte_top,wire_length_um,313563

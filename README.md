@@ -12,17 +12,23 @@ broadcast, token and result routing, the register port and test control.
 
 **Status: not signed off.** Both levels run from RTL to GDS at full size,
 and the benches pass against the reference model. The tile's whole
-sign-off run gives SIGNOFF PASS; the top's gives SIGNOFF OPEN, open on
-the items below and in `signoff/pending`.
+sign-off run gives SIGNOFF PASS. The top's last whole runs gave SIGNOFF
+OPEN at commit 051b776 (run 006) and SIGNOFF FAIL at commit e10c290
+(run 007), on five stream ports that the route stage's repair had left
+without a buffer; commit c49c4c6, the layout of this checkout, mends that,
+and its whole run had not reached its verdict when this was written
+(run 007, section 3.2). The top is open on the items below and in
+`signoff/pending`.
 
 ## Targets and results
 
 The figures come from the whole sign-off runs in `runs/`: the tile's
-(run 005) at commit 0a2dff6 and the top's (run 006) at commit 051b776,
-each from a clean checkout built by make, unless a row says otherwise.
-The tile's layout is the same at both commits (its finished DEF was
-rebuilt as the same bytes), so the top's clone took the tile's sign-off
-report of run 005 into its build folder for its `levels` check. Timing is
+(run 005) at commit 0a2dff6 and the top's (run 007) at commit e10c290,
+each from a clean checkout built by make, unless a row says otherwise;
+rows marked c49c4c6 come from that commit's run as far as it had gone.
+The tile's layout is the same at every commit since (its finished DEF was
+rebuilt as the same bytes), so the top's clones took the tile's sign-off
+report of run 005 into their build folders for the `levels` check. Timing is
 at SS, 0.63 V, 100 C with 5% derates and 25 ps of setup uncertainty, hold
 also at FF.
 
@@ -31,25 +37,25 @@ also at FF.
 | Function against the reference model | every bench run passes | every sign-off bench run passes (tile 9 items, top 13); 14 long runs pass (run 004); the top's `test_mode` run fails on the finished netlist only | met on the RTL |
 | Throughput, 64-token 192x64 projection | `proj_cycles x LANES / 16` within 5% of 24,576 | 98,234 cycles at 4 lanes, 24,558 (sign-off goal) | met |
 | Lane count | nearest 44,000 cells per tile, 4 to 16 | 4 (runs/001) | met |
-| Cells per tile, at the top | about 44,000 and 26,000 | 56,385 and 6,542 synthesized; 71,190 and 11,078 routed | off estimate, reported |
+| Cells per tile, at the top | about 44,000 and 26,000 | 56,385 and 6,542 synthesized; 71,190 and 10,773 routed (c49c4c6) | off estimate, reported |
 | SRAM macros | 174 | 29 per tile, 174 | met |
-| Setup at SS, func (routed) | no negative slack | tile met; top -35.5 ps at 136 ends on the stream inputs | open |
-| Hold at FF (routed) | no negative slack | tile met; top -4.6 ps at 54 ends on the stream inputs | open |
+| Setup at SS, func (routed) | no negative slack | tile met; top -9.4 ps at 13 ends, 21 ps in all (c49c4c6; stream inputs, the result router's reset fan-out) | open |
+| Hold at FF (routed) | no negative slack | tile met; top -1.9 ps at 3 ends, 3.9 ps in all (c49c4c6; tile-to-router, one ready register) | open |
 | Shift and capture timing | no negative slack | tile met (sign-off); top met (sign-off) | met |
 | SLVT share | at most 25% of cells | tile 15.1%, top 0% | met |
-| Hold buffers | under 7% of cell area | tile 4.41%, top 3.35% | met |
+| Hold buffers | under 7% of cell area | tile 4.41%, top 1.94% (c49c4c6) | met |
 | Static drop, functional, tile | 0.8% at the workload | MLP window VDD 0.73%, VSS 0.68% at 32.7 mW (sign-off, estimate); last attention window VDD 0.73%, VSS 0.68% at 32.3 mW (sign-off, estimate) | met |
-| Static drop, functional, top | 1.6% at the workload | VDD 1.29%, VSS 1.39% (sign-off, estimate) | met |
-| Static drop, shift | 0.8% tile, 1.6% top | tile VDD 0.31%, VSS 0.24%; top VDD 0.40%, VSS 0.62% (own check, estimate) | met |
+| Static drop, functional, top | 1.6% at the workload | VDD 1.32%, VSS 1.39% (sign-off, estimate) | met |
+| Static drop, shift | 0.8% tile, 1.6% top | tile VDD 0.31%, VSS 0.24%; top VDD 0.39%, VSS 0.62% (own check at e10c290, estimate) | met |
 | Share of scan flops on one shift edge | at most 35% | 32.5% per tile pair, 2.6% top | met |
 | Chain balance | within 5% at each level | tile 0.08%, top 3.2% | met |
 | Starting utilization, tile | 66% | 65.8% at the start, 69.5% routed | met |
 | Router DRC | none | 0 at both levels | met |
-| Sign-off DRC | no class beyond a stock block's | tile met; top met (M9 straps in groups of 2.0 um straps, run 006) | met |
+| Sign-off DRC | no class beyond a stock block's | tile met; top met (M9 straps in groups of 2.0 um straps; runs 006 and 007) | met |
 | Mutants | 26 of 30, 14 of 20 | tile 26 and 16, top 28 and 18 | met |
-| Coverage | 90% of lines and branches | tile 99.4% and 98.9%, top 99.1% and 98.3% (run 006) | met |
+| Coverage | 90% of lines and branches | tile 99.4% and 98.9%, top 99.1% and 98.3% (runs 006 and 007) | met |
 | Equivalence of the finished netlist (eqcheck) | proved | tile proved; top ends without an answer | open |
-| Sign-off | SIGNOFF PASS | tile SIGNOFF PASS; top SIGNOFF OPEN, on gatesim, slack and sdc, each listed | open |
+| Sign-off | SIGNOFF PASS | tile SIGNOFF PASS; top SIGNOFF FAIL at e10c290 (electrical: five ports without a buffer, mended in c49c4c6), open on gatesim, slack and sdc; at c49c4c6 electrical passes and slack is open, the run's verdict not yet reached | open |
 
 ## Closed and open
 
@@ -67,17 +73,16 @@ of hold slack at FF (run 005).
 
 Open, each with its figure and cause in `signoff/pending`:
 
-- Top: setup at SS and hold at FF on the stream input ports. The port
-  budgets count from the mean clock arrival, and the input delay's
-  reference pin earns no reconvergence credit, so the 5% derates act on
-  all of the capture register's latency (about 750 ps at SS), while the
-  hold buffers that FF needs cost two to three times their delay at SS.
-  The attempts listed there (latency and derate analysis, input registers
-  at the pins, a useful-skew branch capped by the clocks check, SLVT hold
-  buffers) did not close it, and the ECO's outcome there moves by 10 to
-  15 ps with unrelated changes (best sign-off setup -22.4 ps, run 005).
-  Not yet tried: a deliberate clock lead for the capture registers,
-  listed as an offset, in place of hold buffers (run 006, section 6).
+- Top: setup at SS by up to 9.4 ps at 13 ends (21 ps in all) and hold at
+  FF by up to 1.9 ps at 3 ends, at c49c4c6: stream input ends, the
+  result router's reset fan-out (a chain of repair buffers that the flow's
+  extraction reads about 15 ps faster than sign-off's), `reg_ack`, and
+  three tile-to-router and ready-register hold ends. The stream inputs,
+  the top's miss since run 004 (up to -40 ps of setup and -8 ps of hold),
+  came within 10 ps in run 007, which clocks their capture registers ahead
+  of the tree in place of hold buffers. Not yet tried: a larger lead, a
+  copy of the router's reset register for each half, or an ECO setup
+  margin over the difference between the two extractions.
 - Top, `sdc`: a `tool:` row, tried again under sign-off 1.6d with the same
   result. The check reads the tile pairs' scan-input budgets, which count
   from the tile's clock pin plus its insertion delay, as a hold budget
@@ -87,8 +92,8 @@ Open, each with its figure and cause in `signoff/pending`:
   the RTL allows and the finished netlist can't, since its scan flops take
   their scan inputs in shift. It stays in as a listed miss.
 - Flat timing (the project's own check across both levels) misses setup
-  on the stream inputs (-56.1 ps) and hold on the result outputs
-  (-9.6 ps) in the functional mode, where flat budgets count from a mean
+  on the stream inputs (-23.4 ps) and hold on the result outputs
+  (-11.4 ps) in the functional mode (layout of e10c290), where flat budgets count from a mean
   over the tiles' registers too. Shift and capture meet it; the top's
   `scan_en` still reaches the tiles through repair buffers, with no tree
   of its own (a trial tree is recorded in run 006, not kept).

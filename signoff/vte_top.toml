@@ -167,7 +167,8 @@ name   = ["u_dn_bus.bus0_*", "u_dn_bus.wgt_take_q*", "u_dn_bus.wgt_ready_q*"]
 reason = "the stream data capture registers are clocked about 85 ps (SS) ahead of the tree on leaf buffers of their own, in place of hold buffers on their port paths: the derates on some 700 ps of latency leave their window between FF hold and SS setup narrower than the hold buffers' delay at SS; the valid and take registers lead by about 55 ps, and the weight ready register by a few ps on an unloaded leaf of its own"
 
 # ----------------------------------------------------------------- power --
-# The MLP window of the workload run is the functional load; the SRAMs'
+# The MLP window of the workload run's second frame, two tokens with both
+# MAC rows busy, is the functional load; the SRAMs'
 # power follows their gated clocks, and rests on their typical-only views.
 # The supplies are fed at the bumps, 50 um apart over the whole outline.
 [power]

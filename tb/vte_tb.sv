@@ -754,6 +754,24 @@ module vte_tb;
     end
   endtask
 
+  // A read whose acknowledge the host holds: reg_req stays high
+  task automatic hold_acknowledged_read(input logic [15:0] addr);
+    int waited;
+    @(posedge reg_clk);
+    reg_req   <= 1'b1;
+    reg_write <= 1'b0;
+    reg_addr  <= addr;
+    reg_wdata <= READ_WDATA;
+    waited = 0;
+    do begin
+      @(posedge reg_clk);
+      waited++;
+    end while (reg_ack !== 1'b1 && waited < reg_timeout);
+    if (waited >= reg_timeout) begin
+      fail($sformatf("no reg_ack for read of 0x%04h", addr));
+    end
+  endtask
+
   task automatic reg_write_word(input logic [15:0] addr, input logic [31:0] data);
     logic [31:0] unused;
     reg_access(1'b1, addr, data, unused);
@@ -909,15 +927,19 @@ module vte_tb;
   // cycle, register writes held for the next frame, and the next frame's
   // tokens for tile 0, which wait until tile 0 is idle. The results see
   // stalls of res_tready before the first beat, inside and at both ends of
-  // a tile's beats and before the last beat, and random stalls, after the
-  // MLP, which gives the power windows. With +next a second frame follows
-  // with no reset between.
+  // a tile's beats and before the last beat, with res_tready high between
+  // them, so that the result credits run ahead of the tiles. A second frame
+  // (+next, top_t2 by default) follows with no reset between, and its
+  // results see random stalls: a result length, credits or a drain state
+  // left over from the first frame shows in them. Its two tokens keep both
+  // MAC rows busy in the MLP, which gives the power window.
   logic pending_done;
 
   task automatic test_workload();
     string name;
     string next;
-    logic has_next;
+    int second_slices;
+    int second_beats;
     logic [31:0] frame_tokens;
     int per_tile;
     realtime frame_start;
@@ -928,12 +950,11 @@ module vte_tb;
     if (!$value$plusargs("case=%s", name)) begin
       name = "top_t4";
     end
-    has_next = $value$plusargs("next=%s", next);
-    if (!has_next) begin
-      next = "top_t1";
+    if (!$value$plusargs("next=%s", next)) begin
+      next = "top_t2";
     end
     load_case(next);
-    watchdog_cycles = 60000 + (has_next ? case_cycles : 0);
+    watchdog_cycles = 60000 + case_cycles;
     load_case(name);
     watchdog_cycles += case_cycles;
     frame_tokens = meta[0];
@@ -1016,7 +1037,6 @@ module vte_tb;
     add_stall(per_tile, 200);
     add_stall(3 * per_tile - 1, 150);
     add_stall(TILES * per_tile - 1, 250);
-    result_ready_percent = 60;
 
     // The next frame's tokens wait for tile 0
     load_case(next);
@@ -1032,10 +1052,8 @@ module vte_tb;
     $display("FIGURE cycles %0d", longint'((last_result_time - frame_start) / period_ns));
 
     // Slice k of the layer is done when the first beat of slice k+2 is taken.
-    // The MLP window spans F1_10 to F2_(0,1); the attention window spans the
-    // last head's attention and output projection, where the merge unit runs.
-    $display("FIGURE mlp_from_ns %0d", longint'(slice_time[21 + 2]));
-    $display("FIGURE mlp_to_ns %0d", longint'(slice_time[25 + 2]));
+    // The attention window spans the last head's attention and output
+    // projection, where the merge unit runs.
     $display("FIGURE attn_from_ns %0d", longint'(slice_time[10 + 2]));
     $display("FIGURE attn_to_ns %0d", longint'(slice_time[11 + 2]));
 
@@ -1043,9 +1061,6 @@ module vte_tb;
     reg_expect(ADDR_TOKENS, 32'hFF, 32'd1, "TOKENS written during the frame");
     reg_expect(ADDR_MERGE, 32'h1F, 32'd5, "MERGE written during the frame");
     reg_expect(ADDR_SHIFT_ATTN, 32'h1F1F, meta[6] | (meta[7] << 8), "SHIFT_ATTN kept across reg_rst_n");
-    if (!has_next) begin
-      return;
-    end
 
     // Second frame, with no reset after the first. A result length left
     // over from the frame before, or result credits still held for tile 5,
@@ -1053,13 +1068,25 @@ module vte_tb;
     reg_write_word(ADDR_CONTROL, CLEAR_ERR);
     load_case(next);
     write_frame_registers();
+    second_slices = slices_begun;
     queue_weights();
     wait_tokens_taken();
     reg_write_word(ADDR_CONTROL, START);
+    result_ready_percent = 60;
     queue_results();
+    // A long stall inside each of the first two tiles' beats: the buffer
+    // must hold every word that the router has given credit for.
+    second_beats = case_final_tokens * 12;
+    add_stall(results_taken + second_beats / 2, 1000);
+    add_stall(results_taken + second_beats + second_beats / 2, 1000);
     wait_results();
     wait_idle();
     reg_expect(ADDR_STATUS, 32'hFFFF_3F03, 32'h0002_0000, "STATUS after the second frame");
+
+    // The power window is the second frame's MLP, F1_10 to F2_(0,1) of its
+    // layer, counted from the frame's first slice.
+    $display("FIGURE mlp_from_ns %0d", longint'(slice_time[second_slices + 21 + 2]));
+    $display("FIGURE mlp_to_ns %0d", longint'(slice_time[second_slices + 25 + 2]));
   endtask
 
   // reg_rst_n alone while a read waits for its acknowledge, a request
@@ -1453,8 +1480,24 @@ module vte_tb;
     longint v_cycles;
     longint q_cycles;
 
+    // Test mode bypasses the reset synchronizers, so the register port's
+    // view of the core reset follows rst_n itself: an acknowledge that the
+    // host still holds falls with rst_n and shows again as soon as rst_n
+    // rises, before any edge of scan_clk_top.
     start_test_frame("the reset in capture");
+    hold_acknowledged_read(ADDR_TOKENS);
     set_test_mode(1'b1, 1'b0);
+    if (reg_ack !== 1'b1) begin
+      fail("reg_ack lost on entering capture");
+    end
+    rst_n = 1'b0;
+    repeat (2) capture_cycle();
+    rst_n = 1'b1;
+    #1.0;
+    if (reg_ack !== 1'b1) begin
+      fail("reg_ack did not follow rst_n in capture, where the reset synchronizers are bypassed");
+    end
+    reg_req = 1'b0;
     capture_reset();
     set_test_mode(1'b0, 1'b0);
     repeat (10) @(posedge clk);

@@ -271,3 +271,30 @@ which bad input each was seen to fail, or that it has not been yet.
        30 ps longer (``tests/cases/checks/handoff_input_budget.sed``): the
        read-back differs by 27 to 29 ps at each corner, on the layouts of
        run 008
+   * - Second frame of the top's workload run (every sign-off run of the
+       top bench)
+     - Result length, credits and the drain state carry from one frame to
+       the next with no reset between (interface specification, section
+       3.3). The checked frame drains with ``res_tready`` high between its
+       scheduled stalls, so credits run ahead of the tiles, and a two-token
+       frame follows, whose results see random stalls and a 1,000-cycle
+       stall inside each of its first two tiles.
+     - on the router with its drain end at tile 5 kept from clearing the
+       credit limit (``vte_res_router.sv:203``): result beats from tile 0
+       differ in the second frame; and with the length calculation started
+       in its second phase (``vte_res_router.sv:75``): 128 result beats
+       missing. Both in the Verilator bench, by hand, before the sign-off
+       run that records them.
+   * - Reset bypass in capture (top ``test_mode`` run)
+     - In test mode the reset synchronizers are bypassed (interface
+       specification, section 6): an acknowledge that the host still holds
+       falls with ``rst_n`` in capture and must show again as soon as
+       ``rst_n`` rises, before any clock edge; and a token beat waiting
+       across the release must see ``tok_tready`` after the second or
+       third edge of ``scan_clk_top``.
+     - on the register port with its core-reset synchronizer's bypass
+       removed (``vte_rst_sync.sv:28`` at ``u_reg_port.u_core_rst_sync``):
+       ``reg_ack`` stays low; and on the top with the core's synchronizer
+       bypass removed (the same line at ``u_rst_sync``): ``tok_tready``
+       first rises after the fourth edge. Both in the Verilator bench, by
+       hand, before the sign-off run that records them

@@ -639,7 +639,12 @@ fifth edge. ``reg_ack`` can rise no earlier than two ``reg_clk`` edges after
 ``rst_n`` rises. After ``reg_rst_n`` rises, a request is taken from the third
 or fourth ``reg_clk`` edge. A beat or request presented in the first cycle
 after either reset ends is therefore served. In test mode both synchronizers
-are bypassed and the resets act at the edges of ``scan_clk_top``. The
+are bypassed and the resets act at the edges of ``scan_clk_top``: the
+core leaves reset at the first edge after ``rst_n`` rises, and
+``wgt_tready`` and ``tok_tready`` can rise after the second or third. The
+register port's view of the core reset then follows ``rst_n`` itself: an
+acknowledge that the host has seen and still holds falls with ``rst_n`` and
+shows again as soon as ``rst_n`` rises, before any clock edge. The
 design does not reset in shift, so ``rst_n`` and ``reg_rst_n`` stay high
 while ``scan_en`` is high.
 

@@ -648,13 +648,11 @@ Sign-off takes the tile's window from the second layer of its workload
 frame (fixed times, valid while the tile's RTL and testbench are
 unchanged). The top's power run takes each tile at the tile's own sign-off
 power, and its own logic over the window that its workload run prints
-(``mlp_from_ns`` to ``mlp_to_ns``), the first layer of its four-token
-frame. The two-token frame, whose MLP keeps both rows busy, runs only as a
-long run (``workload +next=top_t2``), so the top's own logic is judged over
-the lighter window. From the two measured top runs above, the top's own
-logic draws about 8.8 mW in the four-token window and 9.8 mW in the
-two-token one, so the top's reported power is about 1 mW (0.5%) short of
-the heaviest window, and its drop about 0.01% of the supply short.
+(``mlp_from_ns`` to ``mlp_to_ns``): the MLP of the two-token frame that
+follows the checked four-token frame in the same run, with both rows
+busy. From the two measured top runs above, the top's own logic draws
+about 8.8 mW in the four-token window and 9.8 mW in the two-token one, so
+sign-off judges the top over the heavier of the two.
 
 10 Timing
 =========
@@ -719,8 +717,9 @@ the synthesized and finished netlists and under mutants, so each item runs
 the least frame that reaches its checks. A layer takes about 110,000 cycles
 per token pair at four lanes. The tile keeps one 33-token frame, the least
 that fills the 16-entry merge list, and the top a four-token frame with one
-merge. Larger frames, more layers at the top and
-two frames in one run are long runs (``make long-runs``).
+merge, followed in the same run by a two-token frame with no reset
+between. Larger frames and more layers at the top are long runs (``make
+long-runs``).
 The long runs build the top bench with ``BENCH_PROBES`` defined, which adds
 the probes of the tiles' slice buffers. The sign-off bench is built without
 them, because it may not look inside the design.
@@ -760,11 +759,13 @@ Core reset alone, mid-traffic       tile ``reset``; top           ``top_t4`` wit
                                     ``reset_handshake``
 Register reset alone                top ``reg_reset``,            none
                                     ``workload``
-Two frames with no reset between    none                          ``top_t4`` with two frames,
+Two frames with no reset between    top ``workload``              ``top_t4`` with two frames,
                                                                   top ``workload`` with
-                                                                  ``next``
+                                                                  ``next=top_t1``
 Weight broadcast (section 7)        none                          every top run
-Test mode and its resets            top ``test_mode``; every      every top run
-                                    top item checks that no
-                                    reset is low in shift
+Test mode and its resets            top ``test_mode``, with the   every top run
+                                    reset bypass seen at
+                                    ``reg_ack``; every top item
+                                    checks that no reset is low
+                                    in shift
 ==================================  ============================  ==========================

@@ -62,29 +62,33 @@ reason = "register fields leave these write-data bits unused, and wgt_tlast is n
 module = "vte_tile"
 reason = "the tile is a hardened block with its own mutant check at its own level"
 
-# Four mutants survive the check with the default draw. Two change nothing
-# that the specification fixes at a port, and two show only in a second
-# frame, which the long run 'workload +next=top_t2' (make long-runs) runs
-# and the sign-off bench leaves out for its time:
+# Three mutants survive the check with the default draw. None changes the
+# value or the order of an output under inputs that the specifications
+# allow, each was run in the Verilator bench by hand, and each is listed
+# here with what it does:
 #
 #   vte_top.sv:238, scan_in[28] inverted at u_tile2: the chains are
 #     stitched only in the layout, and the tile's RTL does not read
 #     scan_in, so no input reaches an output through it.
 #   vte_res_router.sv:123, up2_valid loses its reset: a reset of the
-#     router lasts at least two edges in functional mode, and the second
-#     edge clears up2_valid from the cleared up1_valid. Only a reset that
-#     covers one edge of scan_clk_top in test mode, with results on the
-#     upstream bus, leaves one stray word, which a further whole frame
-#     would show: two more frames of simulation for a test-mode fault.
-#   vte_res_router.sv:203, 'drain_tile == 3'd5' stuck at 0: the drain
-#     does not end after the last tile, but runs on through tile numbers 6
-#     and 7 and back to tile 0. Every result of the frame is delivered, and
-#     the next frame's drain starts in the wrong state.
-#   vte_res_router.sv:75, calc_phase set at START: the first layer's token
-#     count is taken with the merge step registered before START (none
-#     after a reset), so the result length is one merge too long. The top
-#     gives a tile credits until its last word arrives, so the results and
-#     their order stay right within the frame.
+#     router lasts at least two edges (specification, section 8.3; the
+#     bench's resets in capture hold rst_n low for eight edges of
+#     scan_clk_top), and the second edge clears up2_valid from the
+#     cleared up1_valid. Only a reset that covers a single edge, with
+#     results on the upstream bus, would leave one stray word.
+#   vte_res_router.sv:80, 'calc_layers != 4'd0' inverted for calc_tokens:
+#     the result length then ignores the merges and is too long. Tile 0,
+#     which holds 20 credits when its drain starts, gets up to 16 credits
+#     past its last word; the router still counts them as reserved, and
+#     tile 0, drained first in every frame, spends them on its first words
+#     of the next frame, so no word is lost or misplaced. Tiles 1 to 5 are
+#     drained with only the four words of credit left meanwhile: slower,
+#     in order, and the specifications set no result rate.
+#
+# The second frame of the workload run now catches the router mutants at
+# vte_res_router.sv:203 and :75, and the test_mode run the mutant that
+# drops the test bypass of the core's reset synchronizer
+# (vte_rst_sync.sv:28), which survived before.
 
 # ------------------------------------------------------------- crossings --
 # Synthesis builds the test bypass of the register port's reset synchronizer

@@ -1479,6 +1479,7 @@ module vte_tb;
     longint q_start;
     longint v_cycles;
     longint q_cycles;
+    int ready_edge;
 
     // Test mode bypasses the reset synchronizers, so the register port's
     // view of the core reset follows rst_n itself: an acknowledge that the
@@ -1498,7 +1499,27 @@ module vte_tb;
       fail("reg_ack did not follow rst_n in capture, where the reset synchronizers are bypassed");
     end
     reg_req = 1'b0;
-    capture_reset();
+
+    // The core's synchronizer is bypassed too, so the core leaves reset at
+    // the first edge of scan_clk_top after rst_n rises, and a token beat
+    // that waits across the release is offered tok_tready after the second
+    // or third edge. The beat is for tile 7, which drops it.
+    rst_n = 1'b0;
+    repeat (8) capture_cycle();
+    flush_streams();
+    queue_token_raw({4{32'h0707_0707}}, 7, 1'b1);
+    repeat (2) @(posedge clk);
+    rst_n = 1'b1;
+    ready_edge = 0;
+    for (int edge_count = 1; edge_count <= 4; edge_count++) begin
+      capture_cycle();
+      if (ready_edge == 0 && tok_tready === 1'b1) begin
+        ready_edge = edge_count;
+      end
+    end
+    if (ready_edge == 0 || ready_edge > 3) begin
+      fail($sformatf("tok_tready first high after capture edge %0d of the release, not the second or third", ready_edge));
+    end
     set_test_mode(1'b0, 1'b0);
     repeat (10) @(posedge clk);
     reg_expect(ADDR_STATUS, 32'hFFFF_3F03, 32'h0, "STATUS after a reset in capture");

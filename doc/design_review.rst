@@ -261,8 +261,11 @@ which bad input each was seen to fail, or that it has not been yet.
        judge whether sign-off's power window is the heaviest
        (specification, section 9.4).
      - a measurement with no bound of its own: it fails on a run that
-       fails, times out or prints no window, which has not been shown on
-       a bad input
+       fails, times out or prints no window. Seen to fail on the top's
+       ``registers`` run given as a workload (``python3
+       scripts/activity_rates.py run --name bad_registers --level vte_top
+       +test=registers``, with the simulator command of ``make
+       activity``): ``activity: FAIL bad_registers printed no window``
    * - Hand-off constraints read-back (``make check-handoff``)
      - Each written SDC, read alone into a clean session on the finished
        database, must give the flow's worst setup and hold slack per mode

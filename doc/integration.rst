@@ -23,7 +23,7 @@ views and SPEF for the slow, typical and fast corners, the finished netlist
 and the constraints of the three modes. Positions and delays below are read
 from the finished layout of commit c49c4c6 (run 007, finished DEF md5
 d7e9d900), unless a figure names another run. The tile is signed off, the
-top is open on one row of the sign-off command's own (run 008), and
+top is open on one row of the sign-off command's own (runs 008 and 009), and
 section 10 lists what is open.
 
 2 Placement and pins
@@ -134,17 +134,17 @@ them are estimates, since the SRAMs have typical-only views.
 =========  =====  =====  =====  =====  ================================================
 Mode       Level  VDD    VSS    Share  Source
 =========  =====  =====  =====  =====  ================================================
-func       tile   0.73%  0.68%  0.8%   sign-off, run 008, commit 2e254a6
-func       top    1.28%  1.44%  1.6%   sign-off, run 008, commit 2e254a6
-func       sum    2.01%  2.11%  2.4%
-shift      tile   0.31%  0.24%  0.8%   own check, run 008, commit 2e254a6
-shift      top    0.39%  0.62%  1.6%   own check, run 008, commit 2e254a6
+func       tile   0.73%  0.68%  0.8%   sign-off, run 009, commit 2ab3299
+func       top    1.30%  1.46%  1.6%   sign-off, run 009, commit 2ab3299
+func       sum    2.03%  2.14%  2.4%
+shift      tile   0.31%  0.24%  0.8%   own check, run 009, commit 2ab3299
+shift      top    0.39%  0.62%  1.6%   own check, run 009, commit 2ab3299
 shift      sum    0.70%  0.86%  2.4%
 =========  =====  =====  =====  =====  ================================================
 
-The workload draws 215.8 mW over the top's MLP window, of which each tile
-draws 34.5 mW over its own, heavier MLP window (specification, section
-9.4).
+The workload draws 216.6 mW over the top's MLP window, the two-token
+frame's, of which each tile draws 34.5 mW over its own MLP window
+(specification, section 9.4).
 
 The analysis takes every bump as an ideal source, so the 3% covers the block
 alone, from the bump down. By the shares, nothing of it is left for the
@@ -449,7 +449,8 @@ no register of a pair's clock is left at the top.
 The tile is signed off: its whole sign-off run gives SIGNOFF PASS. The
 top's gives SIGNOFF OPEN, open only on the ``sdc`` row below, which is a
 fault of the sign-off command's reading and not of the design. Both come
-from the release run (run 008, commit 2e254a6). The rows of the pending
+from the closing run (run 009, commit 2ab3299), on the layouts of the
+release run (run 008, commit 2e254a6). The rows of the pending
 list of the sign-off configuration (``signoff/pending``) are listed in the
 following table. A row leaves this table when its key leaves that list.
 
@@ -477,7 +478,6 @@ Beside the list, the top's global route overflows by one track on the M5
 gcell edge at (661.2, 232.0) um that holds tile 4's ``clk`` and
 ``wgt_valid`` pins, 0.288 um apart. Detailed routing clears it with no
 violation, and the fix is to spread those pins at the tile's next
-revision (run 008, section 3). The top's power run takes its own logic
-over a window about 1 mW lighter than the heaviest measured (specification,
-section 9.4). The top's bench items take 99 to 120 s in all, over the
-40 s that keeps mutant and gate-level runs short.
+revision (run 008, section 3). The top's bench items take 124 s in all
+and the tile's 52 s, over the 40 s that keeps mutant and gate-level runs
+short.

@@ -652,7 +652,9 @@ power, and its own logic over the window that its workload run prints
 follows the checked four-token frame in the same run, with both rows
 busy. From the two measured top runs above, the top's own logic draws
 about 8.8 mW in the four-token window and 9.8 mW in the two-token one, so
-sign-off judges the top over the heavier of the two.
+sign-off judges the top over the heavier of the two. Sign-off's own run
+over that window on the release layouts (run 009, commit 2ab3299) gives
+216.6 mW, with drops of 1.30% on VDD and 1.46% on VSS.
 
 10 Timing
 =========

@@ -30,6 +30,8 @@ Run   Commit   Level      Stage       WNS (ps)  TNS (ns)  Hold (ps)  Overflow  D
 007   c49c4c6  vte_top    finish      -7.1      -0.007    0.0        1         0      503,821
 008   2e254a6  vte_tile   finish      +3.1      0.0       +8.3       4         0      73,943
 008   2e254a6  vte_top    finish      +4.6      0.0       +4.8       1         0      503,821
+009   2ab3299  vte_tile   finish      +3.1      0.0       +8.3       4         0      73,943
+009   2ab3299  vte_top    finish      +4.6      0.0       +4.8       1         0      503,821
 ====  =======  =========  ==========  ========  ========  =========  ========  =====  ==========
 
 Area is the die. The records are:
@@ -47,3 +49,6 @@ Area is the die. The records are:
 * ``008-release.rst``: the top's closure by class and the release run of
   both levels from a clean checkout (tile SIGNOFF PASS, top SIGNOFF OPEN
   on a ``tool:`` row alone)
+* ``009-second-frame.rst``: the top bench's second frame and reset-bypass
+  checks, the top's power window on the two-token MLP, and a whole
+  sign-off run of both levels at 2ab3299 on run 008's layouts

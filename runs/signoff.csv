@@ -21,10 +21,10 @@ vte_tile,timed_endpoints,117333
 vte_tile,wire_length_um,1.31691e+06
 vte_top,bench_attn_from_ns,54376
 vte_top,bench_attn_to_ns,59356
-vte_top,bench_cycles,229479
+vte_top,bench_cycles,229476
 vte_top,bench_lanes,4
-vte_top,bench_mlp_from_ns,105914
-vte_top,bench_mlp_to_ns,124166
+vte_top,bench_mlp_from_ns,225931
+vte_top,bench_mlp_to_ns,235089
 vte_top,bench_proj_cycles,98245
 vte_top,cell_area_um2,1774.5
 vte_top,core_area_um2,503821
@@ -34,7 +34,7 @@ vte_top,exceptions,23
 vte_top,hold_slack_ns,0.002411
 vte_top,max_delays_ns,20.62
 vte_top,period_ns,0.74
-vte_top,power_mw,215.828
+vte_top,power_mw,216.646
 vte_top,proj_cycles_at_16_lanes,24561.2
 vte_top,setup_slack_ns,0.003653
 vte_top,synth_cells,6536

@@ -194,6 +194,11 @@ cycle, 6 cycles after capture.
   1,800 s budget runs out, at 1,132 s. The two-part proof stands in and
   passes.
 
+CI's dry run (``.ci/run`` in a clean clone, empty build folder and
+``HOME``) passed in 17 min 44 s at bdec9d0, the documents' commit after
+2ab3299, on an otherwise idle machine, and in 22 minutes at 2ab3299 beside
+this sign-off run.
+
 6 Not run or still open
 =======================
 

@@ -55,7 +55,7 @@ setup uncertainty, hold also at FF.
 | Coverage | 90% of lines and branches | tile 99.4% and 98.9%, top 99.1% and 98.3% | met |
 | Equivalence of the finished netlists (equivalence checker) | proved | tile proved; top proved in two parts (synthesized against RTL, finished against synthesized) | met |
 | Sign-off | SIGNOFF PASS | tile SIGNOFF PASS; top SIGNOFF OPEN, on the `sdc` `tool:` row alone | tile met, top open |
-| CI time | 30 minutes | 22 minutes (dry run from an empty build and HOME at 2ab3299, beside a sign-off run on the same machine; 14 minutes on an idle one at cd30d64) | met |
+| CI time | 30 minutes | 18 minutes (dry run of `.ci/run` from an empty build and HOME at bdec9d0, which runs the bench of 2ab3299) | met |
 
 ## Closed and open
 

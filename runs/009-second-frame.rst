@@ -181,6 +181,11 @@ over ``tests/long_runs.txt``) ran in the same clone: 16 of 16 pass, and in
 all six top runs every weight beat is written by all six tiles in one
 cycle, 6 cycles after capture.
 
+CI's dry run (``.ci/run`` in a clean clone, empty build folder and
+``HOME``) passed in 17 min 44 s at bdec9d0, the documents' commit after
+2ab3299, on an otherwise idle machine, and in 22 minutes at 2ab3299 beside
+this sign-off run.
+
 5 Retried ``tool:`` rows
 ========================
 
@@ -193,11 +198,6 @@ cycle, 6 cycles after capture.
   held at 0 as well, it ends without one when the search's share of the
   1,800 s budget runs out, at 1,132 s. The two-part proof stands in and
   passes.
-
-CI's dry run (``.ci/run`` in a clean clone, empty build folder and
-``HOME``) passed in 17 min 44 s at bdec9d0, the documents' commit after
-2ab3299, on an otherwise idle machine, and in 22 minutes at 2ab3299 beside
-this sign-off run.
 
 6 Not run or still open
 =======================

@@ -15,6 +15,7 @@ module vte_clk_ctrl (
   input  logic       scan_en,
   output logic       clk_top,
   output logic [2:0] clk_pair,
+  output logic [2:0] clk_stage,
   output logic       clk_reg
 );
 
@@ -69,6 +70,30 @@ module vte_clk_ctrl (
     .clk1    (scan_clk_branch[2]),
     .sel     (test_mode),
     .clk_out (clk_pair[2])
+  );
+
+  // Scan input stages of each pair: the pair's branch through a
+  // multiplexer of its own, so that the tree builds the stages' leaves apart
+  // from the tiles' clock pins
+  vte_clk_mux u_clk_mux_s0 (
+    .clk0    (clk),
+    .clk1    (scan_clk_branch[0]),
+    .sel     (test_mode),
+    .clk_out (clk_stage[0])
+  );
+
+  vte_clk_mux u_clk_mux_s1 (
+    .clk0    (clk),
+    .clk1    (scan_clk_branch[1]),
+    .sel     (test_mode),
+    .clk_out (clk_stage[1])
+  );
+
+  vte_clk_mux u_clk_mux_s2 (
+    .clk0    (clk),
+    .clk1    (scan_clk_branch[2]),
+    .sel     (test_mode),
+    .clk_out (clk_stage[2])
   );
 
   // Register port branch

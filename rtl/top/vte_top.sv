@@ -48,6 +48,7 @@ module vte_top
 
   logic       clk_top;
   logic [2:0] clk_pair;
+  logic [2:0] clk_stage;
   logic       clk_reg;
   logic       rst_core_n;
 
@@ -60,6 +61,7 @@ module vte_top
     .scan_en       (scan_en),
     .clk_top       (clk_top),
     .clk_pair      (clk_pair),
+    .clk_stage     (clk_stage),
     .clk_reg       (clk_reg)
   );
 
@@ -194,14 +196,30 @@ module vte_top
   // Tiles
   // ------------------------------------------------------------------------
 
-  // Chip chain k*K+i runs through chain i of tile k, then of tile k+3
+  // Chip chain k*K+i runs through a scan input stage of the top, then
+  // chain i of tile k, then of tile k+3.
   logic [2:0][K-1:0] pair_scan;
+
+  // Scan input stages: one plain register per tile-pair scan input, beside
+  // its north pin, on its pair's clock branch (scan_clk_pk in shift,
+  // scan_clk_top in capture, clk in function), which reaches them through a
+  // multiplexer of their own. The stage holds the last bit
+  // of its chain's load; in capture it takes scan_in, which the protocol
+  // holds low, and the tester masks that bit on unload. It has no reset and
+  // stays off the top's own chain.
+  logic [K-1:0] scan_stage_p0_q;
+  logic [K-1:0] scan_stage_p1_q;
+  logic [K-1:0] scan_stage_p2_q;
+
+  always_ff @(posedge clk_stage[0]) scan_stage_p0_q <= scan_in[0*K +: K];
+  always_ff @(posedge clk_stage[1]) scan_stage_p1_q <= scan_in[1*K +: K];
+  always_ff @(posedge clk_stage[2]) scan_stage_p2_q <= scan_in[2*K +: K];
 
   vte_tile u_tile0 (
     .clk        (clk_pair[0]),
     .rst_n      (tile_rst_n[0]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[0*K +: K]),
+    .scan_in    (scan_stage_p0_q),
     .scan_out   (pair_scan[0]),
     .wgt_valid  (tile_wgt_valid[0]),
     .tok_valid  (tile_tok_valid[0]),
@@ -220,7 +238,7 @@ module vte_top
     .clk        (clk_pair[1]),
     .rst_n      (tile_rst_n[1]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[1*K +: K]),
+    .scan_in    (scan_stage_p1_q),
     .scan_out   (pair_scan[1]),
     .wgt_valid  (tile_wgt_valid[1]),
     .tok_valid  (tile_tok_valid[1]),
@@ -239,7 +257,7 @@ module vte_top
     .clk        (clk_pair[2]),
     .rst_n      (tile_rst_n[2]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[2*K +: K]),
+    .scan_in    (scan_stage_p2_q),
     .scan_out   (pair_scan[2]),
     .wgt_valid  (tile_wgt_valid[2]),
     .tok_valid  (tile_tok_valid[2]),

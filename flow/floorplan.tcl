@@ -209,7 +209,52 @@ foreach {layer strap_width strap_spacing strap_pitch strap_offset} $core_straps 
 if {$pin_min_distance ne "-"} {
   lappend pin_options -min_distance $pin_min_distance
 }
+
+# The pin placer sees each scan input stage's pin net on the block pin
+# that the stage drives, through buffers and inverters, and places the pin
+# above it. The stage is put back between them afterwards.
+proc stage_block_pin {inst} {
+  set pending [list [[$inst findITerm QN] getNet]]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set cell [$load getInst]
+      if {[[$cell getMaster] isBlock]} {
+        return $load
+      }
+      if {[regexp {^(BUF|INV)} [[$cell getMaster] getName]]} {
+        lappend pending [[$cell findITerm Y] getNet]
+      }
+    }
+  }
+  error "the scan input stage [$inst getName] drives no block pin"
+}
+set rewired {}
+foreach inst [scan_stages] {
+  set data [$inst findITerm D]
+  set block_pin [stage_block_pin $inst]
+  lappend rewired [list $data [$data getNet] $block_pin [$block_pin getNet]]
+  set pin_net [$data getNet]
+  $data disconnect
+  $block_pin disconnect
+  $block_pin connect $pin_net
+}
 place_pins {*}$pin_options
+foreach entry $rewired {
+  lassign $entry data pin_net block_pin block_net
+  $block_pin disconnect
+  $block_pin connect $block_net
+  $data connect $pin_net
+}
+if {[llength $rewired]} {
+  puts "scan input stages: [llength $rewired] pins placed above the block pins that they drive"
+}
 
 # ------------------------------------------------------------- scan --
 source flow/scan_swap.tcl

@@ -213,6 +213,27 @@ proc macros_of {master_pattern {name_regexp .*}} {
   return $sorted
 }
 
+# ------------------------------------------------------------- scan stages --
+# The plain registers that the level's settings name as scan input stages
+# (scan_stage_registers), matched without the netlist's escapes. A level
+# that names them must have them, so that a renamed register cannot slip
+# onto a chain.
+proc scan_stages {} {
+  if {![info exists ::scan_stage_registers]} {
+    return {}
+  }
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp -- $::scan_stage_registers [string map {\\ {}} [$inst getName]]]} {
+      lappend found $inst
+    }
+  }
+  if {![llength $found]} {
+    error "no instance matches the scan input stages $::scan_stage_registers"
+  }
+  return $found
+}
+
 proc place_fixed {inst x y orient} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   $inst setOrient $orient

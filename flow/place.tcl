@@ -104,12 +104,25 @@ proc port_cells {port} {
 # The placer pulls a port's register towards the logic that it feeds or
 # reads, which leaves too little of the port's budget for the wire from
 # the pin. Each such register and its port buffers are moved to the pin.
-# Scan ports are left out, since their registers are the chains' ends.
-if {[info exists port_registers_at_pins] && $port_registers_at_pins} {
+# Scan ports are left out, since their registers are the chains' ends,
+# except those that feed a scan input stage, which stands beside its pin.
+set stage_names [lmap inst [scan_stages] { $inst getName }]
+proc feeds_stage {port} {
+  foreach inst [port_cells $port] {
+    if {[$inst getName] in $::stage_names} {
+      return 1
+    }
+  }
+  return 0
+}
+set all_ports [expr {[info exists port_registers_at_pins] && $port_registers_at_pins}]
+if {$all_ports || [llength $stage_names]} {
   set moved 0
   foreach port [[ord::get_db_block] getBTerms] {
-    if {[$port getNet] eq "NULL" || [$port getSigType] ne "SIGNAL" ||
-        [regexp {^(clk|scan_)} [$port getName]]} {
+    if {[$port getNet] eq "NULL" || [$port getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {!($all_ports && ![regexp {^(clk|scan_)} [$port getName]]) && ![feeds_stage $port]} {
       continue
     }
     set box [$port getBBox]

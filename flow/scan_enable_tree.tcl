@@ -42,9 +42,12 @@ proc place_at {inst x y} {
 # ----------------------------------------------------------------- loads --
 # Buffers and inverter pairs already on the net, which the timed placement
 # puts there, are taken out, and their loads join the rest. Every load is
-# a scan enable pin, so none may see the signal inverted.
+# a scan enable pin, so none may see the signal inverted. Cells that the
+# level names in scan_enable_direct (the clock multiplexers' selects) are
+# driven by the root itself, off the levels.
 set loads {}
 set old_cells {}
+set direct {}
 set inverted 0
 set pending [list $tree_net 0]
 while {[llength $pending]} {
@@ -55,9 +58,18 @@ while {[llength $pending]} {
     }
     set inst [$term getInst]
     set master [[$inst getMaster] getName]
-    if {[regexp {^(BUF|INV)} $master]} {
+    if {[info exists scan_enable_direct] && [regexp -- $scan_enable_direct [string map {\\ {}} [$inst getName]]]} {
+      if {$parity} {
+        error "scan_enable_tree: [$inst getName] sees scan enable inverted"
+      }
+      lappend direct $term
+    } elseif {[regexp {^(BUF|INV)} $master]} {
       lappend old_cells $inst
       lappend pending [[$inst findITerm Y] getNet] [expr {$parity ^ [string match INV* $master]}]
+    } elseif {[[$inst getMaster] isBlock]} {
+      incr inverted $parity
+      set box [$term getBBox]
+      lappend loads [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $term]
     } else {
       incr inverted $parity
       lassign [$inst getLocation] x y
@@ -128,6 +140,10 @@ foreach point $loads {
 set root_x [expr {$x_sum / [llength $loads]}]
 set root_y [expr {$y_sum / [llength $loads]}]
 place_at $root $root_x $root_y
+foreach term $direct {
+  $term disconnect
+  $term connect $root_net
+}
 
 # ------------------------------------------------------------- repeaters --
 # Evenly spaced along the way from the port to the root, so that no wire

@@ -75,10 +75,18 @@ if {!$chain_count} {
 
 # ------------------------------------------------------------ scan flops --
 # Flops are grouped by clock source and edge, so that a chain changes
-# domain at most where one group ends.
+# domain at most where one group ends. The scan input stages are plain
+# flops with no SI, which no chain of the level may take.
+set stage_names [lmap inst [scan_stages] { $inst getName }]
 set groups [dict create]
 set flop_total 0
 foreach inst [$scan_block getInsts] {
+  if {[$inst getName] in $stage_names} {
+    if {[$inst findITerm SI] ne "NULL"} {
+      error "scan_stitch: the scan input stage [$inst getName] has an SI pin"
+    }
+    continue
+  }
   if {![regexp {^SDF([HL])x} [[$inst getMaster] getName] -> edge]} {
     continue
   }

@@ -33,9 +33,19 @@ if {$scan_enable_net eq "NULL"} {
 set swapped [dict create]
 set refused {}
 set asynchronous {}
+set stages [scan_stages]
 
 foreach inst [$scan_block getInsts] {
   set master [[$inst getMaster] getName]
+  # Scan input stages stay plain flops: a stage is a shift stage of its
+  # pair's chain ahead of the tile, and must not become a scan cell of the
+  # top's own chain.
+  if {$inst in $stages} {
+    if {![regexp {^DFFHQNx\d_ASAP7} $master]} {
+      error "scan_swap: the scan input stage [$inst getName] is a $master, not a plain rising-edge flop"
+    }
+    continue
+  }
   if {[regexp {^SDF[HL]x} $master] || [regexp {^ICG} $master]} {
     continue
   }
@@ -97,6 +107,9 @@ dict for {pair count} $swapped {
   incr swap_total $count
 }
 puts "scan_swap: $swap_total flops swapped, SE on $enable_port"
+if {[llength $stages]} {
+  puts "scan_swap: [llength $stages] scan input stages kept as plain flops"
+}
 foreach name $asynchronous {
   puts "scan_swap: kept off the chains for its asynchronous set or reset: $name"
 }

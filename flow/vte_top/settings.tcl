@@ -36,6 +36,12 @@ set placement_regions {
 }
 set spine_centre_width 60.0
 
+# The scan input stages of the tile-pair chains: plain registers on the
+# pairs' clock branches, which the scan swap and stitch leave off the top's
+# own chain. Each is placed beside the scan_in pin that feeds it, and the
+# pin above the tile pin that it drives.
+set scan_stage_registers {^scan_stage_p[0-2]_q\[\d+\]}
+
 set tap_master       TAPCELL_ASAP7_75t_L
 set tap_pitch        40.0
 
@@ -143,6 +149,24 @@ set register_clock_leads {
   {^u_dn_bus\.wgt_ready_q\$}             0.0
 }
 
+# scan_en is held by case analysis in the flow's own mode, so it gets a
+# tree of its own by location, as in the tile. Left to repair, it grew a
+# chain of small buffers from the pin at the north-west corner along the
+# top's registers to the tiles, up to 2.2 ns long against the 1.45 ns that
+# capture leaves for it. Each level takes clusters of the given number of
+# loads, and repeaters bring the port to the root.
+#                        cell                  fanout
+set scan_enable_levels {
+                         BUFx4_ASAP7_75t_L     24
+                         BUFx8_ASAP7_75t_L     12
+                         BUFx12f_ASAP7_75t_L   6
+                         BUFx16f_ASAP7_75t_L   4
+}
+set scan_enable_root           BUFx16f_ASAP7_75t_L
+set scan_enable_repeater       BUFx12f_ASAP7_75t_L
+set scan_enable_repeater_pitch 80.0
+set scan_enable_direct         {^u_clk_ctrl\.}
+
 # Synthesis maps to LVT and RVT. SLVT is kept for timing repair, which at
 # the top only buys speed on paths that wires dominate, so the top uses none.
 set repair_only_cells {*_ASAP7_75t_SL}
@@ -162,8 +186,11 @@ set direct_clock_trunk 1
 
 # Multiplexers of the clock controller whose branch delays are rebuilt
 # behind them, so that the scan clocks pass them too (the match names the
-# branch)
-set balanced_muxes    {^u_clk_ctrl\.u_clk_mux_(top|p[0-2])\.u_mux$}
+# branch). The scan input stages of each pair (s0 to s2) take the pair's
+# clocks through multiplexers of their own, so that their leaves at the
+# north edge do not delay the tiles' clock pins, which set the tree's
+# latency.
+set balanced_muxes    {^u_clk_ctrl\.u_clk_mux_(top|p[0-2]|s[0-2])\.u_mux$}
 
 # The register port's multiplexer, whose branch is matched to the top's in
 # test mode

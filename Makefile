@@ -61,10 +61,14 @@ RTL_TOP      := $(filter-out %_pkg.sv,$(sort $(wildcard rtl/top/*.sv)))
 vte_tile_RTL := $(RTL_PACKAGES) $(RTL_COMMON) $(RTL_TILE)
 vte_top_RTL  := $(RTL_PACKAGES) rtl/top/vte_top_pkg.sv $(RTL_COMMON) $(RTL_TILE) $(RTL_TOP)
 
-# The functional constraints source the others, so all of them are hashed.
+# The functional constraints source the others, so all of a level's
+# constraint files are hashed. The tile's read none of the top's, so a
+# change at the top leaves the tile's stages current.
 vte_tile_SDC ?= constraints/vte_tile.func.sdc
 vte_top_SDC  ?= constraints/vte_top.func.sdc
 CONSTRAINTS  := $(wildcard constraints/*.sdc)
+vte_tile_CONSTRAINTS := constraints/vte_derate.sdc $(wildcard constraints/vte_tile.*.sdc)
+vte_top_CONSTRAINTS  := $(CONSTRAINTS)
 
 TILE_VIEWS := $(BUILD)/$(TILE)/views
 TILE_ABSTRACT := $(TILE_VIEWS)/$(TILE).lef
@@ -117,7 +121,7 @@ layout_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) \
 # -------------------------------------------------------------- synthesis --
 define synth_rules
 $(BUILD)/$(1)/synth/inputs.sha: FORCE $(filter $(BUILD)/%,$($(1)_SYNTH_LIB))
-	$$(call write_stamp,$$@,$($(1)_RTL) $($(1)_SDC) $(CONSTRAINTS) $($(1)_SYNTH_LIB) $(SYNTH_SCRIPT) tools/tools.mk,$(SYNTH_DONT_USE) $($(1)_BLACKBOX) $(THREADS))
+	$$(call write_stamp,$$@,$($(1)_RTL) $($(1)_SDC) $($(1)_CONSTRAINTS) $($(1)_SYNTH_LIB) $(SYNTH_SCRIPT) tools/tools.mk,$(SYNTH_DONT_USE) $($(1)_BLACKBOX) $(THREADS))
 
 $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/inputs.sha
 	$$(call timed,$(1),synth,SYNTH_TOP=$(1) SYNTH_OUT=$(BUILD)/$(1)/synth SYNTH_THREADS=$(THREADS) \
@@ -131,7 +135,7 @@ endef
 # $(call layout_rules,LEVEL,STAGE,PREVIOUS,EXTRA_INPUTS)
 define layout_rules
 $(BUILD)/$(1)/$(2)/inputs.sha: FORCE $(3) $(filter $(BUILD)/%,$(4) $($(1)_MACRO_LEF) $($(1)_LIBERTY) $($(1)_FAST_LIBERTY))
-	$$(call write_stamp,$$@,$(3) $(4) flow/$(2).tcl $(call FLOW_COMMON,$(1)) $($(1)_SDC) $(CONSTRAINTS) $(TECH_LEF) $(CELL_LEF) $($(1)_MACRO_LEF) $($(1)_LIBERTY) $($(1)_FAST_LIBERTY),$(call layout_env,$(1)))
+	$$(call write_stamp,$$@,$(3) $(4) flow/$(2).tcl $(call FLOW_COMMON,$(1)) $($(1)_SDC) $($(1)_CONSTRAINTS) $(TECH_LEF) $(CELL_LEF) $($(1)_MACRO_LEF) $($(1)_LIBERTY) $($(1)_FAST_LIBERTY),$(call layout_env,$(1)))
 
 $(BUILD)/$(1)/$(2)/$(1).odb: $(BUILD)/$(1)/$(2)/inputs.sha
 	$$(call timed,$(1),$(2),($(call layout_env,$(1)) $$(call run_layout,flow/$(2).tcl,$(BUILD)/$(1)/logs/$(2).log)$(5)))
@@ -165,7 +169,7 @@ corner_views = $(foreach corner,slow fast typical,$(BUILD)/$(1)/views/$(1)_$(cor
 
 define view_rules
 $(BUILD)/$(1)/views/inputs.sha: FORCE $(BUILD)/$(1)/finish/$(1).odb $(filter $(BUILD)/%,$($(1)_TYPICAL_LIBERTY))
-	$$(call write_stamp,$$@,$(BUILD)/$(1)/finish/$(1).odb flow/views.tcl $(call FLOW_COMMON,$(1)) $($(1)_SDC) $(CONSTRAINTS) $($(1)_LIBERTY) $($(1)_FAST_LIBERTY) $($(1)_TYPICAL_LIBERTY),$(call layout_env,$(1)))
+	$$(call write_stamp,$$@,$(BUILD)/$(1)/finish/$(1).odb flow/views.tcl $(call FLOW_COMMON,$(1)) $($(1)_SDC) $($(1)_CONSTRAINTS) $($(1)_LIBERTY) $($(1)_FAST_LIBERTY) $($(1)_TYPICAL_LIBERTY),$(call layout_env,$(1)))
 
 $(BUILD)/$(1)/views/$(1).lef $(call corner_views,$(1)) &: $(BUILD)/$(1)/views/inputs.sha
 	$$(call timed,$(1),views_slow,$(call layout_env,$(1)) CORNER=slow FAST_LIBERTY= \

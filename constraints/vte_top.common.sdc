@@ -27,34 +27,6 @@ set functional_outputs [concat [get_ports {wgt_tready tok_tready}] $result_outpu
 set tile_chains [llength [get_pins u_tile0/scan_in[*]]]
 set scan_bits   [llength [get_ports scan_in[*]]]
 
-# Clock insertion delay inside the tile, from clk to its registers, in ps:
-# the least and the greatest value of the min_clock_tree_path and
-# max_clock_tree_path tables in each of its timing views, at clock slews up
-# to 80 ps. A session that loads several views takes the extremes of them
-# all. The figures follow the views whenever the tile is laid out again.
-#                    view              least greatest
-set tile_insertion {
-                     vte_tile_slow     282   446
-                     vte_tile_typical  217   360
-                     vte_tile_fast     182   309
-}
-if {[catch {lmap cell [get_lib_cells -quiet */vte_tile] { get_name [$cell liberty_library] }} loaded]} {
-  set loaded {}
-}
-set tile_insertion_min {}
-set tile_insertion_max {}
-foreach {view least greatest} $tile_insertion {
-  if {$view in $loaded || ![llength $loaded]} {
-    lappend tile_insertion_min $least
-    lappend tile_insertion_max $greatest
-  }
-}
-if {![llength $tile_insertion_min]} {
-  error "no insertion delay is listed for the tile views $loaded"
-}
-set tile_insertion_min [tcl::mathfunc::min {*}$tile_insertion_min]
-set tile_insertion_max [tcl::mathfunc::max {*}$tile_insertion_max]
-
 # -------------------------------------------------------- port budgets --
 # The specification's budgets of the stream and register ports, against the
 # core and register clock arrivals given. Test modes set them too, on the

@@ -56,7 +56,10 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 # Scan data moves only in shift. With scan_en held low every SI pin is
 # idle, so the scan ports carry no functional path and are timed in the
 # test modes alone. They keep the tester's 1.6 ns against clk here only so
-# that no port goes without a delay.
+# that no port goes without a delay. The scan input stages behind the
+# tile-pair scan_in pins run on clk in this mode, and their paths into the
+# tiles stay timed at the core period, since the tile's timing views keep
+# their scan_in arcs.
 set outside [at_mean_arrival clk]
 set_input_delay  {*}$outside -max 1600 [get_ports scan_in[*]]
 set_input_delay  {*}$outside -min 0    [get_ports scan_in[*]]

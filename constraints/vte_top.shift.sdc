@@ -23,27 +23,21 @@ set_case_analysis 1 [get_ports scan_en]
 source [file join [file dirname [info script]] vte_top.common.sdc]
 
 # ------------------------------------------------------------- scan pins --
-# Each chip chain shifts on the clock of the tile pair it runs through.
-# Where the tiles are timed by their views, no register of a pair's clock
-# is left in sight, and its mean arrival is the clock at the clk pin of the
-# tile that the chain enters plus the tile's own insertion delay: the least
-# for -min and the greatest for -max, which holds at every corner.
-set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+# Each chip chain shifts on the clock of the tile pair it runs through, or
+# on scan_clk_top for the top's own chains. Every pair chain starts at a
+# scan input stage of the top, on its pair's clock branch and beside its
+# pin, and the tree balances those stages with the top's other registers.
+# Each pair clock therefore reaches registers that the top can see, and all
+# 40 chains take the tester's budget from the mean clock arrival of their
+# own clock alone: scan_in on the stages, scan_out from the last flop of
+# the pair's second tile against the same reference.
 for {set pair 0} {$pair < 3} {incr pair} {
   set outside [at_mean_arrival scan_clk_p$pair]
-  set entry   $outside
-  set early   0
-  set late    1600
-  if {$tree_built && "-reference_pin" ni $outside} {
-    set entry [list -clock scan_clk_p$pair -reference_pin [get_pins u_tile$pair/clk]]
-    set early $tile_insertion_min
-    set late  [expr {1600 + $tile_insertion_max}]
-  }
   set first [expr {$pair * $tile_chains}]
   set last  [expr {$first + $tile_chains - 1}]
   for {set bit $first} {$bit <= $last} {incr bit} {
-    set_input_delay  {*}$entry   -max $late  [get_ports scan_in[$bit]]
-    set_input_delay  {*}$entry   -min $early [get_ports scan_in[$bit]]
+    set_input_delay  {*}$outside -max 1600 [get_ports scan_in[$bit]]
+    set_input_delay  {*}$outside -min 0    [get_ports scan_in[$bit]]
     set_output_delay {*}$outside -max 1600 [get_ports scan_out[$bit]]
     set_output_delay {*}$outside -min 0    [get_ports scan_out[$bit]]
   }

@@ -11,8 +11,7 @@ set out  $::env(HANDOFF_SDC)
 # ---------------------------------------------------------------- corners --
 # Every corner is loaded with its own parasitics, so that the reference pin
 # of each port budget is the register nearest the mean clock arrival at all
-# corners, and the tile's insertion delay takes the extremes of its views.
-# The one file then serves every corner.
+# corners. The one file then serves every corner.
 define_corners slow typical fast
 foreach {corner libraries} [list slow $::env(LIBERTY) typical $::env(TYPICAL_LIBERTY) fast $::env(FAST_LIBERTY)] {
   foreach lib $libraries {

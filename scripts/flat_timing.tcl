@@ -62,15 +62,12 @@ foreach tile $tiles {
 # ------------------------------------------------------------ constraints --
 # The port budgets count from the mean clock arrival at the top's own
 # registers, as in the top's sign-off, which reads the tiles as blocks.
-# Where the tiles share the top's clock, their clk pins are cut while the
-# constraints are read, so that no tile register joins that mean.
-# Shift is left uncut, because the top and each tile pair shift on clocks of
-# their own. A pair clock reaches no register of the top, so its ports count
-# from the mean over its tiles' registers. Sign-off bounds that mean by the
-# tile's clk pin and insertion delays, but the layout tool refuses a module
-# pin as a reference.
+# The tiles' clk pins are cut while the constraints are read, in every
+# mode, so that no tile register joins that mean. In shift each pair clock
+# reaches the top's scan input stages of its pair, so its ports count from
+# them, as in sign-off.
 set tile_clock_pins [lmap tile $tiles { get_pins [get_name $tile]/clk }]
-set cut [expr {$::env(PROPAGATED) && $mode ne "shift"}]
+set cut $::env(PROPAGATED)
 if {$::env(PROPAGATED)} {
   set ::clock_tree_built 1
 }

@@ -84,8 +84,8 @@ def bus_widths(module):
 
 def chain_successors(module, net, block_inputs):
     """What a scan net feeds through buffers and inverters: scan flop SI
-    pins, scan inputs of blocks and scan_out ports, each with the number of
-    inversions on the way."""
+    pins, D pins of plain flops (scan input stages), scan inputs of blocks
+    and scan_out ports, each with the number of inversions on the way."""
     found = []
     waiting = [(net, 0)]
     seen = set()
@@ -100,6 +100,8 @@ def chain_successors(module, net, block_inputs):
             master, pins = module.cells[instance]
             if re.match(r"SDF[HL]x", master) and pin == "SI":
                 found.append(("flop", instance, inversions))
+            elif re.match(r"DFF[HL]QNx", master) and pin == "D":
+                found.append(("stage", instance, inversions))
             elif master in block_inputs and re.fullmatch(r"scan_in\[\d+\]", pin):
                 found.append(("block", (instance, pin), inversions))
             elif re.match(r"(BUF|HB)", master) and pin == "A" and "Y" in pins:
@@ -111,7 +113,8 @@ def chain_successors(module, net, block_inputs):
 
 def trace_chain(module, index, block_chains):
     """Follows scan_in[index] to its scan_out port. Returns the list of
-    elements (a flop name, or a block instance and its chain index), the
+    elements (a scan flop's name, a block instance and its chain index, or
+    ("stage", name) for a plain flop that may only start the chain), the
     length in flops, the inversions and the end port, or raises ValueError."""
     net = f"scan_in[{index}]"
     elements = []
@@ -125,10 +128,12 @@ def trace_chain(module, index, block_chains):
         inversions += wire_inversions
         if kind == "port":
             return elements, length, inversions, item
-        if kind == "flop":
-            if item in elements:
+        if kind in ("flop", "stage"):
+            if item in elements or ("stage", item) in elements:
                 raise ValueError(f"chain {index} meets {item} twice")
-            elements.append(item)
+            if kind == "stage" and length > 0:
+                raise ValueError(f"chain {index} meets the plain flop {item} after {length} flops")
+            elements.append(item if kind == "flop" else ("stage", item))
             length += 1
             inversions += 1
             net = module.cells[item][1].get("QN")
@@ -143,3 +148,25 @@ def trace_chain(module, index, block_chains):
             net = module.cells[instance][1].get(f"scan_out[{chain}]")
         if net is None:
             raise ValueError(f"chain {index} stops after {length} flops")
+
+
+def clock_driver(module, instance):
+    """The cell that drives an instance's CLK pin, seen through buffers and
+    inverters."""
+    if not hasattr(module, "drivers"):
+        module.drivers = {}
+        for name, (master, pins) in module.cells.items():
+            for pin, net in pins.items():
+                if pin in OUTPUT_PINS:
+                    module.drivers[net] = name
+    drivers = module.drivers
+    net = module.cells[instance][1].get("CLK")
+    seen = set()
+    while net is not None and net in drivers and net not in seen:
+        seen.add(net)
+        driver = drivers[net]
+        master, pins = module.cells[driver]
+        if not re.match(r"(BUF|HB|INV|CKINV)", master):
+            return driver
+        net = pins.get("A")
+    return None

@@ -31,8 +31,8 @@ proc fail {text} {
 }
 
 # Everything that follows the chains, from a scan_in net to the next scan
-# flop, block pin or scan_out port, through buffers and inverters. Each
-# item is {kind object inversions}.
+# flop, scan input stage (a plain flop taken at D), block pin or scan_out
+# port, through buffers and inverters. Each item is {kind object inversions}.
 proc chain_sinks {net} {
   set found {}
   set waiting [list $net 0]
@@ -57,6 +57,8 @@ proc chain_sinks {net} {
       set pin    [[$term getMTerm] getName]
       if {[regexp {^SDF[HL]x} $master] && $pin eq "SI"} {
         lappend found [list flop $inst $inversions]
+      } elseif {[regexp {^DFF[HL]QNx} $master] && $pin eq "D"} {
+        lappend found [list stage $inst $inversions]
       } elseif {[[$inst getMaster] isBlock] && [string match {scan_in\[*\]} $pin]} {
         lappend found [list block $term $inversions]
       } elseif {[regexp {^(BUF|HB)} $master]} {
@@ -134,6 +136,7 @@ if {[catch {
   # --------------------------------------------------------------- trace --
   set chains [dict create]
   set chained [dict create]
+  set stages [dict create]
   set tile_clocks [dict create]
   foreach port [$block getBTerms] {
     if {![regexp {^scan_in\[(\d+)\]$} [$port getName] -> index]} {
@@ -156,8 +159,19 @@ if {[catch {
       if {$kind eq "port"} {
         set ending [$object getName]
         break
-      } elseif {$kind eq "flop"} {
+      } elseif {$kind in {flop stage}} {
         set name [$object getName]
+        if {$kind eq "stage"} {
+          if {$length > 0} {
+            fail "chain $index meets the plain flop $name after $length flops"
+            break
+          }
+          dict set stages $name $index
+          # A register list by clock looks through the clock multiplexers,
+          # so the stage's clock is read at its pin, with the case applied.
+          set stage_clocks [lmap clock [get_property [get_pins "[$object getName]/CLK"] clocks] { get_name $clock }]
+          dict set shift_clock $name [expr {[llength $stage_clocks] ? $stage_clocks : "none"}]
+        }
         if {[dict exists $chained $name]} {
           fail "chain $index meets $name a second time"
           break
@@ -211,7 +225,7 @@ if {[catch {
       }
     } elseif {[regexp {^DFFASR} $master]} {
       lappend asynchronous [$inst getName]
-    } elseif {[regexp {^(DFF|DHL|DLL)} $master]} {
+    } elseif {[regexp {^(DFF|DHL|DLL)} $master] && ![dict exists $stages [$inst getName]]} {
       lappend plain [$inst getName]
     }
   }
@@ -241,7 +255,7 @@ if {[catch {
   dict for {tile clocks} $tile_clocks {
     dict incr edge_flops [lindex $clocks 0] $tile_flops
   }
-  set all_flops [expr {$scan_flops + [dict size $tile_clocks] * $tile_flops}]
+  set all_flops [expr {$scan_flops + [dict size $stages] + [dict size $tile_clocks] * $tile_flops}]
   if {$design ne "vte_tile"} {
     dict for {clock count} $edge_flops {
       if {double($count) / $all_flops > $share_limit} {
@@ -257,6 +271,7 @@ if {[catch {
   puts $report "design      $design"
   puts $report "layout      $::env(SCAN_DEF)"
   puts $report "scan_flops  $scan_flops"
+  puts $report "stages      [dict size $stages]"
   puts $report "all_flops   $all_flops"
   puts $report "off_chains  [llength $asynchronous]"
   puts $report [format "spread_pct  %.2f" [expr {100 * $spread}]]

@@ -94,12 +94,25 @@ def traced_chains(module, block_chains, recorded, level):
     return chains
 
 
+# A scan input stage shifts on the branch of the clock controller that
+# clocks it, found through the clock buffers. The stages of pair k have a
+# multiplexer of their own (s k) on that pair's scan clock.
+def stage_clock(module, name):
+    driver = netlist.clock_driver(module, name)
+    branch = re.search(r"u_clk_mux_(top|[ps][0-2])\b", driver or "")
+    if not branch:
+        raise ValueError(f"the scan input stage {name} is clocked from {driver}, not a clock branch")
+    return "scan_clk_" + branch.group(1).replace("s", "p")
+
+
 def chain_clock(level, module, elements):
     if level == "vte_tile":
         return "clk"
     clocks = set()
     for item in elements:
-        if isinstance(item, tuple):
+        if isinstance(item, tuple) and item[0] == "stage":
+            clocks.add(stage_clock(module, item[1]))
+        elif isinstance(item, tuple):
             tile = int(re.search(r"(\d+)$", item[0]).group(1))
             clocks.add(f"scan_clk_p{tile % 3}")
         else:
@@ -110,7 +123,14 @@ def chain_clock(level, module, elements):
 
 
 # -------------------------------------------------------------- testbench --
+# Load: every chain shifts EDGES times and its output is compared with its
+# input a chain length later. Capture: scan_en falls, scan_in is held low
+# and the capture clock pulses once, which every register takes in test
+# mode. Unload: a second pattern shifts in, so the last bit unloaded before
+# it is the chain's first flop. Where that flop is a scan input stage, it
+# holds the scan_in value of the capture edge, which must come out.
 def testbench(level, module, chains, clocks, srams, path):
+    capture_clock = "clk" if level == "vte_tile" else "scan_clk_top"
     lines = ["`timescale 1ns/1ps", "", "module scan_shift_tb;", ""]
     # Tester: inputs low, test mode and scan enable high, clocks staggered.
     # Inputs take their values in the declaration, so that no clock sees
@@ -129,71 +149,127 @@ def testbench(level, module, chains, clocks, srams, path):
 
     longest = max(length for _, length, _ in chains.values())
     edges = longest + EXTRA_BITS
+    capture_at = (edges + 3) * PERIOD_NS
+    unload_at = capture_at + 4 * PERIOD_NS
     lines += [f"  localparam int EDGES = {edges};",
               "  int errors = 0;",
               "  int sram_edges = 0;",
-              "  bit shifting = 0;", ""]
+              "  int phase = 0;", ""]
 
-    lines += ["  initial shifting = 1;", ""]
+    # Phases: 1 load, 2 capture, 3 unload
+    lines += ["  initial begin",
+              "    phase = 1;",
+              f"    #{capture_at};",
+              "    phase = 2;",
+              "    scan_en = 0;",
+              "    scan_in = '0;",
+              f"    #{PERIOD_NS};",
+              f"    {capture_clock} = 1;",
+              f"    #{PERIOD_NS / 2};",
+              f"    {capture_clock} = 0;",
+              f"    #{PERIOD_NS * 1.5};",
+              "    scan_en = 1;",
+              "  end", ""]
     for clock in sorted(set(clocks.values())):
-        offset = PHASES.get(clock, 0.0) + PERIOD_NS
-        lines += [f"  initial begin",
-                  f"    #{offset};",
-                  f"    repeat (EDGES + 1) begin",
-                  f"      {clock} = 1;",
-                  f"      #{PERIOD_NS / 2};",
-                  f"      {clock} = 0;",
-                  f"      #{PERIOD_NS / 2};",
-                  f"    end",
-                  f"  end", ""]
+        for first in (PERIOD_NS, unload_at):
+            offset = PHASES.get(clock, 0.0) + first
+            lines += [f"  initial begin",
+                      f"    #{offset};",
+                      f"    repeat (EDGES + 1) begin",
+                      f"      {clock} = 1;",
+                      f"      #{PERIOD_NS / 2};",
+                      f"      {clock} = 0;",
+                      f"      #{PERIOD_NS / 2};",
+                      f"    end",
+                      f"  end", ""]
 
     # Each chain: drive at the falling edge, compare what left the chain
     for index in sorted(chains):
         elements, length, inversions = chains[index]
         clock = clocks[index]
         parity = inversions % 2
+        staged = isinstance(elements[0], tuple) and elements[0][0] == "stage"
         lines += [f"  bit pattern_{index} [EDGES + 1];",
+                  f"  bit unload_{index} [EDGES + 1];",
                   f"  int edge_{index} = 0;",
                   f"  int checked_{index} = 0;",
+                  f"  int unloaded_{index} = 0;",
+                  f"  int masked_{index} = 0;",
                   f"  initial begin",
                   f"    int unsigned lfsr = 32'h{(0x9E3779B9 * (index + 1)) & 0xFFFFFFFF:08x};",
                   f"    for (int n = 0; n <= EDGES; n++) begin",
                   f"      lfsr = {{lfsr[30:0], lfsr[31] ^ lfsr[21] ^ lfsr[1] ^ lfsr[0]}};",
                   f"      pattern_{index}[n] = lfsr[0];",
                   f"    end",
+                  f"    for (int n = 0; n <= EDGES; n++) begin",
+                  f"      lfsr = {{lfsr[30:0], lfsr[31] ^ lfsr[21] ^ lfsr[1] ^ lfsr[0]}};",
+                  f"      unload_{index}[n] = lfsr[0];",
+                  f"    end",
                   f"    scan_in[{index}] = pattern_{index}[0];",
+                  f"    wait (phase == 2);",
+                  f"    #{PERIOD_NS * 3};",
+                  f"    edge_{index} = 0;",
+                  f"    scan_in[{index}] = unload_{index}[0];",
                   f"  end",
                   f"  always @(negedge {clock}) begin",
-                  f"    edge_{index}++;",
-                  f"    if (edge_{index} >= {length}) begin",
-                  f"      checked_{index}++;",
-                  f"      if (scan_out[{index}] !== (pattern_{index}[edge_{index} - {length}] ^ 1'b{parity})) begin",
-                  f"        if (errors < 20)",
-                  f"          $display(\"scan_shift: chain {index} edge %0d: scan_out %b, expected %b\", "
+                  f"    if (phase == 1) begin",
+                  f"      edge_{index}++;",
+                  f"      if (edge_{index} >= {length}) begin",
+                  f"        checked_{index}++;",
+                  f"        if (scan_out[{index}] !== (pattern_{index}[edge_{index} - {length}] ^ 1'b{parity})) begin",
+                  f"          if (errors < 20)",
+                  f"            $display(\"scan_shift: chain {index} edge %0d: scan_out %b, expected %b\", "
                   f"edge_{index}, scan_out[{index}], pattern_{index}[edge_{index} - {length}] ^ 1'b{parity});",
-                  f"        errors++;",
+                  f"          errors++;",
+                  f"        end",
                   f"      end",
+                  f"      scan_in[{index}] = pattern_{index}[edge_{index}];",
                   f"    end",
-                  f"    scan_in[{index}] = pattern_{index}[edge_{index}];",
+                  f"    else if (phase == 2 && scan_en) begin",
+                  f"      edge_{index}++;",
+                  f"      if (edge_{index} >= {length}) begin",
+                  f"        unloaded_{index}++;",
+                  f"        if (scan_out[{index}] !== (unload_{index}[edge_{index} - {length}] ^ 1'b{parity})) begin",
+                  f"          if (errors < 20)",
+                  f"            $display(\"scan_shift: chain {index} unload edge %0d: scan_out %b, expected %b\", "
+                  f"edge_{index}, scan_out[{index}], unload_{index}[edge_{index} - {length}] ^ 1'b{parity});",
+                  f"          errors++;",
+                  f"        end",
+                  f"      end"]
+        if staged:
+            lines += [f"      else if (edge_{index} == {length - 1}) begin",
+                      f"        masked_{index}++;",
+                      f"        if (scan_out[{index}] !== 1'b{parity}) begin",
+                      f"          $display(\"scan_shift: chain {index} last unload bit %b, expected the stage's capture of scan_in low (%b)\", "
+                      f"scan_out[{index}], 1'b{parity});",
+                      f"          errors++;",
+                      f"        end",
+                      f"      end"]
+        lines += [f"      scan_in[{index}] = unload_{index}[edge_{index}];",
+                  f"    end",
                   f"  end", ""]
 
     # No SRAM may be clocked while scan_en is high
     for sram in srams:
         path_name = ".".join(f"\\{part} " if re.search(r"[^\w]", part) else part for part in sram)
         lines += [f"  always @(posedge dut.{path_name}.clk)",
-                  f"    if (shifting && scan_en) begin",
+                  f"    if (phase != 0 && scan_en) begin",
                   f"      if (sram_edges < 5)",
                   f"        $display(\"scan_shift: SRAM {'.'.join(sram)} clocked in shift at %0t\", $time);",
                   f"      sram_edges++;",
                   f"    end", ""]
 
     lines.append("  initial begin")
-    lines.append(f"    #{(edges + 3) * PERIOD_NS};")
+    lines.append(f"    #{unload_at + (edges + 3) * PERIOD_NS};")
     for index in sorted(chains):
         elements, length, inversions = chains[index]
-        lines.append(f"    $display(\"scan_shift: chain %0d  %0d flops  %0d bits compared  on {clocks[index]}\", "
-                     f"{index}, {length}, checked_{index});")
-        lines.append(f"    if (checked_{index} < {EXTRA_BITS}) errors++;")
+        staged = isinstance(elements[0], tuple) and elements[0][0] == "stage"
+        stage_text = f", stage {elements[0][1]} masked on unload" if staged else ""
+        lines.append(f"    $display(\"scan_shift: chain %0d  %0d flops  %0d bits compared  %0d after capture  on {clocks[index]}{stage_text}\", "
+                     f"{index}, {length}, checked_{index}, unloaded_{index});")
+        lines.append(f"    if (checked_{index} < {EXTRA_BITS} || unloaded_{index} < {EXTRA_BITS}) errors++;")
+        if staged:
+            lines.append(f"    if (masked_{index} != 1) errors++;")
     lines += ["    $display(\"scan_shift: %0d SRAM clock edges in shift\", sram_edges);",
               "    if (errors == 0 && sram_edges == 0)",
               "      $display(\"SCAN SHIFT PASS\");",

@@ -1,0 +1,2 @@
+# Flat timing leaves the tiles' clk pins uncut in shift
+s/^set cut \$::env(PROPAGATED)$/set cut [expr {$::env(PROPAGATED) \&\& $mode ne "shift"}]/

@@ -87,6 +87,14 @@ vte_top_LIBERTY    := $(LAYOUT_SLOW_LIB) $(SRAM_LIB) $(TILE_TIMING)
 vte_tile_FAST_LIBERTY := $(LAYOUT_FAST_LIB) $(SRAM_LIB)
 vte_top_FAST_LIBERTY  := $(LAYOUT_FAST_LIB) $(SRAM_LIB) $(TILE_TIMING_FAST)
 
+# The top's ECO times its routed wires on OpenROAD's extraction of the
+# route stage's DEF, which is how sign-off extracts them. The layout tool's
+# own extraction read the long wires across the top up to about 20 ps
+# faster, in setup and in hold alike, and left ends that it saw met short
+# in sign-off. The tile keeps its own extraction, on which it is signed off.
+vte_tile_ECO_SPEF :=
+vte_top_ECO_SPEF  := $(BUILD)/$(TOP)/route/$(TOP).rcx.spef
+
 FLOW_COMMON = flow/lib.tcl flow/$(1)/settings.tcl tools/tools.mk $(LAYOUT_OPTIONS)
 SCAN_SWAP        := flow/scan_swap.tcl
 SCAN_STITCH      := flow/scan_stitch.tcl
@@ -113,7 +121,7 @@ define timed
 endef
 
 layout_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) \
-  NETLIST=$(BUILD)/$(1)/synth/$(1).v SDC=$($(1)_SDC) \
+  NETLIST=$(BUILD)/$(1)/synth/$(1).v SDC=$($(1)_SDC) ECO_SPEF=$($(1)_ECO_SPEF) \
   TECH_LEF="$(TECH_LEF)" CELL_LEF="$(CELL_LEF)" MACRO_LEF="$($(1)_MACRO_LEF)" \
   LIBERTY="$($(1)_LIBERTY)" FAST_LIBERTY="$($(1)_FAST_LIBERTY)" KIT_RC=$(KIT_RC) KIT_TRACKS=$(KIT_TRACKS) KIT_RULES=$(KIT_RULES) \
   DONT_USE='$(LAYOUT_DONT_USE)' LAYOUT_OPTIONS=$(LAYOUT_OPTIONS)
@@ -155,8 +163,15 @@ $(foreach level,$(TILE) $(TOP), \
   $(eval $(call layout_rules,$(level),place,$(BUILD)/$(level)/pdn/$(level).odb,$(SCAN_STITCH) $(SCAN_ENABLE_TREE))) \
   $(eval $(call layout_rules,$(level),cts,$(BUILD)/$(level)/place/$(level).odb,)) \
   $(eval $(call layout_rules,$(level),route,$(BUILD)/$(level)/cts/$(level).odb,,$(call congestion_image,$(level)))) \
-  $(eval $(call layout_rules,$(level),eco,$(BUILD)/$(level)/route/$(level).odb,)) \
+  $(eval $(call layout_rules,$(level),eco,$(BUILD)/$(level)/route/$(level).odb,$($(level)_ECO_SPEF))) \
   $(eval $(call layout_rules,$(level),finish,$(BUILD)/$(level)/eco/$(level).odb,)))
+
+# ------------------------------------------------------------ extraction --
+$(BUILD)/$(TOP)/route/$(TOP).rcx.spef: $(BUILD)/$(TOP)/route/$(TOP).odb flow/extract.tcl
+	$(call timed,$(TOP),extract,DEF=$(BUILD)/$(TOP)/route/$(TOP).def TECH_LEF="$(TECH_LEF)" CELL_LEF="$(CELL_LEF)" \
+	  MACRO_LEF="$($(TOP)_MACRO_LEF)" KIT_RC=$(KIT_RC) KIT_RULES=$(KIT_RULES) SPEF=$@.tmp \
+	  openroad -no_init -no_splash -exit flow/extract.tcl > $(BUILD)/$(TOP)/logs/extract.log 2>&1)
+	@mv $@.tmp $@
 
 # ----------------------------------------------------------------- views --
 # Each corner's timing view and parasitics are written in a session of its

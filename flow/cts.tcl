@@ -425,6 +425,32 @@ if {[info exists input_clock_lead] && $input_clock_lead > 0} {
   puts "clock lead: [dict size $groups] nets above the old leaves, $count new leaf buffers, $removed old leaves removed"
 }
 
+# ------------------------------------------------------------- clock lag --
+# Registers that lag_registers names are clocked later than the tree by the
+# delay of one lag_buffer between their leaf and their clock pin.
+if {[info exists lag_registers]} {
+  set lag_master [[ord::get_db] findMaster $lag_buffer]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![regexp -- $lag_registers [string map {\\ {}} [$inst getName]]]} {
+      continue
+    }
+    set clk [$inst findITerm CLK]
+    set buffer [odb::dbInst_create $block $lag_master clkbuf_lag_$count]
+    set net [odb::dbNet_create $block clknet_lag_$count]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [$clk getNet]
+    [$buffer findITerm Y] connect $net
+    $clk disconnect
+    $clk connect $net
+    lassign [$inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr count
+  }
+  puts "clock lag: $count registers behind a $lag_buffer each"
+}
+
 # ---------------------------------------------------------------- repair --
 # Port budgets move with the tree, so the constraints are read again once
 # the tree's wires are estimated.

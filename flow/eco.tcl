@@ -203,13 +203,250 @@ proc pad_test_hold {scenes allowance buffer setup_guard} {
   }
 }
 
+# Ends under the hold margin after the last setup repair (the lagged ready
+# registers) take their setup and hold paths through cells that hold
+# buffers would slow on both. They are balanced together, move by move.
+# Each cell on their worst setup paths (one from each start) and worst hold
+# path tries its twins of every drive and threshold, to widen their
+# windows, and then each lag buffer of theirs the masters of lag_buffers,
+# and each end a delay buffer of window_pads before its data pin, to
+# centre them. A window is measured as setup slack plus window_ratio
+# times hold slack, the SS setup that a lag or a hold buffer trades for
+# each ps of FF hold. A move is kept where it widens the windows' sum, or
+# in centring where it raises the least slack of the ends above its margin
+# (the setup and hold margins of this stage).
+proc window_ends {hold_margin} {
+  return [lsort -unique [lmap path [find_timing_paths -path_delay min -group_path_count 100 -slack_max $hold_margin] {
+    get_full_name [get_property $path endpoint]
+  }]]
+}
+
+# The least slack of the ends above its margin (centre), or the sum of
+# their windows (widen)
+proc window_score {ends aim} {
+  set least 1e9
+  set width 0.0
+  foreach end $ends {
+    set setup [get_property [get_pins $end] slack_max]
+    set hold  [get_property [get_pins $end] slack_min]
+    set least [expr {min($least, $setup - $::setup_guard, $hold - $::hold_guard)}]
+    set width [expr {$width + $setup + $::window_ratio * $hold}]
+  }
+  return [expr {$aim eq "centre" ? $least : $width}]
+}
+
+# The worst slack of the ends outside the balanced set
+proc other_slack {ends side} {
+  foreach path [find_timing_paths -path_delay $side -group_path_count 50 -sort_by_slack] {
+    if {[get_full_name [get_property $path endpoint]] ni $ends} {
+      return [get_property $path slack]
+    }
+  }
+  return 1e9
+}
+
+# A move may take the other ends' worst setup or hold slack down only while
+# it stays above its margin.
+proc try_masters {cell masters ends aim} {
+  set original [get_property $cell ref_name]
+  set best $original
+  set best_score [window_score $ends $aim]
+  set setup_floor [expr {min([other_slack $ends max], $::setup_guard) - 0.05}]
+  set hold_floor  [expr {min([other_slack $ends min], $::hold_guard) - 0.05}]
+  foreach master $masters {
+    set lib_cell [lindex [get_lib_cells -quiet */$master] 0]
+    if {$master eq $original || $lib_cell eq ""} {
+      continue
+    }
+    replace_cell $cell $lib_cell
+    set score [window_score $ends $aim]
+    if {$score > $best_score + 0.1 && [other_slack $ends max] >= $setup_floor &&
+        [other_slack $ends min] >= $hold_floor} {
+      set best $master
+      set best_score $score
+    }
+  }
+  replace_cell $cell [lindex [get_lib_cells */$best] 0]
+  return [expr {$best ne $original}]
+}
+
+# A delay buffer before one end's data pin, of the master among masters that
+# raises the least slack of the ends the most, or none. A buffer that an
+# earlier pass put there is chosen again.
+proc try_pad {end masters ends} {
+  set original ""
+  set net [get_nets -of_objects [get_pins $end]]
+  if {[string match hold_window_net* [get_full_name $net]]} {
+    set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+    set original [get_property $driver ref_name]
+    remove_buffers [get_full_name $driver]
+  }
+  set best ""
+  set best_score [window_score $ends centre]
+  set setup_floor [expr {min([other_slack $ends max], $::setup_guard) - 0.05}]
+  set hold_floor  [expr {min([other_slack $ends min], $::hold_guard) - 0.05}]
+  foreach master $masters {
+    set before [lmap cell [get_cells -quiet hold*] { get_full_name $cell }]
+    insert_buffer -buffer_cell [lindex [get_lib_cells */$master] 0] -load_pins [get_pins $end] \
+      -buffer_name hold -net_name hold_window_net
+    set added {}
+    foreach cell [get_cells -quiet hold*] {
+      if {[get_full_name $cell] ni $before} {
+        lappend added [get_full_name $cell]
+      }
+    }
+    set score [window_score $ends centre]
+    if {$score > $best_score + 0.1 && [other_slack $ends max] >= $setup_floor &&
+        [other_slack $ends min] >= $hold_floor} {
+      set best $master
+      set best_score $score
+    }
+    remove_buffers {*}$added
+  }
+  if {$best ne ""} {
+    insert_buffer -buffer_cell [lindex [get_lib_cells */$best] 0] -load_pins [get_pins $end] \
+      -buffer_name hold -net_name hold_window_net
+  }
+  return [expr {$best ne $original}]
+}
+
+proc window_cells {ends} {
+  set cells {}
+  foreach end $ends {
+    set paths [concat \
+      [find_timing_paths -path_delay max -to [get_pins $end] -group_path_count 4 -endpoint_path_count 4 -unique_paths_to_endpoint] \
+      [find_timing_paths -path_delay min -to [get_pins $end]]]
+    foreach path $paths {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set cell [get_cells -quiet -of_objects $pin]
+        if {[get_property $pin direction] eq "output" && [llength $cell] &&
+            ![[sta::sta_to_db_inst $cell] isDoNotTouch] &&
+            [regexp {_ASAP7_75t_(L|R|SL)$} [get_property $cell ref_name]]} {
+          lappend cells [get_full_name $cell]
+        }
+      }
+    }
+  }
+  return [lsort -unique $cells]
+}
+
+# The masters of the same function at every drive and threshold, less
+# those that the flow leaves unused
+proc cell_twins {master} {
+  if {![regexp {^(\w+?x)\d+\w*_ASAP7_75t_(L|R|SL)$} $master -> stem]} {
+    return {}
+  }
+  set twins {}
+  foreach cell [get_lib_cells -quiet */${stem}*_ASAP7_75t_*] {
+    set name [get_name $cell]
+    if {[regexp "^${stem}\\d+f?_ASAP7_75t_(L|R|SL)\$" $name] && ![regexp {x1p|xp} $name]} {
+      lappend twins $name
+    }
+  }
+  return [lsort -unique $twins]
+}
+
+proc lag_buffers_of {ends} {
+  set buffers {}
+  foreach end $ends {
+    set register [get_full_name [get_cells -of_objects [get_pins $end]]]
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $register/CLK]] -filter "direction == output"] {
+      set cell [get_full_name [get_cells -of_objects $driver]]
+      if {[string match clkbuf_lag_* $cell]} {
+        lappend buffers $cell
+      }
+    }
+  }
+  return [lsort -unique $buffers]
+}
+
+proc balance_windows {hold_margin lag_masters pad_masters} {
+  set ends [window_ends $hold_margin]
+  if {![llength $ends]} {
+    puts "eco: no end under the hold margin"
+    return
+  }
+  puts [format "eco: %d ends under the hold margin, least slack above the margins %.1f ps, windows %.1f ps" \
+    [llength $ends] [window_score $ends centre] [window_score $ends widen]]
+  set moves 0
+  foreach aim {widen centre} {
+    for {set pass 1} {$pass <= 4} {incr pass} {
+      set changed 0
+      if {$aim eq "centre"} {
+        foreach buffer [lag_buffers_of $ends] {
+          incr changed [try_masters [get_cells $buffer] $lag_masters $ends $aim]
+        }
+        foreach end $ends {
+          incr changed [try_pad $end $pad_masters $ends]
+        }
+      } else {
+        foreach name [window_cells $ends] {
+          incr changed [try_masters [get_cells $name] [cell_twins [get_property [get_cells $name] ref_name]] $ends $aim]
+        }
+      }
+      incr moves $changed
+      if {!$changed} {
+        break
+      }
+    }
+    puts [format "eco: after %s, least slack above the margins %.1f ps, windows %.1f ps" $aim [window_score $ends centre] [window_score $ends widen]]
+  }
+  foreach end $ends {
+    puts [format "eco: %s setup %.1f hold %.1f" $end [get_property [get_pins $end] slack_max] [get_property [get_pins $end] slack_min]]
+  }
+  puts "eco: $moves moves to balance [llength $ends] ends"
+}
+
+# Ends that still miss hold after the last setup repair, where the hold
+# path runs through a short leg of logic that the setup paths do not share,
+# get a delay buffer on the input pin of that path with the most setup
+# slack, round by round, as long as that pin keeps setup_need ps.
+proc pad_short_legs {buffer setup_need} {
+  for {set round 1} {$round <= 4} {incr round} {
+    set pins {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 100 -slack_max 0] {
+      set best {}
+      set best_slack $setup_need
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "input" || [get_property $pin is_clock]} {
+          continue
+        }
+        if {[llength [get_cells -quiet -of_objects $pin]] == 0} {
+          continue
+        }
+        set slack [get_property $pin slack_max]
+        if {$slack >= $best_slack} {
+          set best [get_full_name $pin]
+          set best_slack $slack
+        }
+      }
+      if {$best ne ""} {
+        dict set pins $best 1
+      }
+    }
+    puts "eco: hold leg round $round: [dict size $pins] pins padded"
+    if {![dict size $pins]} {
+      break
+    }
+    foreach pin [dict keys $pins] {
+      insert_buffer -buffer_cell $buffer -load_pins [get_pins $pin] -buffer_name hold -net_name hold_leg_net
+    }
+  }
+}
+
 # ------------------------------------------------------------- parasitics --
 # Every routed net is timed on the route stage's extraction at both
-# corners. Nets that the repair makes or changes are estimated from their
+# corners, or on ECO_SPEF where the level gives one. Nets that the repair makes or changes are estimated from their
 # placement until they are routed.
+set routed_spef $build_dir/route/$level.spef
+if {[info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""} {
+  set routed_spef $::env(ECO_SPEF)
+}
 estimate_parasitics -placement
 foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/route/$level.spef
+  read_spef -corner $corner $routed_spef
 }
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
@@ -252,7 +489,7 @@ if {[info exists eco_setup_margin]} {
   speed_hold_padding $eco_setup_margin $hold_margin
   repair_timing -setup {*}$setup_options
   if {[info exists eco_test_modes]} {
-    time_test_modes $eco_test_modes $build_dir/route/$level.spef
+    time_test_modes $eco_test_modes $routed_spef
     repair_timing -hold -hold_margin $hold_margin -hold_missed_only
     if {[info exists eco_test_hold_allowance]} {
       set test_scenes [lmap {mode sdc} $eco_test_modes {string cat ${mode}_fast}]
@@ -264,6 +501,13 @@ if {[info exists eco_setup_margin]} {
   }
   if {[info exists eco_slew_margin]} {
     repair_electrical $eco_slew_margin
+  }
+  if {[info exists eco_hold_leg_buffer]} {
+    set ::window_ratio $eco_window_ratio
+    set ::setup_guard  $eco_setup_margin
+    set ::hold_guard   $hold_margin
+    balance_windows $hold_margin $lag_buffers $eco_window_pads
+    pad_short_legs $eco_hold_leg_buffer $eco_hold_leg_setup
   }
   bar_repair_cells
 }

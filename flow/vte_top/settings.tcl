@@ -149,6 +149,18 @@ set register_clock_leads {
   {^u_dn_bus\.wgt_ready_q\$}             0.0
 }
 
+# The four ready registers take their port paths through four to six
+# levels of the arbiter's logic. With the scan input stages' branches on
+# the clock trunk, the tree's mean arrival moved about 12 ps later at SS
+# against them, and they missed SS setup from tok_tdest and wgt_tvalid by
+# up to 14 ps. Each is clocked behind a lag buffer of its own between its
+# leaf and its clock pin (about 25 ps at SS and 11 ps at FF), and the ECO
+# may take that buffer as any master of lag_buffers, down to about 10 ps
+# at SS, to balance the register's setup and hold.
+set lag_registers {^u_dn_bus\.(wgt|tok)_ready_(q|pin)\$}
+set lag_buffer    BUFx2_ASAP7_75t_R
+set lag_buffers   {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+
 # scan_en is held by case analysis in the flow's own mode, so it gets a
 # tree of its own by location, as in the tile. Left to repair, it grew a
 # chain of small buffers from the pin at the north-west corner along the
@@ -168,7 +180,9 @@ set scan_enable_repeater_pitch 80.0
 set scan_enable_direct         {^u_clk_ctrl\.}
 
 # Synthesis maps to LVT and RVT. SLVT is kept for timing repair, which at
-# the top only buys speed on paths that wires dominate, so the top uses none.
+# the top only buys speed on paths that wires dominate, so the top's repair
+# takes none. Only the ECO's balance of the ready registers' windows below
+# may take a few SLVT cells on their port paths.
 set repair_only_cells {*_ASAP7_75t_SL}
 set repair_uses_slvt  0
 
@@ -256,6 +270,22 @@ set eco_test_modes {
 set eco_test_hold_allowance   15
 set eco_test_hold_buffer      BUFx2_ASAP7_75t_R
 set eco_test_hold_setup_guard 100
+
+# The weight ready registers take setup and hold from wgt_tvalid through
+# two legs of single-drive OR cells that meet before their data pins, and
+# on sign-off's extraction their windows between SS setup and FF hold came
+# out short by up to 25 ps. Where an end misses the hold margin after the
+# last setup repair, the ECO first widens such ends' windows by the drive
+# and threshold of the cells on their paths, each window measured as setup
+# slack plus eco_window_ratio times hold slack (a BUFx2 lag trades 25 ps
+# of SS setup for 11 ps of FF hold), then centres them by the masters of
+# their lag buffers and by a delay buffer of eco_window_pads before a data
+# pin. A buffer then goes on the pin of a hold path that keeps
+# eco_hold_leg_setup ps of setup (the buffer's SS delay and the margin).
+set eco_window_ratio    2.2
+set eco_window_pads     {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set eco_hold_leg_buffer BUFx2_ASAP7_75t_R
+set eco_hold_leg_setup  35.0
 
 # Slew is repaired last, with test_mode and scan_en free. Held by case
 # analysis, the test control nets had no slew in any repair, and sign-off,

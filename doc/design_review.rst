@@ -11,9 +11,11 @@ VTE Design Review
 =======
 
 The plan was reviewed twice before design work, by reading it against the
-requirements. Each finding below gives the failing case, its severity, the
-change that followed (or the reason for none) and the test or run that
-covers it. A cover marked *open* has no test or run yet.
+requirements. The scan input stages that were added to the top after
+release 1.1 were reviewed once more in the same way (section 5). Each
+finding below gives the failing case, its severity, the change that
+followed (or the reason for none) and the test or run that covers it. A
+cover marked *open* has no test or run yet.
 
 2 First review
 ==============
@@ -301,3 +303,107 @@ which bad input each was seen to fail, or that it has not been yet.
        bypass removed (the same line at ``u_rst_sync``): ``tok_tready``
        first rises after the fourth edge. Both in the Verilator bench, by
        hand, before the sign-off run that records them
+
+5 Review of the scan input stages
+=================================
+
+The change that registers the 39 scan inputs of the tile-pair chains at the
+top (specification, section 8.4) was reviewed against the requirements and
+the design as built, for normal operation, mode changes and budgets
+together. Its findings are listed in the following table. The covers name
+the release run that laid the top out again with the stages (run 010).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - V1
+     - The top's scan swap turns every plain flop into a scan flop, and the
+       stitcher then threads the 39 new SI pins into the top's chain 39
+       across shift phases. In shift the stages take chain 39's data, tiles
+       0 to 2 shift it, and ``scan_in[0..38]`` reach no flop.
+     - serious
+     - The scan swap and stitch leave the stages out by name (the top's
+       setting ``scan_stage_registers``). The scan shift check follows
+       each pair chain through its stage from D to QN and clocks the stage
+       by its pair's branch.
+     - ``make check-shift`` (``scripts/scan_shift.py``) and the scan report
+       (``scripts/scan_report.tcl``) on the finished netlists of run 010.
+       The shift check was seen to fail on a netlist with the first stage
+       of pair 0 rebuilt as a scan flop at the head of chain 39
+       (``tests/cases/checks/scan_stage_in_top_chain.sed``): chain 0 has
+       no successor after 0 flops.
+   * - V2
+     - A stage on the falling edge would take the bit that the tile's first
+       flop takes at the same rising edge and add no cycle, so patterns one
+       bit longer would load every flop with its neighbour's value. On the
+       rising edge the stage adds a cycle and holds the last bit loaded and
+       unloaded. A length of 2,459 for every pair chain then holds for 12
+       chains only, and the other 27 go from 2,456 to 2,457.
+     - serious
+     - Rising-edge stages only. Each pair chain is one flop longer (2,457
+       or 2,459), and its stage's bit is the last loaded and the last
+       unloaded. ``scan_in`` is held low in capture and that bit is masked.
+     - ``make check-shift`` in run 010 (chain lengths and the masked last
+       bit), and the interface specification, section 2.
+   * - V3
+     - Flat timing left the tiles' ``clk`` pins uncut in shift, so the mean
+       arrival of a pair clock was taken over about 31,949 registers with a
+       tile flop as its reference. Its own reference check fails once a
+       pair clock reaches a register of the top.
+     - serious
+     - Flat timing cuts the tiles' ``clk`` pins in shift as in ``func`` and
+       ``capture``, so the pair clocks count from the stages as in
+       sign-off.
+     - The reference check of ``make check-timing``
+       (``scripts/flat_timing.tcl``) in run 010, where each pair clock
+       counts from one of its stages. It was seen to fail with the cut
+       left out in shift (``tests/cases/checks/flat_shift_uncut.sed``):
+       each pair clock took a register inside tile 2, 3 or 4 as its
+       reference, FAIL.
+   * - V4
+     - A stage left off the balanced tree is clocked 282 to 446 ps at SS
+       ahead of the top's other registers. That fails sign-off's
+       port-register clock check in capture (200 ps at 4 ns) and moves the
+       mean arrival of ``clk`` 4.4 to 7.0 ps earlier at SS, more than the
+       top's slack of +3.65 ps in setup and +2.41 ps in hold. A clock lead
+       on the stages would make hold into the tile worse.
+     - serious
+     - The clock tree balances the 39 stages with the top's other registers
+       in every mode. No clock lead, falling edge or lockup latch is used.
+     - Sign-off's ``clocks`` and ``slack`` checks of the top in every mode
+       in run 010, and flat timing, whose shift references are stages
+       within 0.1 ps of their clock's mean arrival. The stages reach their
+       pair's clocks through multiplexers of their own, so that their
+       leaves do not delay the tiles' clock pins.
+   * - V5
+     - With a register of the top on each pair clock, the pairs'
+       ``scan_out`` budgets count from that register in place of the ideal
+       clock edge.
+     - minor
+     - The specification states the new reference (section 10), and the
+       setup and hold of the pairs' ``scan_out`` are checked again.
+     - Sign-off timing of ``scan_out`` in shift, in run 010.
+   * - V6
+     - On unload the stage gives the value that ``scan_in`` had at the
+       capture edge, which the test protocol left undefined.
+     - minor
+     - The protocol holds ``scan_in`` low in capture, and the tester masks
+       the last unload bit of each pair chain.
+     - The protocol in the interface specification, section 2, and the
+       integration notes, section 8.1. ``make check-shift`` in run 010
+       checks the last unload bit after a capture pulse with ``scan_in``
+       held low.
+   * - V7
+     - The tile's RTL never reads ``scan_in``, so mutants on the stages
+       survive the functional bench.
+     - minor
+     - None in the design. The survivors are listed with this reason.
+     - The mutant notes in ``signoff/vte_top.toml``, and ``make
+       check-shift`` on the finished netlists of run 010, which covers the
+       stages.

@@ -24,7 +24,10 @@ and the constraints of the three modes. Positions and delays below are read
 from the finished layout of commit c49c4c6 (run 007, finished DEF md5
 d7e9d900), unless a figure names another run. The tile is signed off, the
 top is open on one row of the sign-off command's own (runs 008 and 009), and
-section 10 lists what is open.
+section 10 lists what is open. The top's scan input stages (section 8.2)
+were added after those runs. The top was laid out again with them in run
+010, and the pin table of section 2 and the figures of sections 8 to 10
+that name run 010 are from that layout. The tile is unchanged.
 
 2 Placement and pins
 ====================
@@ -35,22 +38,26 @@ east edge, and the clock, reset, register port and test pins sit on the
 north edge. The south edge has no pins. Positions are in the block's own
 coordinates, with the origin at its south-west corner.
 
-The pin groups are placed as the following table gives. The exact shapes
+The pin groups are placed as the following table gives, read from the
+finished layout of run 010. The exact shapes
 are in the LEF abstract.
 
 ========================  =====  =====  ===============================================
 Pins                      Edge   Layer  Position along the edge (um)
 ========================  =====  =====  ===============================================
-``wgt_*``, ``tok_*``      west   M4     y = 228.4 to 253.7, ``wgt_tlast`` at 178.5
+``wgt_*``, ``tok_*``      west   M4     y = 228.8 to 254.0, ``wgt_tlast`` at 178.5
 ``res_*``                 east   M4     y = 232.1 to 244.9
 ``clk``, ``rst_n``        north  M5     x = 507.3 and 507.4
-``reg_*``                 north  M5     x = 397.3 to 637.2 (``reg_clk`` at 449.7)
-``scan_clk_*``            north  M5     x = 452.5 to 456.9
-``test_mode``             north  M5     x = 417.0
+``reg_*``                 north  M5     x = 397.3 to 637.2 (``reg_clk`` at 435.2)
+``scan_clk_*``            north  M5     x = 437.5 to 441.2
+``test_mode``             north  M5     x = 434.3
 ``scan_en``               north  M5     x = 43.2
 ``scan_in``               north  M5     x = 0.8 to 1,009.2
 ``scan_out``              north  M5     x = 26.2 to 860.0
 ========================  =====  =====  ===============================================
+
+Each tile-pair ``scan_in`` pin is placed above the ``scan_in`` pin of the
+tile that its scan input stage drives, and the stage stands beside it.
 
 The layout holds the stream pins within 120 um centred on the central
 channel, ``clk`` and ``rst_n`` within 20 um at the middle of the north edge
@@ -176,7 +183,11 @@ Clock               Frequency  Modes            Use
 
 The clock controller sits at the middle of the central channel. ``clk``
 reaches it on one trunk, and one multiplexer for each branch chooses the
-clock of the top's registers and of each tile pair. A fifth multiplexer puts
+clock of the top's registers and of each tile pair. Three more
+multiplexers, with the same inputs and selects as the pair branches, clock
+each pair's scan input stages at the top, so that the tree builds the
+stages' leaves at the north edge apart from the tiles' clock pins. A
+further multiplexer puts
 the register port's ``reg_clk`` registers on ``scan_clk_top`` in test mode.
 The mode pins choose the branch clocks as the following table gives.
 
@@ -323,40 +334,64 @@ A scan test runs as follows.
    at 2 ns and ``scan_clk_p2`` at 3 ns of each period.
 3. Hold every scan clock low for a full period, lower ``scan_en``
    (capture), and pulse ``scan_clk_top``, which clocks every register.
-   The pair clocks are not used in capture and may stay low.
+   The pair clocks are not used in capture and may stay low. Every bit of
+   ``scan_in`` is held low in capture, because the scan input stages take
+   it at the capture pulse.
 4. Hold every scan clock low for a full period, raise ``scan_en`` and shift
    the response out while the next pattern shifts in.
 
 The tester drives ``scan_in`` and reads ``scan_out`` of each chain against
 that chain's own shift clock. ``rst_n`` and ``reg_rst_n`` stay high during
-shift (section 7.3).
+shift (section 7.3). The last bit of a load into a tile-pair chain is the
+one that its scan input stage holds, and the last bit of an unload is the
+stage's capture of ``scan_in``. That bit carries no response of the design,
+and the tester masks it, as the 2,457th or 2,459th bit out of the chain
+(section 8.2). The top's own chain (bit 39) has no stage and no masked bit.
 
 8.2 Chains
 ----------
 
 The block has 40 chip-level chains, one for each bit of ``scan_in`` and
 ``scan_out``. Each tile has 13 chains, and a chip-level chain never crosses
-a shift phase. Bit 13k + i runs through chain i of tile k and then of tile
-k + 3, as the following table gives. Lengths are from the scan shift check
-on the finished netlists (tile chains in runs 005 and 006, the top's own
-chain at commit b463f2b, run 005).
+a shift phase. Bit 13k + i passes the scan input stage of tile pair k and
+then runs through chain i of tile k and then of tile k + 3, as the
+following table gives. The lengths of the tile chains and of the top's
+own chain are from the scan shift check on the finished netlists (tile
+chains in runs 005 and 006, the top's own chain at commit b463f2b, run
+005), and each tile-pair chain adds its stage to its two tile chains. The
+scan shift check (``make check-shift``) found these lengths on the
+finished netlists of run 010: 12 pair chains of 2,459 flops, 27 of 2,457
+and the top's chain of 2,538.
 
-==================  ================================  ==================  ===============
-Bits                Path                              Shift clock         Flops
-==================  ================================  ==================  ===============
-0 to 12             tile 0 chain i, then tile 3       ``scan_clk_p0``     2,456 or 2,458
-13 to 25            tile 1 chain i, then tile 4       ``scan_clk_p1``     2,456 or 2,458
-26 to 38            tile 2 chain i, then tile 5       ``scan_clk_p2``     2,456 or 2,458
-39                  the top's own registers           ``scan_clk_top``    2,538
-==================  ================================  ==================  ===============
+==================  ========================================  ==================  ===============
+Bits                Path                                      Shift clock         Flops
+==================  ========================================  ==================  ===============
+0 to 12             stage, then tile 0 chain i, then tile 3   ``scan_clk_p0``     2,457 or 2,459
+13 to 25            stage, then tile 1 chain i, then tile 4   ``scan_clk_p1``     2,457 or 2,459
+26 to 38            stage, then tile 2 chain i, then tile 5   ``scan_clk_p2``     2,457 or 2,459
+39                  the top's own registers                   ``scan_clk_top``    2,538
+==================  ========================================  ==================  ===============
+
+The scan input stages are the rising-edge registers ``scan_stage_p0_q``,
+``scan_stage_p1_q`` and ``scan_stage_p2_q`` of the top, 13 bits each. Each
+bit is placed beside its ``scan_in`` pin and clocked by its pair's branch
+of the clock controller (through the stages' own multiplexer), which
+carries ``scan_clk_pk`` in shift, ``scan_clk_top`` in capture and ``clk``
+in ``func``. The stages have no
+reset and no scan multiplexer, and they are not part of the top's own
+chain.
 
 A tile chain holds 1,228 or 1,229 flops, 15,968 a tile. The top's chain
 holds its 75 ``reg_clk`` registers and 2,463 registers of its own branch,
-all on ``scan_clk_top`` in test mode. A load therefore takes 2,538 shift
-cycles, 10.15 us at 4 ns. ASAP7's scan flops have only a QN output, so the
-chains invert, and the pattern generator takes each chain's inversions from
-the finished netlist. A tile pair's edge clocks 31,936 of the 98,346 scan
-flops (32.5%), within the 35% that one shift edge may clock.
+all on ``scan_clk_top`` in test mode. It is the longest chain, and the
+chains differ by at most 81 flops, 3.2% of the longest, within 5%. A load
+therefore takes 2,538 shift cycles, 10.15 us at 4 ns. ASAP7's scan flops
+have only a QN output, so the chains invert, and the pattern generator
+takes each chain's inversions, those of the stages included, from the
+finished netlist. A tile pair's edge clocks 31,949 of the 98,385 scan flops
+(32.5%), its 13 stages included, within the 35% that one shift edge may
+clock. The spread and the shares are from the scan report of run 010
+(``make scan-report``).
 
 8.3 Memories in test
 --------------------
@@ -404,6 +439,17 @@ Timing is at SS, 0.63 V, 100 C for setup and also at FF for hold, with 5%
 derates (10% on the SRAMs, whose views are typical only), 25 ps of setup
 and 10 ps of hold uncertainty.
 
+In shift each of the 40 chains takes its ``scan_in`` and ``scan_out``
+budgets from the mean arrival of its own shift clock alone. For a
+tile-pair chain that is the mean over the pair's scan input stages, which
+the clock tree balances with the top's other registers in every mode,
+without a clock lead, a falling edge or a lockup latch. The pairs'
+``scan_out`` budgets therefore count from the stages too, in place of the
+ideal clock edge. The path from a stage into the tile's first scan flop is
+an ordinary register-to-register path inside the block. It is timed in
+shift and also in ``func`` at 740 ps, since the tile's timing views keep
+their ``scan_in`` arcs.
+
 9.3 Clock lead of the stream capture registers
 ----------------------------------------------
 
@@ -438,37 +484,43 @@ between ``clk`` and ``reg_clk``                                        func     
 stream and register ports                                              test       false path
 =====================================================================  =========  ==========================
 
-In shift the budgets of the tile pairs' ``scan_in`` bits count from the
-tile's ``clk`` pin plus its insertion delay (282 to 446 ps at SS, 217 to
-360 ps at TT, 182 to 309 ps at FF, from the tile's views of run 005), since
-no register of a pair's clock is left at the top.
+In shift the tile pairs' ``scan_in`` bits take no reference inside a tile
+and no insertion delay of the tile. Their budgets count from the scan input
+stages, with a minimum of 0 like every other budget (section 9.2).
 
 10 Open items
 =============
 
-The tile is signed off: its whole sign-off run gives SIGNOFF PASS. The
-top's gives SIGNOFF OPEN, open only on the ``sdc`` row below, which is a
-fault of the sign-off command's reading and not of the design. Both come
-from the closing run (run 009, commit 2ab3299), on the layouts of the
-release run (run 008, commit 2e254a6). The rows of the pending
-list of the sign-off configuration (``signoff/pending``) are listed in the
-following table. A row leaves this table when its key leaves that list.
+The tile is signed off: its whole sign-off run gives SIGNOFF PASS. The top
+is not signed off. In run 009 the top was open only on ``sdc``, whose
+reading was right: the tile pairs' ``scan_in`` budgets in shift counted
+from the tile's ``clk`` pin plus the tile's insertion delay, which asked
+the chip to hold scan data for 282 ps at SS after the clock reached the
+tile, where the specification's minimum of 0 gives none. The scan input
+stages were added to the top for it, and the pair budgets now count from
+them (section 9.2). In the release run of the top with the stages (run
+010, commit 33902a5) ``sdc`` passes, as do timing in every mode and
+corner, the clock checks and the early run, but the static drop fails at
+the clock controller: 1.684% on VDD and 1.860% on VSS against 1.6%, at
+the balance buffers of the clock branches in the middle of the central
+channel. The three branches of the scan input stages added about 47 of
+those buffers to the same spot, where the branches' rows of buffers stand
+stacked at their multiplexers. The fix is to spread those rows along the
+channel; it moves the branches' clock arrivals, so it reopens the stream
+ports' windows and needs the top's closure again.
+
+The rows of the pending list of the sign-off configuration
+(``signoff/pending``) are listed in the following table. A row leaves this
+table when its key leaves that list.
 
 ==========================================  ==========================================
 Key                                         Figure and cause
 ==========================================  ==========================================
-``vte_top:sdc``                             the check reads the tile pairs'
-                                            ``scan_in`` minimum budgets, counted from
-                                            the tile's clock pin, as a hold budget
-                                            above zero, since it sees no register
-                                            inside a hardened tile. Flat timing
-                                            across both levels stands in and meets
-                                            shift
-``early/vte_top:sdc:input_delay/shift``     the same row in the early run
 ``equiv.vte_top.direct``                    the equivalence checker's direct proof of
                                             the top's finished netlist against its
                                             RTL ends without an answer once scan
-                                            flops are in. The two-part proof
+                                            flops are in, also on the netlist with
+                                            the stages (run 010). The two-part proof
                                             (synthesized against RTL, finished
                                             against synthesized) passes, and so does
                                             sign-off's own equivalence check
@@ -476,8 +528,8 @@ Key                                         Figure and cause
 
 Beside the list, the top's global route overflows by one track on the M5
 gcell edge at (661.2, 232.0) um that holds tile 4's ``clk`` and
-``wgt_valid`` pins, 0.288 um apart. Detailed routing clears it with no
-violation, and the fix is to spread those pins at the tile's next
-revision (run 008, section 3). The top's bench items take 124 s in all
+``wgt_valid`` pins, 0.288 um apart, also in run 010. Detailed routing
+clears it with no violation, and the fix is to spread those pins at the
+tile's next revision (run 008, section 3). The top's bench items take 124 s in all
 and the tile's 52 s, over the 40 s that keeps mutant and gate-level runs
 short.

@@ -227,7 +227,8 @@ rising edge of ``reg_clk``.
      - bit ``n``: ``scan_clk_p(n div 13)`` for ``n`` < 39, ``scan_clk_top``
        for 39
      - 
-     - chain inputs, ignored outside shift
+     - chain inputs, bits 0 to 38 through a scan input stage, held low in
+       capture, no function in the functional mode
    * - ``scan_out``
      - out
      - 40
@@ -238,6 +239,20 @@ rising edge of ``reg_clk``.
 The ``reg_rdata`` value is cleared by ``reg_rst_n`` and is not changed by
 ``rst_n``. Outputs with no reset value hold whatever their register last
 took, and are unknown after power-up until first loaded.
+
+Each bit ``n`` of ``scan_in`` below 39 passes a scan input stage of the top
+before it enters chain ``n mod 13`` of tile ``n div 13``. The stage is a
+rising-edge register without reset on the clock branch of its tile pair,
+which carries ``scan_clk_p(n div 13)`` in shift, ``scan_clk_top`` in
+capture and ``clk`` in the functional mode. A tile-pair chain from
+``scan_in`` to ``scan_out`` therefore holds 2,457 or 2,459 flops, one more
+than its two tile chains, and the top's own chain (bit 39) holds 2,538
+flops and no stage. The stage holds the bit shifted in at the last shift
+edge of a load, and it gives the last bit of an unload. In capture the
+stage takes the value of ``scan_in`` at the capture edge, so ``scan_in`` is
+held low in capture, and the last bit unloaded from each tile-pair chain
+(the 2,457th or 2,459th) is masked. The test protocol and the length of
+each chain are given in the VTE Integration Notes, section 8.
 
 3 Streams
 =========
@@ -690,7 +705,8 @@ the tile's registered copy of ``rst_n`` is low.
      - in
      - 13
      - 
-     - chain inputs
+     - chain inputs, from the top's scan input stages in tiles 0 to 2 and
+       from ``scan_out`` of the tile in the same column in tiles 3 to 5
    * - ``scan_out``
      - out
      - 13

@@ -382,6 +382,10 @@ acknowledged request is never repeated. A core reset clears the acknowledge
 samples in the ``reg_clk`` domain asynchronously and holds ``reg_ack`` low,
 so a request that was not acknowledged before the reset is served after it.
 
+The top's test control consists of the clock controller and the reset
+bypasses (section 8) and a scan input stage on each of the 39 scan inputs
+of the tile-pair chains (section 8.4).
+
 8 Clocks, resets and test
 =========================
 
@@ -401,10 +405,14 @@ Clock               Period      Use
 ``scan_clk_p2``     4 ns        shift of tiles 2 and 5, rising at 3 ns
 ==================  ==========  ============================================
 
-The four clock multiplexers sit together in the clock controller at the
-centre of the central channel. ``clk`` reaches them on one trunk from its
-pin, and each multiplexer drives one branch: the top's registers, and the
-three tile pairs. In ``func`` every branch carries ``clk``. In ``shift`` the
+The clock multiplexers sit together in the clock controller at the centre
+of the central channel. ``clk`` reaches them on one trunk from its pin, and
+each multiplexer drives one branch: the top's registers, the three tile
+pairs, and the scan input stages of each pair (section 8.4). A pair's
+stages take its clocks through a multiplexer of their own with the same
+inputs and selects, so that the tree builds their leaves at the north edge
+apart from the tiles' clock pins, which set the tree's latency.
+In ``func`` every branch carries ``clk``. In ``shift`` the
 branches carry ``scan_clk_top`` and the three pair clocks. In ``capture``
 every branch carries ``scan_clk_top``, so capture is timed on one source and
 no skew between tester channels reaches a path. A fifth multiplexer puts the
@@ -447,14 +455,51 @@ ready or valid show again when ``rst_n`` rises.
 --------
 
 Scan chains never cross a shift phase. A chip-level chain is either a top
-chain or chain ``i`` of tile ``k`` followed by chain ``i`` of tile ``k+3``,
-so the 1 ns stagger never meets a hold check between phases. Each tile has
-``SCAN_CHAINS`` chains balanced within 5%, and the top's own chains are cut
-to the chip chain length (two tile chains) within 5%. Flops are swapped for
-scan flops after the floorplan and stitched by location after a first
-global placement. ASAP7's scan flops have only a QN output, so chains
+chain or a scan input stage followed by chain ``i`` of tile ``k`` and chain
+``i`` of tile ``k+3``, so the 1 ns stagger never meets a hold check between
+phases. Each tile has ``SCAN_CHAINS`` chains balanced within 5%, and the
+top's own chains are cut to the chip chain length (two tile chains and a
+stage) within 5%. Flops are swapped for scan flops after the floorplan and
+stitched by location after a first global placement. ASAP7's scan flops have only a QN output, so chains
 invert. A pair holds a third of the tile flops, so no shift edge clocks more
 than 35% of the scan flops while the top has its own phase.
+
+Each of the 39 chip scan inputs of the tile-pair chains passes a scan input
+stage of the top before it enters ``scan_in`` of tile ``k``. Bits ``13k``
+to ``13k+12`` belong to tile pair ``k``. The stages are plain rising-edge
+registers without reset or scan multiplexer, listed in the following
+table. Each bit is placed beside its ``scan_in`` pin on the north edge and
+clocked by its pair's branch of the clock controller, which carries
+``scan_clk_pk`` in ``shift``, ``scan_clk_top`` in ``capture`` and ``clk``
+in ``func``.
+
+=====================  ====  ====================  ==========================
+Register               Bits  Input                 Drives
+=====================  ====  ====================  ==========================
+``scan_stage_p0_q``    13    ``scan_in[12:0]``     ``scan_in`` of ``u_tile0``
+``scan_stage_p1_q``    13    ``scan_in[25:13]``    ``scan_in`` of ``u_tile1``
+``scan_stage_p2_q``    13    ``scan_in[38:26]``    ``scan_in`` of ``u_tile2``
+=====================  ====  ====================  ==========================
+
+The flow's scan swap and stitch leave the stages out by name (the setting
+``scan_stage_registers`` of the top), so they never join the top's own
+chain. Each tile-pair chain is therefore one flop longer than its two tile
+chains, 2,457 or 2,459 flops, while the top's own chain stays at 2,538, the
+longest. The stage holds the bit shifted in at the last shift edge, so it
+is the last bit loaded, and it gives the last bit unloaded. In capture it
+takes the value of ``scan_in`` at the capture edge, so the test protocol
+holds ``scan_in`` low in capture and the tester masks the last unload bit
+of each tile-pair chain. The top's own chain has no stage and no masked
+bit. Each pair's edge clocks 31,949 of the 98,385 scan flops (32.5%), its
+stages included. The clock tree balances the stages with the top's other
+registers in every mode, and no clock lead, falling edge or lockup latch is
+used.
+
+``scan_en`` reaches the top's scan flops and the tiles' ``scan_en`` pins
+through a buffer tree that the flow builds by location, as in the tile,
+with the clock multiplexers' selects on its root. Capture leaves it about
+1.45 ns at SS to the tiles, after the tester's 1.6 ns and the tile's own
+setup.
 
 Clock gates on registers use the ICG cell with its test enable on
 ``scan_en``. Each SRAM has its own clock gate, enabled by its registered
@@ -654,7 +699,11 @@ busy. From the two measured top runs above, the top's own logic draws
 about 8.8 mW in the four-token window and 9.8 mW in the two-token one, so
 sign-off judges the top over the heavier of the two. Sign-off's own run
 over that window on the release layouts (run 009, commit 2ab3299) gives
-216.6 mW, with drops of 1.30% on VDD and 1.46% on VSS.
+216.6 mW, with drops of 1.30% on VDD and 1.46% on VSS. On the layout with
+the scan input stages (run 010, commit 33902a5) it gives 217.4 mW, with
+drops of 1.684% and 1.860%, over the 1.6% limit, at the balance buffers of
+the clock branches, which stand stacked at the clock controller
+(integration notes, section 10).
 
 10 Timing
 =========
@@ -672,8 +721,17 @@ allows for the tile's clock latency as its timing view gives it, and clocks
 the west stream data registers about 85 ps (SS) ahead of its mean, in place
 of hold buffers on their port paths (run 007). The valid and take registers
 behind the arbiter lead by about 55 ps, and the weight ready register is
-clocked a few ps early on a leaf of its own (run 008). The layout's
-extraction gives each via the kit's resistance, as sign-off's does.
+clocked a few ps early on a leaf of its own (run 008). The four ready
+registers are clocked behind a lag buffer of their own (about 25 ps at SS),
+since the scan input stages' branches moved the mean arrival later against
+them (run 010). The layout's extraction gives each via the kit's
+resistance, as sign-off's does. The top's ECO times its routed wires on
+OpenROAD's extraction of the routed DEF, which is how sign-off extracts
+them, since the layout tool's own read long wires up to about 20 ps
+faster. The weight ready registers take setup and hold from ``wgt_tvalid``
+through the same arbiter cells, and the ECO balances their windows by the
+drive and threshold of those cells, the lag buffers' masters and a delay
+buffer before the data pin, which puts a few SLVT cells on those paths.
 
 A port budget of the top counts from the mean clock arrival at the top's own
 registers at the corner being timed. That mean is taken over the top's
@@ -682,18 +740,26 @@ and late arrival, and leaves out the tiles' registers, clock gates and
 macros. The led stream registers are part of it. Each budget is referenced
 to the top register whose arrival is nearest the mean. The top's sign-off,
 which reads the tiles as blocks, and flat timing across both levels use this
-same reference. A tile pair's clock in ``shift`` reaches no register of the
-top, so the scan ports of that pair count from the mean arrival at the
-pair's tile registers. Flat timing measures that mean. The top's sign-off
-cannot see those registers and bounds it for the scan inputs by the ``clk``
-pin of the tile that the chain enters, plus the tile's least insertion delay
-for hold and its greatest for setup.
+same reference. Flat timing cuts the tiles' ``clk`` pins in every mode, so
+that no tile register joins the mean. In ``shift`` each of the 40 chains
+takes the scan pins' 1.6 ns budget, with a minimum of 0, from the mean
+arrival of its own clock alone. A tile pair's clock reaches the pair's 13
+scan input stages at the top (section 8.4), so the pair's ``scan_in`` and
+``scan_out`` budgets count from those stages and not from the ideal clock
+edge. The path from a stage into the
+tile's first scan flop is an ordinary register-to-register path, timed in
+``shift`` and also in ``func`` at 740 ps, since the tile's timing views keep
+their ``scan_in`` arcs.
 
 11 RTL freeze and outlines
 ==========================
 
 The RTL is frozen at commit 782a618. A later change to it needs a reason
 from a report, a review or a failing test, and is recorded in ``runs/``.
+The scan input stages of section 8.4 and their clock multiplexers were
+added after release 1.1 (commit 540a8c6), for the reason that the top's
+sign-off report of run 009 gave in ``shift`` (integration notes, section
+10). The change and its closure are recorded in run 010.
 
 The frozen tile synthesizes to 56,385 cells (15,968 registers) at four
 lanes and 47,841 um² with its macros, of which 8,154 um² is standard cells.

@@ -62,14 +62,18 @@ reason = "register fields leave these write-data bits unused, and wgt_tlast is n
 module = "vte_tile"
 reason = "the tile is a hardened block with its own mutant check at its own level"
 
-# Three mutants survive the check with the default draw. None changes the
-# value or the order of an output under inputs that the specifications
-# allow, each was run in the Verilator bench by hand, and each is listed
-# here with what it does:
+# Four mutants survive the check with the default draw (run 010). None
+# changes the value or the order of an output under inputs that the
+# specifications allow, and each is listed here with what it does:
 #
-#   vte_top.sv:238, scan_in[28] inverted at u_tile2: the chains are
-#     stitched only in the layout, and the tile's RTL does not read
-#     scan_in, so no input reaches an output through it.
+#   vte_top.sv:256, scan_stage_p2_q[2] inverted at the scan_in pin of
+#     u_tile2: the tile's RTL does not read scan_in, so no input reaches an
+#     output through a scan input stage. The scan shift check on the
+#     finished netlist (make check-shift) covers the stages.
+#   vte_clk_mux.sv:18, the select of u_clk_mux_s1 (test_mode) stuck at 0:
+#     the stages of pair 1 then stay on clk in test mode. They clock
+#     nothing that the RTL reads, for the same reason, and the scan shift
+#     check traces each stage to its own pair's multiplexer.
 #   vte_res_router.sv:123, up2_valid loses its reset: a reset of the
 #     router lasts at least two edges (specification, section 8.3; the
 #     bench's resets in capture hold rst_n low for eight edges of
@@ -85,10 +89,11 @@ reason = "the tile is a hardened block with its own mutant check at its own leve
 #     drained with only the four words of credit left meanwhile: slower,
 #     in order, and the specifications set no result rate.
 #
-# The second frame of the workload run now catches the router mutants at
-# vte_res_router.sv:203 and :75, and the test_mode run the mutant that
-# drops the test bypass of the core's reset synchronizer
-# (vte_rst_sync.sv:28), which survived before.
+# Release 1.1's draw had a third survivor of this kind, scan_in[28]
+# inverted at u_tile2, before the stages were added. The second frame of
+# the workload run catches the router mutants at vte_res_router.sv:203 and
+# :75, and the test_mode run the mutant that drops the test bypass of the
+# core's reset synchronizer (vte_rst_sync.sv:28).
 
 # ------------------------------------------------------------- crossings --
 # Synthesis builds the test bypass of the register port's reset synchronizer

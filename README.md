@@ -8,88 +8,94 @@ merge up to 16 tokens a layer by importance-weighted similarity. The tile is
 hardened once and placed six times. The top holds the tiles, the weight
 broadcast, token and result routing, the register port and test control.
 
-![The top level as routed, from the GDS of commit 2e254a6 (the same bytes at 2ab3299): six tiles in two rows around the bus spine, under the M8 and M9 supply straps](doc/images/vte_top.png)
+![The top level as routed, from the GDS of commit 2e254a6 (release 1.0, before the scan input stages): six tiles in two rows around the bus spine, under the M8 and M9 supply straps](doc/images/vte_top.png)
 
-**Status: tile signed off; top SIGNOFF OPEN on one `tool:` row.** Both
-levels run from RTL to GDS at full size from a clean checkout, and the
-benches pass against the reference model. In the closing run (run 009,
-commit 2ab3299) the tile's whole sign-off gives SIGNOFF PASS, and the
-top's gives SIGNOFF OPEN, open only on the `sdc` check's reading of the
-tile pairs' scan-input budgets, a fault of the sign-off command's that
-`signoff/pending` lists with its evidence. Every other sign-off check of
-the top passes, timing in every mode and corner among them, and the
-project's own checks all pass. The top is therefore not signed off.
+**Status: tile signed off; top not signed off, failing the static drop
+alone.** Both levels run from RTL to GDS at full size from a clean
+checkout, and the benches pass against the reference model. Release 1.1
+left the top open on the `sdc` check, whose reading was right: the 39
+scan inputs of the tile-pair chains had no register of the top, so their
+budgets counted from inside the tiles. Each now passes a scan input stage
+of the top (commit 540a8c6). In run 010 (commit 33902a5) the tile's whole
+sign-off gives SIGNOFF PASS, and the top's gives SIGNOFF FAIL on `ir`
+alone: `sdc`, timing in every mode and corner and every other check pass,
+and the project's own checks all pass. The drop fails at the clock
+controller, where the branches' rows of balance buffers, three more of
+them for the stages, stand stacked (run 010, section 3).
 
 ## Targets and results
 
-Every figure below comes from the closing run (run 009): `make signoff
-SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8` in a clean clone with an empty
-build folder, which laid out both levels from RTL to GDS at four layout
-threads and then, at commit 2ab3299, signed off the tile and then the top
-and ran the project's own checks, the hand-off checks and the long runs
-(run 009, section 3 gives the order). Its layouts are byte for byte those of the
-release run (run 008, commit 2e254a6). Timing is at SS, 0.63 V, 100 C with 5% derates and 25 ps of
-setup uncertainty, hold also at FF.
+Every figure below comes from run 010: `make signoff SIGNOFF_FLAGS=--record
+SIGNOFF_JOBS=8` in a clean clone at commit 33902a5 with an empty build
+folder, which laid out both levels from RTL to GDS at four layout threads,
+signed off the tile and then the top and ran the project's own checks, then
+`make handoff check-handoff` and `make long-runs` in the same clone. The
+tile's layout is byte for byte that of releases 1.0 and 1.1. Timing is at
+SS, 0.63 V, 100 C with 5% derates and 25 ps of setup uncertainty, hold also
+at FF.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
 | Function against the reference model | every bench run passes | sign-off bench: tile 6 runs, top 6 runs, on the RTL and in gate-level simulation of the synthesized and finished netlists; 16 long runs (`make long-runs`), with every weight beat written by all six tiles in one cycle, 6 cycles after capture | met |
 | Throughput, 64-token 192x64 projection | `proj_cycles x LANES / 16` within 5% of 24,576 | 98,234 cycles at 4 lanes, 24,558 | met |
 | Lane count | nearest 44,000 cells per tile, 4 to 16 | 4 (run 001) | met |
-| Cells per tile, at the top | about 44,000 and 26,000 | 56,356 and 6,536 synthesized; 71,190 and 10,812 routed | off estimate, reported |
+| Cells per tile, at the top | about 44,000 and 26,000 | 56,356 and 6,663 synthesized; 71,190 and 11,494 routed | off estimate, reported |
 | SRAM macros | 174 | 29 per tile, 174 | met |
-| Setup at SS, every mode | no negative slack | tile +2.5 ps; top +3.65 ps (`wgt_tdata[35]`) | met |
-| Hold at FF, every mode | no negative slack | tile +5.0 ps; top +2.4 ps (tile 1 into the result router) | met |
-| Flat timing across both levels | no negative slack | func setup +2.8 ps, hold +3.7 ps; shift and capture met | met |
-| SLVT share | at most 25% of cells | tile 15.1%, top 0% | met |
-| Hold buffers | under 7% of cell area | tile 4.41%, top 1.94% | met |
-| Static drop, functional | 0.8% tile, 1.6% top, at the workload | tile VDD 0.73%, VSS 0.68% at 34.5 mW; top VDD 1.30%, VSS 1.46% at 216.6 mW, over the heaviest MLP window (sign-off, estimates) | met |
-| Static drop, shift | 0.8% tile, 1.6% top | tile VDD 0.31%, VSS 0.24%; top VDD 0.39%, VSS 0.62% (own check, estimate) | met |
-| Share of scan flops on one shift edge | at most 35% | 32.5% per tile pair, 2.6% top | met |
-| Chain balance | within 5% at each level | tile 0.08%, top 3.2% | met |
-| Scan shift through every chain | passes on the finished netlists | 13 tile chains, the tile pairs' chains on their own shift edges and the top's chains | met |
+| Setup at SS, every mode | no negative slack | tile +2.5 ps; top +3.06 ps (`tok_tdest[0]` to the weight ready register) | met |
+| Hold at FF, every mode | no negative slack | tile +5.0 ps; top +3.6 ps (`wgt_tvalid` to the weight ready register) | met |
+| Scan pin budgets in shift | 1.6 ns, minimum 0, from the mean clock arrival | every chain from its own clock's mean; sign-off `sdc` passes | met |
+| Flat timing across both levels | no negative slack | func setup +7.5 ps, hold +2.4 ps; shift and capture met | met |
+| SLVT share | at most 25% of cells | tile 15.1%, top 0.1% | met |
+| Hold buffers | under 7% of cell area | tile 4.41%, top 3.44% | met |
+| Static drop, functional | 0.8% tile, 1.6% top, at the workload | tile VDD 0.73%, VSS 0.68% at 34.5 mW; top VDD 1.684%, VSS 1.860% at 217.4 mW (sign-off, estimates) | tile met, top failed |
+| Static drop, shift | 0.8% tile, 1.6% top | tile VDD 0.31%, VSS 0.24%; top VDD 0.41%, VSS 0.63% (own check, estimate) | met |
+| Share of scan flops on one shift edge | at most 35% | 32.5% per tile pair (31,949 of 98,385), 2.6% top | met |
+| Chain balance | within 5% at each level | tile 0.08%, top 3.19% (2,457 to 2,538 flops) | met |
+| Scan shift through every chain | passes on the finished netlists | every chain, each pair chain through its scan input stage, with the stage's masked bit after a capture | met |
 | Starting utilization, tile | 66% of an outline within 5% of 72,490 um² | 73,943 um² outline (goal met); 67.8% at the floorplan with scan flops and taps, 69.5% routed | met |
 | Global-route overflow | none | tile 4 tracks on 4 single gcell edges, top 1 track beside two tile pins; detailed routing clears all (router DRC 0) | open |
 | Router and sign-off DRC | none beyond a stock block's classes | 0 router violations; sign-off DRC passes at both levels | met |
-| Mutants | 85% of all, 70% of control | tile 26 of 30 and 16 of 20, top 28 of 30 and 19 of 20 | met |
+| Mutants | 85% of all, 70% of control | tile 26 of 30 and 16 of 20, top 27 of 30 and 19 of 20 | met |
 | Coverage | 90% of lines and branches | tile 99.4% and 98.9%, top 99.1% and 98.3% | met |
 | Equivalence of the finished netlists (equivalence checker) | proved | tile proved; top proved in two parts (synthesized against RTL, finished against synthesized) | met |
-| Sign-off | SIGNOFF PASS | tile SIGNOFF PASS; top SIGNOFF OPEN, on the `sdc` `tool:` row alone | tile met, top open |
-| CI time | 30 minutes | 18 minutes (dry run of `.ci/run` from an empty build and HOME at bdec9d0, which runs the bench of 2ab3299) | met |
+| Sign-off | SIGNOFF PASS | tile SIGNOFF PASS; top SIGNOFF FAIL, on `ir` alone | tile met, top failed |
+| CI time | 30 minutes | 23 minutes (dry run of `.ci/run` from an empty build and HOME at 33902a5, beside the sign-off run) | met |
 
 ## Closed and open
 
 Closed: the specification and interface documents, the reference model,
 the RTL, both benches with their mutant and coverage bars, synthesis,
-floorplan, power grid, scan insertion and stitching, placement, clock
-trees, routing, the ECO on extracted wires, fill and GDS of both levels at
-full size, and the hand-off views (`make handoff`), whose constraints read
-back into a clean session with the flow's slack in every mode and corner
-(`make check-handoff`). The project's own checks pass on the closing run's
-layouts: floorplan, scan report, scan shift simulation through every chain
-of both levels, four-state reset, flat timing across both levels, cell
-mix, shift-mode drop and equivalence. The tile is signed off.
+floorplan, power grid, scan insertion and stitching with the top's scan
+input stages, placement, clock trees, routing, the ECO on extracted wires,
+fill and GDS of both levels at full size, and the hand-off views (`make
+handoff`), whose constraints read back into a clean session with the
+flow's slack in every mode and corner (`make check-handoff`, 78 of 78 at
+0 ps). The project's own checks pass on run 010's layouts: floorplan, scan
+report, scan shift simulation through every chain of both levels, four-state
+reset, flat timing across both levels, cell mix, shift-mode drop and
+equivalence. The tile is signed off, and the top's `sdc` check passes.
 
-Open, each with its figure and cause in `signoff/pending` or below:
+Open, each with its figure and cause in `signoff/pending`, in run 010 or
+below:
 
-- Top, `sdc`: a `tool:` row, run again under sign-off 1.6d with the same
-  reading, last in run 009. The check takes the tile pairs' `scan_in` minimum budgets,
-  which count from the tile's clock pin plus its insertion delay, as a
-  hold budget above zero, since it sees no register inside a hardened
-  tile. Flat timing across both levels stands in and meets shift.
+- Top, `ir`: 1.684% on VDD and 1.860% on VSS against 1.6%, at the balance
+  buffers of the clock branches, which stand stacked at the clock
+  controller in the middle of the central channel. A first fix, spreading
+  each branch's row along the channel, reopened the stream ports' windows
+  and was not taken further; the top is not signed off (run 010,
+  section 3).
 - The equivalence checker's direct proof of the top's finished netlist
   ends without an answer once scan flops are in (`equiv.vte_top.direct`,
-  a `tool:` row, tried again in run 009, also with the checker's own
-  suggestion for registers that no reset sets). The two-part proof stands
-  in and passes, as does sign-off's own equivalence check of the top.
+  a `tool:` row, tried again on the netlist with the stages). The
+  two-part proof stands in and passes, as does sign-off's own equivalence
+  check of the top.
 - Global-route overflow: one track at the top, on the M5 gcell edge that
   holds tile 4's `clk` and `wgt_valid` pins (0.288 um apart), and four at
-  the tile. Detailed routing clears them with no violation. Three attempts
-  at the top left the top's in place; the fix is to spread those tile pins
-  at the tile's next revision (run 008, section 3).
-- The bench items take 124 s in all at the top and 52 s at the tile, over
-  sign-off's 40 s advice for gate-level and mutant runs; CI still ends
-  within 30 minutes. Eight mutants survive at the tile and three at the
+  the tile. Detailed routing clears them with no violation; the fix is to
+  spread those tile pins at the tile's next revision (run 008, section 3).
+- The bench items take about 141 s in all at the top and 52 s at the tile,
+  over sign-off's 40 s advice for gate-level and mutant runs; CI still
+  ends within 30 minutes. Eight mutants survive at the tile and four at the
   top, each with a written reason in `signoff/`.
 - The activity-rate measurement that chose the power windows has no bound
   of its own (specification, section 9.4).
@@ -130,30 +136,24 @@ equivalence run on the tools named in `tools/README.rst`, which gives their
 versions and the tool that runs each step. OpenROAD, KLayout and the ASAP7
 kit in `$FLOW_HOME/platforms/asap7` are used where they are installed.
 
-## Release 1.1
+## Releases
 
-Release 1.1 is the state of commit 2ab3299, where the closing run was
-made (run 009): `make signoff SIGNOFF_FLAGS=--record` from a clean clone,
-then `make handoff check-handoff` and `make long-runs` in the same clone.
-It differs from release 1.0 in the top's bench (a second frame in the
-workload run, the reset bypass checked in capture), the top's power
-window, the specifications' statements of both, and the sign-off
-configuration's notes; the RTL, constraints, flow and layouts are those
-of release 1.0, and the finished DEF and GDS of both levels are the same
-bytes.
+Release 1.1 (tag `v1.1`, run 009 at commit 2ab3299) signed off the tile
+and left the top SIGNOFF OPEN on the `sdc` check; release 1.0 (tag `v1.0`,
+run 008 at 2e254a6) gave the same verdicts. Run 010 (commit 33902a5) adds
+the top's scan input stages and closes `sdc` and the top's timing with
+them, but the top fails its static drop, so it is not tagged as a release.
+The commits after 33902a5 change only documents, run records and the
+sign-off configuration's comments.
 
-| Item | Result |
+| Item | Run 010 |
 |---|---|
-| Tile sign-off | SIGNOFF PASS (28 checks pass) |
-| Top sign-off | SIGNOFF OPEN, open only on `sdc` (a `tool:` row) |
+| Tile sign-off | SIGNOFF PASS (28 checks pass); DEF and GDS the same bytes as in release 1.1 |
+| Top sign-off | SIGNOFF FAIL on `ir` alone (28 checks pass, `sdc` among them) |
 | Own checks | scan shift (both levels), reset, flat timing, cell mix, shift-mode drop and equivalence all pass |
 | Hand-off | every view built (30 files); all 78 read-back figures of the handed-off SDCs agree with the flow's, to 0 ps |
-| Long runs | 16 of 16 pass, with every weight beat written by all six tiles in one cycle, 6 cycles after capture |
-| Open rows | `vte_top:sdc` and its early-run twin (tool), `equiv.vte_top.direct` (tool); the global-route overflow and the other items above |
-
-The tag `v1.1` marks the last commit of the release's documents; the
-commits after 2ab3299 change only documents and run records. Release 1.0
-(tag `v1.0`, run 008 at 2e254a6) gave the same verdicts.
+| Long runs | 16 of 16 pass |
+| Open rows | `equiv.vte_top.direct` (tool); the top's drop and the other items above |
 
 ## Documents
 

@@ -8,7 +8,7 @@ merge up to 16 tokens a layer by importance-weighted similarity. The tile is
 hardened once and placed six times. The top holds the tiles, the weight
 broadcast, token and result routing, the register port and test control.
 
-![The top level as routed, from the GDS of commit 2e254a6 (release 1.0, before the scan input stages): six tiles in two rows around the bus spine, under the M8 and M9 supply straps](doc/images/vte_top.png)
+![The top level as routed, from the GDS of run 010 (commit 33902a5, drawn by make doc-images): six tiles in two rows around the bus spine, under the M8 and M9 supply straps](doc/images/vte_top.png)
 
 **Status: tile signed off; top not signed off, failing the static drop
 alone.** Both levels run from RTL to GDS at full size from a clean

@@ -505,9 +505,10 @@ the clock controller: 1.684% on VDD and 1.860% on VSS against 1.6%, at
 the balance buffers of the clock branches in the middle of the central
 channel. The three branches of the scan input stages added about 47 of
 those buffers to the same spot, where the branches' rows of buffers stand
-stacked at their multiplexers. The fix is to spread those rows along the
-channel; it moves the branches' clock arrivals, so it reopens the stream
-ports' windows and needs the top's closure again.
+stacked at their multiplexers. Spread along the channel, those rows gave
+drops of 1.35% and 1.50% on a development layout (run 010, section 3), but
+they move the branches' clock arrivals, so the stream ports' windows need
+the top's closure again.
 
 The rows of the pending list of the sign-off configuration
 (``signoff/pending``) are listed in the following table. A row leaves this

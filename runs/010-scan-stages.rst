@@ -172,10 +172,13 @@ as a release.
 A first fix was tried on the development layout: each branch's row placed
 4 um per buffer along the channel, east and west in turn. It moved the
 branches' clock arrivals, and the ECO's balance then left ten stream ends
-up to 10 ps short of their margins (``wgt_ready_q`` -4.3 ps of setup). It
-was not taken further in this run; spreading the rows, or giving the
-clock controller's area more of the grid, and closing the stream ports
-again, is the next step.
+up to 10 ps short of their margins (``wgt_ready_q`` -4.3 ps of setup).
+Sign-off's power and drop checks on that development layout (``signoff
+run --only power,ir``, with the tile's report of this run for its power)
+gave 217.4 mW with drops of 1.353% on VDD and 1.501% on VSS, within 1.6%,
+so the stacked rows are the cause. That layout was not checked further at
+sign-off, and its flow changes are not committed. Spreading the rows and
+closing the stream ports again with the ECO's balance is the next step.
 
 ``make handoff check-handoff``: 30 files, and all 78 read-back figures of
 the handed-off SDCs agree with the flow's to 0 ps. ``make long-runs``: 16

@@ -80,10 +80,10 @@ below:
 
 - Top, `ir`: 1.684% on VDD and 1.860% on VSS against 1.6%, at the balance
   buffers of the clock branches, which stand stacked at the clock
-  controller in the middle of the central channel. A first fix, spreading
-  each branch's row along the channel, reopened the stream ports' windows
-  and was not taken further; the top is not signed off (run 010,
-  section 3).
+  controller in the middle of the central channel. Spreading each
+  branch's row along the channel brought the drop to 1.35% and 1.50% on a
+  development layout, but reopened the stream ports' windows, which are
+  not closed again yet; the top is not signed off (run 010, section 3).
 - The equivalence checker's direct proof of the top's finished netlist
   ends without an answer once scan flops are in (`equiv.vte_top.direct`,
   a `tool:` row, tried again on the netlist with the stages). The

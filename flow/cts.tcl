@@ -70,22 +70,57 @@ proc split_by_location {points count} {
 }
 
 # ------------------------------------------------------------- branches --
-# Puts count clock buffers in a row between a multiplexer and its loads.
-proc buffers_behind {mux count branch} {
+# Puts count clock buffers in a row between a multiplexer and its loads,
+# each balance_buffer_pitch um beyond the one before, so that the
+# branches' rows do not pile up their supply current at the clock
+# controller. A row runs along the channel toward its loads; where they
+# stand nearer than the row is long, it turns back halfway, so that no
+# stage drives a wire longer than the pitch. The rows of the branches
+# start offset by a share of the pitch (offset, 0 to 1), so that their
+# stages do not stand side by side.
+proc buffers_behind {mux count branch {offset 0.0}} {
   if {$count < 1} {
     return
   }
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::clock_buffers]
+  set pitch 0
+  if {[info exists ::balance_buffer_pitch]} {
+    set pitch [expr {$::balance_buffer_pitch * [$block getDbUnitsPerMicron]}]
+  }
   lassign [$mux getLocation] x y
   set loads [[$mux findITerm Y] getNet]
+
+  # Direction and distance of the loads along the channel
+  set sum 0.0
+  set number 0
+  foreach iterm [$loads getITerms] {
+    if {[$iterm getInst] ne $mux} {
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      set sum [expr {$sum + $load_x}]
+      incr number
+    }
+  }
+  set side 1
+  set distance 0.0
+  if {$number} {
+    set distance [expr {$sum / $number - $x}]
+    set side [expr {$distance < 0 ? -1 : 1}]
+    set distance [expr {abs($distance)}]
+  }
+  set turn $count
+  if {$count * $pitch > $distance} {
+    set turn [expr {($count + 1) / 2}]
+  }
+
   [$mux findITerm Y] disconnect
   set net [odb::dbNet_create $block clknet_balance_${branch}_0]
   $net setSigType CLOCK
   [$mux findITerm Y] connect $net
   for {set stage 1} {$stage <= $count} {incr stage} {
+    set step [expr {$stage <= $turn ? $stage : 2 * $turn + 1 - $stage}]
     set buffer [odb::dbInst_create $block $master clkbuf_balance_${branch}_$stage]
-    $buffer setLocation $x $y
+    $buffer setLocation [expr {round($x + $side * ($step - 1 + $offset) * $pitch)}] $y
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $net
     if {$stage < $count} {
@@ -192,12 +227,14 @@ if {[info exists balanced_muxes]} {
 
   set retired {}
   set moved {}
+  set index 0
   dict for {branch mux} $muxes {
     set chain [lrange [dict get $chains $branch] $shared end]
     lappend retired {*}[lmap buffer $chain { $buffer getName }]
     [$mux findITerm A1] disconnect
     [$mux findITerm A1] connect $trunk
-    buffers_behind $mux [llength $chain] $branch
+    buffers_behind $mux [llength $chain] $branch [expr {double($index) / [dict size $muxes]}]
+    incr index
     dict set moved $branch [llength $chain]
     puts "clock branch $branch: [llength $chain] buffers moved behind its multiplexer"
   }

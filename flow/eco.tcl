@@ -206,33 +206,54 @@ proc pad_test_hold {scenes allowance buffer setup_guard} {
 # Ends under the hold margin after the last setup repair (the lagged ready
 # registers) take their setup and hold paths through cells that hold
 # buffers would slow on both. They are balanced together, move by move.
-# Each cell on their worst setup paths (one from each start) and worst hold
-# path tries its twins of every drive and threshold, to widen their
-# windows, and then each lag buffer of theirs the masters of lag_buffers,
-# and each end a delay buffer of window_pads before its data pin, to
-# centre them. A window is measured as setup slack plus window_ratio
-# times hold slack, the SS setup that a lag or a hold buffer trades for
-# each ps of FF hold. A move is kept where it widens the windows' sum, or
-# in centring where it raises the least slack of the ends above its margin
-# (the setup and hold margins of this stage).
+# The end registers and each cell on their worst setup paths (one from
+# each start) and worst hold path try their twins of every drive and
+# threshold, to widen their windows. Then each lag buffer of theirs tries
+# the masters of lag_buffers, each end a delay buffer of window_pads
+# before its data pin, and the same cells their twins again, to centre
+# them. A window is measured as setup slack plus window_ratio times hold
+# slack, the SS setup that a lag or a hold buffer trades for each ps of FF
+# hold. A move is kept where it widens the windows' sum, or in centring
+# where it raises the ends' slacks above their margins (the setup and hold
+# margins of this stage), the worst first.
 proc window_ends {hold_margin} {
   return [lsort -unique [lmap path [find_timing_paths -path_delay min -group_path_count 100 -slack_max $hold_margin] {
     get_full_name [get_property $path endpoint]
   }]]
 }
 
-# The least slack of the ends above its margin (centre), or the sum of
-# their windows (widen)
+# In centring, the ends' slacks above their margins (the lesser of setup
+# and hold), those above zero counted as zero, in rising order; in
+# widening, the sum of their windows
 proc window_score {ends aim} {
-  set least 1e9
+  set shorts {}
   set width 0.0
   foreach end $ends {
     set setup [get_property [get_pins $end] slack_max]
     set hold  [get_property [get_pins $end] slack_min]
-    set least [expr {min($least, $setup - $::setup_guard, $hold - $::hold_guard)}]
+    lappend shorts [expr {min(0.0, $setup - $::setup_guard, $hold - $::hold_guard)}]
     set width [expr {$width + $setup + $::window_ratio * $hold}]
   }
-  return [expr {$aim eq "centre" ? $least : $width}]
+  return [expr {$aim eq "centre" ? [lsort -real $shorts] : $width}]
+}
+
+# A score is better than another where it is wider by more than 0.1 ps
+# (widen), or where, end by end from the worst, the first that differs by
+# more than 0.1 ps is the greater (centre). The second rule lets one end
+# be centred while another, worse, end cannot move.
+proc score_better {score best} {
+  if {[llength $score] == 1} {
+    return [expr {$score > $best + 0.1}]
+  }
+  foreach value $score other $best {
+    if {$value > $other + 0.1} {
+      return 1
+    }
+    if {$value < $other - 0.1} {
+      return 0
+    }
+  }
+  return 0
 }
 
 # The worst slack of the ends outside the balanced set
@@ -260,7 +281,7 @@ proc try_masters {cell masters ends aim} {
     }
     replace_cell $cell $lib_cell
     set score [window_score $ends $aim]
-    if {$score > $best_score + 0.1 && [other_slack $ends max] >= $setup_floor &&
+    if {[score_better $score $best_score] && [other_slack $ends max] >= $setup_floor &&
         [other_slack $ends min] >= $hold_floor} {
       set best $master
       set best_score $score
@@ -296,7 +317,7 @@ proc try_pad {end masters ends} {
       }
     }
     set score [window_score $ends centre]
-    if {$score > $best_score + 0.1 && [other_slack $ends max] >= $setup_floor &&
+    if {[score_better $score $best_score] && [other_slack $ends max] >= $setup_floor &&
         [other_slack $ends min] >= $hold_floor} {
       set best $master
       set best_score $score
@@ -313,6 +334,10 @@ proc try_pad {end masters ends} {
 proc window_cells {ends} {
   set cells {}
   foreach end $ends {
+    set register [get_cells -of_objects [get_pins $end]]
+    if {![[sta::sta_to_db_inst $register] isDoNotTouch]} {
+      lappend cells [get_full_name $register]
+    }
     set paths [concat \
       [find_timing_paths -path_delay max -to [get_pins $end] -group_path_count 4 -endpoint_path_count 4 -unique_paths_to_endpoint] \
       [find_timing_paths -path_delay min -to [get_pins $end]]]
@@ -368,7 +393,7 @@ proc balance_windows {hold_margin lag_masters pad_masters} {
     return
   }
   puts [format "eco: %d ends under the hold margin, least slack above the margins %.1f ps, windows %.1f ps" \
-    [llength $ends] [window_score $ends centre] [window_score $ends widen]]
+    [llength $ends] [lindex [window_score $ends centre] 0] [window_score $ends widen]]
   set moves 0
   foreach aim {widen centre} {
     for {set pass 1} {$pass <= 4} {incr pass} {
@@ -380,6 +405,9 @@ proc balance_windows {hold_margin lag_masters pad_masters} {
         foreach end $ends {
           incr changed [try_pad $end $pad_masters $ends]
         }
+        foreach name [window_cells $ends] {
+          incr changed [try_masters [get_cells $name] [cell_twins [get_property [get_cells $name] ref_name]] $ends $aim]
+        }
       } else {
         foreach name [window_cells $ends] {
           incr changed [try_masters [get_cells $name] [cell_twins [get_property [get_cells $name] ref_name]] $ends $aim]
@@ -390,7 +418,8 @@ proc balance_windows {hold_margin lag_masters pad_masters} {
         break
       }
     }
-    puts [format "eco: after %s, least slack above the margins %.1f ps, windows %.1f ps" $aim [window_score $ends centre] [window_score $ends widen]]
+    puts [format "eco: after %s, least slack above the margins %.1f ps, windows %.1f ps" $aim \
+      [lindex [window_score $ends centre] 0] [window_score $ends widen]]
   }
   foreach end $ends {
     puts [format "eco: %s setup %.1f hold %.1f" $end [get_property [get_pins $end] slack_max] [get_property [get_pins $end] slack_min]]

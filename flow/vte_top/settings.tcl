@@ -156,10 +156,14 @@ set register_clock_leads {
 # up to 14 ps. Each is clocked behind a lag buffer of its own between its
 # leaf and its clock pin (about 25 ps at SS and 11 ps at FF), and the ECO
 # may take that buffer as any master of lag_buffers, down to about 10 ps
-# at SS, to balance the register's setup and hold.
+# at SS, to balance the register's setup and hold. The list runs in steps
+# of a few ps, since the window between setup and hold at these registers
+# is narrower than one step of the first list (about 25 ps).
 set lag_registers {^u_dn_bus\.(wgt|tok)_ready_(q|pin)\$}
 set lag_buffer    BUFx2_ASAP7_75t_R
-set lag_buffers   {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set lag_buffers   {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx2_ASAP7_75t_L
+                   BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+                   BUFx16f_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
 
 # scan_en is held by case analysis in the flow's own mode, so it gets a
 # tree of its own by location, as in the tile. Left to repair, it grew a
@@ -205,6 +209,15 @@ set direct_clock_trunk 1
 # north edge do not delay the tiles' clock pins, which set the tree's
 # latency.
 set balanced_muxes    {^u_clk_ctrl\.u_clk_mux_(top|p[0-2]|s[0-2])\.u_mux$}
+
+# The balance buffers of each branch stand in a row from its multiplexer
+# toward its loads, this many um apart. Stacked at the clock controller,
+# the rows of the seven branches (about 90 buffers) gave the drop's worst
+# points there, 1.68% on VDD and 1.86% on VSS. Rows sent east and west in
+# turn met the limit, but those whose loads lay the other way drove a wire
+# back across the row, up to 116 um, and the tree's latency grew by about
+# 34 ps at SS, which the derates charged on the stream ports' windows.
+set balance_buffer_pitch 4.0
 
 # The register port's multiplexer, whose branch is matched to the top's in
 # test mode
@@ -283,7 +296,8 @@ set eco_test_hold_setup_guard 100
 # pin. A buffer then goes on the pin of a hold path that keeps
 # eco_hold_leg_setup ps of setup (the buffer's SS delay and the margin).
 set eco_window_ratio    2.2
-set eco_window_pads     {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set eco_window_pads     {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx2_ASAP7_75t_SL
+                         BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
 set eco_hold_leg_buffer BUFx2_ASAP7_75t_R
 set eco_hold_leg_setup  35.0
 

@@ -70,6 +70,22 @@ proc split_by_location {points count} {
 }
 
 # ------------------------------------------------------------- branches --
+# Whether a cell of the given width at (x, y) lies inside the area of a
+# group (NULL: none). The legalizer keeps cells that are not members out of
+# a group's area, so a balance buffer that stands in its multiplexer's area
+# joins the multiplexer's group.
+proc in_group_area {group x y width} {
+  if {$group eq "NULL"} {
+    return 0
+  }
+  foreach box [[$group getRegion] getBoundaries] {
+    if {$x >= [$box xMin] && $x + $width <= [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Puts count clock buffers in a row between a multiplexer and its loads,
 # each balance_buffer_pitch um beyond the one before, so that the
 # branches' rows do not pile up their supply current at the clock
@@ -90,6 +106,7 @@ proc buffers_behind {mux count branch {offset 0.0}} {
   }
   lassign [$mux getLocation] x y
   set loads [[$mux findITerm Y] getNet]
+  set group [$mux getGroup]
 
   # Direction and distance of the loads along the channel
   set sum 0.0
@@ -120,8 +137,12 @@ proc buffers_behind {mux count branch {offset 0.0}} {
   for {set stage 1} {$stage <= $count} {incr stage} {
     set step [expr {$stage <= $turn ? $stage : 2 * $turn + 1 - $stage}]
     set buffer [odb::dbInst_create $block $master clkbuf_balance_${branch}_$stage]
-    $buffer setLocation [expr {round($x + $side * ($step - 1 + $offset) * $pitch)}] $y
+    set buffer_x [expr {round($x + $side * ($step - 1 + $offset) * $pitch)}]
+    $buffer setLocation $buffer_x $y
     $buffer setPlacementStatus PLACED
+    if {[in_group_area $group $buffer_x $y [$master getWidth]]} {
+      $group addInst $buffer
+    }
     [$buffer findITerm A] connect $net
     if {$stage < $count} {
       set net [odb::dbNet_create $block clknet_balance_${branch}_$stage]

@@ -503,12 +503,17 @@ them (section 9.2). In the release run of the top with the stages (run
 corner, the clock checks and the early run, but the static drop fails at
 the clock controller: 1.684% on VDD and 1.860% on VSS against 1.6%, at
 the balance buffers of the clock branches in the middle of the central
-channel. The three branches of the scan input stages added about 47 of
-those buffers to the same spot, where the branches' rows of buffers stand
-stacked at their multiplexers. Spread along the channel, those rows gave
-drops of 1.35% and 1.50% on a development layout (run 010, section 3), but
-they move the branches' clock arrivals, so the stream ports' windows need
-the top's closure again.
+channel, whose rows of buffers stood stacked at their multiplexers. Run
+011 (commit 2c65024) runs each row along the channel toward its loads,
+one buffer every 4 um, and closes the stream ports' timing again; its
+whole sign-off of the top fails the drop alone once more, at 1.684% and
+1.762%, because the legalizer moved the two rows that run east back to
+the controller: the channel east of the multiplexers is the area of the
+controller's placement group, which keeps other cells out. From commit
+5f60136 a balance buffer inside that area joins the group. On that
+layout sign-off's slack, power and drop checks pass (1.418% and 1.541%),
+but the whole sign-off run that would sign the top off has not been made
+(run 011, section 3).
 
 The rows of the pending list of the sign-off configuration
 (``signoff/pending``) are listed in the following table. A row leaves this
@@ -521,7 +526,7 @@ Key                                         Figure and cause
                                             the top's finished netlist against its
                                             RTL ends without an answer once scan
                                             flops are in, also on the netlist with
-                                            the stages (run 010). The two-part proof
+                                            the stages (runs 010 and 011). The two-part proof
                                             (synthesized against RTL, finished
                                             against synthesized) passes, and so does
                                             sign-off's own equivalence check
@@ -529,7 +534,7 @@ Key                                         Figure and cause
 
 Beside the list, the top's global route overflows by one track on the M5
 gcell edge at (661.2, 232.0) um that holds tile 4's ``clk`` and
-``wgt_valid`` pins, 0.288 um apart, also in run 010. Detailed routing
+``wgt_valid`` pins, 0.288 um apart, also in runs 010 and 011. Detailed routing
 clears it with no violation, and the fix is to spread those pins at the
 tile's next revision (run 008, section 3). The top's bench items take 124 s in all
 and the tile's 52 s, over the 40 s that keeps mutant and gate-level runs

@@ -703,7 +703,11 @@ over that window on the release layouts (run 009, commit 2ab3299) gives
 the scan input stages (run 010, commit 33902a5) it gives 217.4 mW, with
 drops of 1.684% and 1.860%, over the 1.6% limit, at the balance buffers of
 the clock branches, which stand stacked at the clock controller
-(integration notes, section 10).
+(integration notes, section 10). With those rows spread along the central
+channel it gives 217.4 mW with 1.684% and 1.762% (run 011, commit
+2c65024), two rows having been pulled back to the controller, and with
+those two rows kept in place 217.4 mW with 1.418% and 1.541% (commit
+5f60136, sign-off's power and drop checks alone on a development layout).
 
 10 Timing
 =========

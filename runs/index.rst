@@ -34,10 +34,12 @@ Run   Commit   Level      Stage       WNS (ps)  TNS (ns)  Hold (ps)  Overflow  D
 009   2ab3299  vte_top    finish      +4.6      0.0       +4.8       1         0      503,821
 010   33902a5  vte_tile   finish      +3.1      0.0       +8.3       4         0      73,943
 010   33902a5  vte_top    finish      +7.2      0.0       +2.5       1         0      503,821
+011   2c65024  vte_tile   finish      +3.1      0.0       +8.3       4         0      73,943
+011   2c65024  vte_top    finish      +4.7      0.0       +1.9       1         0      503,821
 ====  =======  =========  ==========  ========  ========  =========  ========  =====  ==========
 
-Area is the die. The top's figures of run 010 are the layout tool's own,
-on its own extraction; sign-off's are in the record. The records are:
+Area is the die. The top's figures of runs 010 and 011 are the layout
+tool's own, on its own extraction; sign-off's are in the records. The records are:
 
 * ``001-first-synthesis.rst``: cell counts and the choice of ``LANES``
 * ``002-first-placement.rst``: first placement of both levels
@@ -57,4 +59,8 @@ on its own extraction; sign-off's are in the record. The records are:
   sign-off run of both levels at 2ab3299 on run 008's layouts
 * ``010-scan-stages.rst``: the scan input stages at the top, the top's
   closure with them, and the release run of both levels at 33902a5
-  (release 1.2)
+  (not a release: the top fails its static drop)
+* ``011-balance-rows.rst``: the clock controller's balance rows spread
+  along the central channel, the release run of both levels at 2c65024
+  (the top fails its static drop again), and the cause that kept two rows
+  at the controller

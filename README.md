@@ -8,25 +8,31 @@ merge up to 16 tokens a layer by importance-weighted similarity. The tile is
 hardened once and placed six times. The top holds the tiles, the weight
 broadcast, token and result routing, the register port and test control.
 
-![The top level as routed, from the GDS of run 010 (commit 33902a5, drawn by make doc-images): six tiles in two rows around the bus spine, under the M8 and M9 supply straps](doc/images/vte_top.png)
+![The top level as routed, from the GDS of run 011 (commit 2c65024, drawn by make doc-images): six tiles in two rows around the bus spine, under the M8 and M9 supply straps](doc/images/vte_top.png)
 
 **Status: tile signed off; top not signed off, failing the static drop
-alone.** Both levels run from RTL to GDS at full size from a clean
-checkout, and the benches pass against the reference model. Release 1.1
-left the top open on the `sdc` check, whose reading was right: the 39
-scan inputs of the tile-pair chains had no register of the top, so their
-budgets counted from inside the tiles. Each now passes a scan input stage
-of the top (commit 540a8c6). In run 010 (commit 33902a5) the tile's whole
-sign-off gives SIGNOFF PASS, and the top's gives SIGNOFF FAIL on `ir`
-alone: `sdc`, timing in every mode and corner and every other check pass,
-and the project's own checks all pass. The drop fails at the clock
-controller, where the branches' rows of balance buffers, three more of
-them for the stages, stand stacked (run 010, section 3).
+alone in its last whole sign-off run; a fix of that drop passes sign-off's
+timing, power and drop checks on a development layout.** Both levels run
+from RTL to GDS at full size from a clean checkout, and the benches pass
+against the reference model. Release 1.1 left the top open on the `sdc`
+check, whose reading was right: the 39 scan inputs of the tile-pair chains
+had no register of the top. Each now passes a scan input stage of the top
+(commit 540a8c6, run 010). In run 011 (commit 2c65024), with the clock
+controller's balance rows spread along the central channel, the tile's
+whole sign-off gives SIGNOFF PASS and the top's gives SIGNOFF FAIL on `ir`
+alone (1.684% on VDD, 1.762% on VSS against 1.6%): `sdc`, timing in every
+mode and corner and every other check pass, and the project's own checks
+all pass. Two of the seven rows had been pulled back onto the others at
+the controller, since the legalizer keeps cells out of the controller's
+group area. Commit 5f60136 lets those rows stand in that area; on its
+layout, sign-off's `slack`, `power` and `ir` checks pass (drops 1.418%
+and 1.541%, run 011, section 3), but its whole sign-off run has not been
+made, so no release 1.2 is tagged yet.
 
 ## Targets and results
 
-Every figure below comes from run 010: `make signoff SIGNOFF_FLAGS=--record
-SIGNOFF_JOBS=8` in a clean clone at commit 33902a5 with an empty build
+Every figure below but the CI time comes from run 011: `make signoff SIGNOFF_FLAGS=--record
+SIGNOFF_JOBS=8` in a clean clone at commit 2c65024 with an empty build
 folder, which laid out both levels from RTL to GDS at four layout threads,
 signed off the tile and then the top and ran the project's own checks, then
 `make handoff check-handoff` and `make long-runs` in the same clone. The
@@ -39,16 +45,16 @@ at FF.
 | Function against the reference model | every bench run passes | sign-off bench: tile 6 runs, top 6 runs, on the RTL and in gate-level simulation of the synthesized and finished netlists; 16 long runs (`make long-runs`), with every weight beat written by all six tiles in one cycle, 6 cycles after capture | met |
 | Throughput, 64-token 192x64 projection | `proj_cycles x LANES / 16` within 5% of 24,576 | 98,234 cycles at 4 lanes, 24,558 | met |
 | Lane count | nearest 44,000 cells per tile, 4 to 16 | 4 (run 001) | met |
-| Cells per tile, at the top | about 44,000 and 26,000 | 56,356 and 6,663 synthesized; 71,190 and 11,494 routed | off estimate, reported |
+| Cells per tile, at the top | about 44,000 and 26,000 | 56,356 and 6,663 synthesized; 71,190 and 11,310 routed | off estimate, reported |
 | SRAM macros | 174 | 29 per tile, 174 | met |
-| Setup at SS, every mode | no negative slack | tile +2.5 ps; top +3.06 ps (`tok_tdest[0]` to the weight ready register) | met |
-| Hold at FF, every mode | no negative slack | tile +5.0 ps; top +3.6 ps (`wgt_tvalid` to the weight ready register) | met |
+| Setup at SS, every mode | no negative slack | tile +2.5 ps; top +3.65 ps (`wgt_tvalid` to the weight ready register) | met |
+| Hold at FF, every mode | no negative slack | tile +5.0 ps; top +2.8 ps (`wgt_tvalid` to the weight ready register) | met |
 | Scan pin budgets in shift | 1.6 ns, minimum 0, from the mean clock arrival | every chain from its own clock's mean; sign-off `sdc` passes | met |
-| Flat timing across both levels | no negative slack | func setup +7.5 ps, hold +2.4 ps; shift and capture met | met |
+| Flat timing across both levels | no negative slack | func setup +4.9 ps, hold +1.8 ps; shift and capture met | met |
 | SLVT share | at most 25% of cells | tile 15.1%, top 0.1% | met |
-| Hold buffers | under 7% of cell area | tile 4.41%, top 3.44% | met |
-| Static drop, functional | 0.8% tile, 1.6% top, at the workload | tile VDD 0.73%, VSS 0.68% at 34.5 mW; top VDD 1.684%, VSS 1.860% at 217.4 mW (sign-off, estimates) | tile met, top failed |
-| Static drop, shift | 0.8% tile, 1.6% top | tile VDD 0.31%, VSS 0.24%; top VDD 0.41%, VSS 0.63% (own check, estimate) | met |
+| Hold buffers | under 7% of cell area | tile 4.41%, top 3.61% | met |
+| Static drop, functional | 0.8% tile, 1.6% top, at the workload | tile VDD 0.73%, VSS 0.68% at 34.5 mW; top VDD 1.684%, VSS 1.762% at 217.4 mW (sign-off, estimates) | tile met, top failed |
+| Static drop, shift | 0.8% tile, 1.6% top | tile VDD 0.31%, VSS 0.24%; top VDD 0.38%, VSS 0.62% (own check, estimate) | met |
 | Share of scan flops on one shift edge | at most 35% | 32.5% per tile pair (31,949 of 98,385), 2.6% top | met |
 | Chain balance | within 5% at each level | tile 0.08%, top 3.19% (2,457 to 2,538 flops) | met |
 | Scan shift through every chain | passes on the finished netlists | every chain, each pair chain through its scan input stage, with the stage's masked bit after a capture | met |
@@ -59,7 +65,7 @@ at FF.
 | Coverage | 90% of lines and branches | tile 99.4% and 98.9%, top 99.1% and 98.3% | met |
 | Equivalence of the finished netlists (equivalence checker) | proved | tile proved; top proved in two parts (synthesized against RTL, finished against synthesized) | met |
 | Sign-off | SIGNOFF PASS | tile SIGNOFF PASS; top SIGNOFF FAIL, on `ir` alone | tile met, top failed |
-| CI time | 30 minutes | 23 minutes (dry run of `.ci/run` from an empty build and HOME at 33902a5, beside the sign-off run) | met |
+| CI time | 30 minutes | 29.4 minutes (dry run of `.ci/run` from an empty build and HOME at 5f60136, on an idle machine; 38 minutes at 2c65024 beside the sign-off run) | met, narrowly |
 
 ## Closed and open
 
@@ -70,30 +76,31 @@ input stages, placement, clock trees, routing, the ECO on extracted wires,
 fill and GDS of both levels at full size, and the hand-off views (`make
 handoff`), whose constraints read back into a clean session with the
 flow's slack in every mode and corner (`make check-handoff`, 78 of 78 at
-0 ps). The project's own checks pass on run 010's layouts: floorplan, scan
+0 ps). The project's own checks pass on run 011's layouts: floorplan, scan
 report, scan shift simulation through every chain of both levels, four-state
 reset, flat timing across both levels, cell mix, shift-mode drop and
 equivalence. The tile is signed off, and the top's `sdc` check passes.
 
-Open, each with its figure and cause in `signoff/pending`, in run 010 or
+Open, each with its figure and cause in `signoff/pending`, in run 011 or
 below:
 
-- Top, `ir`: 1.684% on VDD and 1.860% on VSS against 1.6%, at the balance
-  buffers of the clock branches, which stand stacked at the clock
-  controller in the middle of the central channel. Spreading each
-  branch's row along the channel brought the drop to 1.35% and 1.50% on a
-  development layout, but reopened the stream ports' windows, which are
-  not closed again yet; the top is not signed off (run 010, section 3).
+- Top, `ir`: 1.684% on VDD and 1.762% on VSS against 1.6% in run 011's
+  whole sign-off (commit 2c65024), at the clock controller's balance
+  buffers. The fix (commit 5f60136) passes sign-off's slack, power and
+  drop checks on a development layout, at 1.418% and 1.541%; the whole
+  sign-off of both levels at that commit, and with it release 1.2, is the
+  next step (run 011, sections 3 and 5).
 - The equivalence checker's direct proof of the top's finished netlist
   ends without an answer once scan flops are in (`equiv.vte_top.direct`,
-  a `tool:` row, tried again on the netlist with the stages). The
+  a `tool:` row, tried again on the netlists of runs 010 and 011). The
   two-part proof stands in and passes, as does sign-off's own equivalence
   check of the top.
 - Global-route overflow: one track at the top, on the M5 gcell edge that
   holds tile 4's `clk` and `wgt_valid` pins (0.288 um apart), and four at
   the tile. Detailed routing clears them with no violation; the fix is to
   spread those tile pins at the tile's next revision (run 008, section 3).
-- The bench items take about 141 s in all at the top and 52 s at the tile,
+- The bench items took about 195 s in all at the top and 78 s at the tile
+  in run 011, beside other work,
   over sign-off's 40 s advice for gate-level and mutant runs; CI still
   ends within 30 minutes. Eight mutants survive at the tile and four at the
   top, each with a written reason in `signoff/`.
@@ -140,13 +147,13 @@ kit in `$FLOW_HOME/platforms/asap7` are used where they are installed.
 
 Release 1.1 (tag `v1.1`, run 009 at commit 2ab3299) signed off the tile
 and left the top SIGNOFF OPEN on the `sdc` check; release 1.0 (tag `v1.0`,
-run 008 at 2e254a6) gave the same verdicts. Run 010 (commit 33902a5) adds
-the top's scan input stages and closes `sdc` and the top's timing with
-them, but the top fails its static drop, so it is not tagged as a release.
-The commits after 33902a5 change only documents, run records and the
-sign-off configuration's comments.
+run 008 at 2e254a6) gave the same verdicts. Runs 010 (commit 33902a5) and
+011 (commit 2c65024) add the top's scan input stages and close `sdc` and
+the top's timing with them, but the top fails its static drop, so neither
+is tagged as a release. Commit 5f60136 changes the top's clock tree stage
+for the drop; the commits after it change only documents and run records.
 
-| Item | Run 010 |
+| Item | Run 011 (2c65024) |
 |---|---|
 | Tile sign-off | SIGNOFF PASS (28 checks pass); DEF and GDS the same bytes as in release 1.1 |
 | Top sign-off | SIGNOFF FAIL on `ir` alone (28 checks pass, `sdc` among them) |

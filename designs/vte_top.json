@@ -93,6 +93,7 @@
       "+test=registers",
       "+test=reg_reset",
       "+test=reset_handshake",
+      "+test=reset_response",
       "+test=test_mode",
       "+test=throughput",
       "+test=workload"

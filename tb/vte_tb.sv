@@ -1338,6 +1338,94 @@ module vte_tb;
     reg_expect(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after the resets");
   endtask
 
+  // reg_rdata across a core reset near the acknowledge. A write of TOKENS
+  // leaves the old value 0x80 on reg_rdata; a second write is taken at
+  // edge 0, and rst_n falls 3 ns after one edge of a sweep from the second
+  // to the eighth, for 20 core cycles. reg_rdata may change only at an edge
+  // at which reg_ack is seen high: in particular when rst_n falls after the
+  // last edge before reg_ack rises, or after the edge at which it rises but
+  // before the host can see it, the response of the write that the reset
+  // undoes is never shown, and reg_rdata holds 0x80 until the write,
+  // performed again after the reset, is acknowledged with 0x80.
+  task automatic test_reset_response();
+    logic [31:0] shown;
+    logic [31:0] old_value;
+    logic        seen_ack;
+    int          edges;
+    int          ack_edge;
+
+    watchdog_cycles = 200000 * 16 / vte_tile_pkg::LANES;
+    for (int e = 2; e <= 8; e++) begin
+      reg_write_word(ADDR_TOKENS, 32'h80);
+      reg_write_word(ADDR_TOKENS, 32'h21);
+      old_value = reg_rdata;
+      if (old_value !== 32'h80) begin
+        fail($sformatf("edge %0d: write of TOKENS acknowledged with %08h, expected 00000080", e, old_value));
+      end
+      shown    = old_value;
+      seen_ack = 1'b0;
+      ack_edge = -1;
+      @(posedge reg_clk);
+      reg_req   <= 1'b1;
+      reg_write <= 1'b1;
+      reg_addr  <= ADDR_TOKENS;
+      reg_wdata <= 32'h42;
+      fork
+        begin
+          // edge 0 takes the request
+          @(posedge reg_clk);
+          edges = 0;
+          while (!seen_ack && edges < reg_timeout) begin
+            @(posedge reg_clk);
+            edges++;
+            if (reg_ack === 1'b1) begin
+              seen_ack = 1'b1;
+              ack_edge = edges;
+              shown    = reg_rdata;
+            end else if (reg_rdata !== shown) begin
+              fail($sformatf("rst_n after edge %0d: reg_rdata changed from %08h to %08h at edge %0d with reg_ack low",
+                             e, shown, reg_rdata, edges));
+              shown = reg_rdata;
+            end
+          end
+          reg_req <= 1'b0;
+          do begin
+            @(posedge reg_clk);
+            if (reg_ack !== 1'b1 && reg_rdata !== shown) begin
+              fail($sformatf("rst_n after edge %0d: reg_rdata changed from %08h to %08h after the acknowledge",
+                             e, shown, reg_rdata));
+              shown = reg_rdata;
+            end
+          end while (reg_ack !== 1'b0);
+        end
+        begin
+          repeat (e + 1) @(posedge reg_clk);
+          #3.0;
+          rst_n = 1'b0;
+          repeat (20) @(posedge clk);
+          #0.2;
+          rst_n = 1'b1;
+        end
+      join
+      if (!seen_ack) begin
+        fail($sformatf("rst_n after edge %0d: the write was never acknowledged", e));
+      end else if (ack_edge <= e) begin
+        // The host saw the acknowledge before the reset: the response of the
+        // write stands.
+        if (shown !== 32'h21) begin
+          fail($sformatf("rst_n after edge %0d: write acknowledged at edge %0d with %08h, expected 00000021",
+                         e, ack_edge, shown));
+        end
+      end else if (shown !== 32'h80) begin
+        fail($sformatf("rst_n after edge %0d: write performed again after the reset acknowledged with %08h, expected 00000080",
+                       e, shown));
+      end
+      $display("reset response: rst_n after edge %0d, acknowledged at edge %0d with %08h", e, ack_edge, shown);
+      repeat (2) @(posedge reg_clk);
+    end
+    reg_expect(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after the resets");
+  endtask
+
   // Any case as one frame, or as several back to back, for long runs. With
   // +reset_at=N a first frame is cut by rst_n once N result beats are
   // taken, while words are still on the upstream bus.
@@ -1583,6 +1671,7 @@ module vte_tb;
       "registers":       test_registers();
       "reg_reset":       test_reg_reset();
       "reset_handshake": test_reset_handshake();
+      "reset_response":  test_reset_response();
       "frame":           test_frame();
       "test_mode":       test_test_mode();
       default:           fail({"unknown test ", test_name});

@@ -52,6 +52,9 @@ module vte_reg_port (
   logic        ack_taken;
   logic        ack_clear;
   logic        ack_missed;
+  logic [31:0] rdata_held;
+  logic [31:0] rdata_new;
+  logic        rdata_fresh;
 
   // Port reset
   vte_rst_sync u_reg_rst_sync (
@@ -120,7 +123,7 @@ module vte_reg_port (
       cross_req  <= 1'b0;
       ack_q      <= 1'b0;
       ack_shown  <= 1'b0;
-      reg_rdata  <= '0;
+      rdata_held <= '0;
     end else begin
       case (port_state)
         PORT_IDLE: begin
@@ -135,11 +138,16 @@ module vte_reg_port (
             cross_req  <= 1'b0;
             ack_q      <= 1'b1;
             ack_shown  <= 1'b0;
-            reg_rdata  <= access_rdata;
+            rdata_new  <= access_rdata;
           end
         end
         default: begin
           ack_shown <= 1'b1;
+          // The response stands from the first edge at which the host can
+          // see reg_ack, if the core reset left it visible there.
+          if (!ack_shown && core_live) begin
+            rdata_held <= rdata_new;
+          end
           if (ack_missed) begin
             port_state <= PORT_REQUEST;
             cross_req  <= 1'b1;
@@ -164,6 +172,13 @@ module vte_reg_port (
 
   // Neither reset lets the acknowledge stand
   assign reg_ack = ack_q & !ack_missed & reg_rst_sync_n & core_live;
+
+  // A new response is shown through the term that shows reg_ack, until the
+  // first edge at which the host can see it, and held from that edge on. So
+  // reg_rdata changes only where the host sees reg_ack high, and a response
+  // that a core reset hides is never shown.
+  assign rdata_fresh = reg_ack & !ack_shown;
+  assign reg_rdata   = rdata_fresh ? rdata_new : rdata_held;
 
   // ------------------------------------------------------------------------
   // Core clock domain

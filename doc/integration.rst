@@ -296,7 +296,8 @@ follows.
   edge. ``reg_ack`` stays low until two ``reg_clk`` edges after ``rst_n``
   rises.
 * After a core reset the weight source restarts at the first beat of the
-  first slice of a frame, and the token source at the first beat of a load.
+  first slice of a frame, and the token source loads every tile again before
+  the next START (VTE Interface Specification, section 3.2).
   The configuration registers hold their reset values and must be written
   again.
 * A register request that is outstanding at a core reset is performed after
@@ -304,7 +305,8 @@ follows.
   reset configuration, so the host does not assert ``rst_n`` with a START
   outstanding.
 * ``reg_rst_n`` needs ``reg_clk`` running. The port takes a new request from
-  the third or fourth ``reg_clk`` edge after ``reg_rst_n`` rises.
+  the third or fourth ``reg_clk`` edge after ``reg_rst_n`` rises, or the
+  fifth after a ``reg_rst_n`` low across a single edge.
 
 7.3 Resets in test mode
 -----------------------

@@ -23,10 +23,11 @@ the test protocol are given in the VTE Integration Notes, sections 8 and 9.
 ===========
 
 The ports of ``vte_top`` are listed in the following table by interface.
-The reset column gives an output's value while its domain is in reset and
-until the logic behind it first changes it. Every stream port is sampled or
-driven at the rising edge of ``clk``, and every register port signal at the
-rising edge of ``reg_clk``.
+The reset column gives an output's value from the second edge of its clock
+in reset, and at once for ``wgt_tready``, ``tok_tready``, ``res_tvalid`` and
+``reg_ack``. The output keeps that value until the logic behind it first
+changes it. Every stream port is sampled or driven at the rising edge of
+``clk``, and every register port signal at the rising edge of ``reg_clk``.
 
 .. list-table::
    :header-rows: 1
@@ -289,13 +290,18 @@ bus. The port therefore takes at most one beat every two cycles, and
 A beat for a busy tile waits with ``tok_tready`` low, and every beat behind
 it waits too. A tile counts as busy from the third core cycle after the one
 in which a START write is performed until its ``TILE_BUSY`` bit falls
-(section 4.3). Beats for tiles 6 and 7 are taken and dropped.
+(section 4.3). Beats for tiles 6 and 7 are taken as for an idle tile and
+dropped.
 
 A tile writes its beats from token 0, word 0, after a reset, after a beat
 with ``tok_tlast`` and after the frame's start, and each further beat goes
 to the next word. A frame reads tokens 0 to ``T`` - 1 of each tile, so each
 tile must hold the frame's ``T`` tokens (``12*T`` beats) at START. Beats
-beyond token 127 wrap to token 0. Token memory is not cleared by a reset.
+beyond token 127 wrap to token 0. The tile writes a load into the current
+one of its two residual token sets. A core reset makes the first set
+current, and each layer's merge copy swaps them. A core reset can therefore
+lose any token load, complete or not, so each tile is loaded again before
+the next START.
 
 3.3 Results
 -----------
@@ -348,8 +354,9 @@ The access itself runs in the core clock domain. With ``clk`` running,
 ``reg_ack`` rises after the fifth rising edge of ``reg_clk`` from the edge
 that takes the request, and the port can take the next request five edges
 after ``reg_ack`` rose. A taken request cannot be withdrawn. If ``reg_req``
-falls before ``reg_ack`` rises, the access is still performed and
-``reg_ack`` is high for two ``reg_clk`` cycles.
+falls before ``reg_ack`` rises or in the cycle in which it rises, the access
+is still performed. ``reg_ack`` is then high for at least two ``reg_clk``
+cycles and falls after the first later edge that sees ``reg_req`` low.
 
 Addresses are byte addresses of 32-bit registers, decoded on all 16 bits.
 An address not in the register map reads 0 and ignores writes. A write
@@ -610,7 +617,8 @@ the order is free, either outcome can be seen and a test must accept both.
        values. A running frame goes on.
    * - ``reg_req`` still high when ``reg_rst_n`` is released
      - Taken as a new request from the third or fourth ``reg_clk`` edge
-       after the release, and performed again.
+       after the release, or the fifth after a ``reg_rst_n`` low across a
+       single edge, and performed again.
    * - ``reg_write``, ``reg_addr`` or ``reg_wdata`` changed while a
        request is pending
      - Ignored. The fields sampled at the edge that took the request are
@@ -637,9 +645,10 @@ reset alone is given in the following table.
        slice with room for two slices in every tile. ``wgt_tready``,
        ``tok_tready`` and ``res_tvalid`` fall with ``rst_n`` before any
        clock edge, and ``reg_ack`` falls with it too. No stream beat is
-       taken and no acknowledge is given until the reset ends. Memories keep
-       their contents. The register port's handshake is not reset, and a
-       request in it is served after the reset (section 5).
+       taken and no acknowledge is given until the reset ends. Memories are
+       not cleared, but a token load can be lost (section 3.2). The register
+       port's handshake is not reset, and a request in it is served after
+       the reset (section 5).
    * - ``reg_rst_n`` low
      - The handshake logic in the ``reg_clk`` domain returns to idle,
        ``reg_ack`` falls at once and ``reg_rdata`` is cleared. No request is
@@ -652,14 +661,17 @@ rises. After ``rst_n`` rises, the core leaves reset at the third edge of
 ``clk``, and ``wgt_tready`` and ``tok_tready`` can rise after the fourth or
 fifth edge. ``reg_ack`` can rise no earlier than two ``reg_clk`` edges after
 ``rst_n`` rises. After ``reg_rst_n`` rises, a request is taken from the third
-or fourth ``reg_clk`` edge. A beat or request presented in the first cycle
-after either reset ends is therefore served. In test mode both synchronizers
-are bypassed and the resets act at the edges of ``scan_clk_top``: the
-core leaves reset at the first edge after ``rst_n`` rises, and
-``wgt_tready`` and ``tok_tready`` can rise after the second or third. The
-register port's view of the core reset then follows ``rst_n`` itself: an
-acknowledge that the host has seen and still holds falls with ``rst_n`` and
-shows again as soon as ``rst_n`` rises, before any clock edge. The
+or fourth ``reg_clk`` edge, or the fifth after a ``reg_rst_n`` low across a
+single edge. A beat or request presented in the first cycle after either
+reset ends is therefore served. In test mode the register port runs on
+``scan_clk_top`` and serves requests as in the functional mode, with free
+latency. Both synchronizers are then bypassed and the resets act at the
+edges of ``scan_clk_top``: the core leaves reset at the first edge after
+``rst_n`` rises, and ``wgt_tready`` and ``tok_tready`` can rise after the
+second or third. The register port's view of the core reset then follows
+``rst_n`` itself: an acknowledge that the host has seen and still holds
+falls with ``rst_n`` and shows again as soon as ``rst_n`` rises, before any
+clock edge. The
 design does not reset in shift, so ``rst_n`` and ``reg_rst_n`` stay high
 while ``scan_en`` is high.
 

@@ -209,7 +209,8 @@ After the last layer the tile sends its ``T_L`` tokens on its result port.
 
 A slice of ``T`` tokens by 192x64 takes ``T*192*64/(2*LANES)`` cycles, which
 is 24,576 for ``T = 64`` at 16 lanes and 98,304 at the built 4 lanes. A
-layer needs about ``(13,824*T + 12*T^2)*16/LANES`` cycles. The similarity needs
+layer needs ``(13,824*T + 12*T^2)*16/LANES`` cycles within 10%, an odd ``T``
+counting as ``T + 1``. The similarity needs
 ``16*T^2`` multiply-accumulates, or ``2*T^2`` cycles at 8 a cycle, against
 the last head's attention of ``4*T^2*16/LANES`` cycles. The scoring covers ``T^2/4``
 pairs at one pair every nine cycles, since the score product is formed one

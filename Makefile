@@ -166,6 +166,21 @@ $(foreach level,$(TILE) $(TOP), \
   $(eval $(call layout_rules,$(level),eco,$(BUILD)/$(level)/route/$(level).odb,$($(level)_ECO_SPEF))) \
   $(eval $(call layout_rules,$(level),finish,$(BUILD)/$(level)/eco/$(level).odb,)))
 
+# ------------------------------------------------------------ test modes --
+# The finished layout of each level timed in shift and capture, with its
+# mode's constraints, at both corners
+TEST_MODES := shift capture
+mode_summaries = $(foreach mode,$(TEST_MODES),$(BUILD)/$(1)/reports/finish_$(mode).summary)
+
+define mode_rules
+$(BUILD)/$(1)/reports/finish_$(2).summary: $(BUILD)/$(1)/finish/$(1).odb flow/modes.tcl $($(1)_CONSTRAINTS) $(filter $(BUILD)/%,$($(1)_LIBERTY) $($(1)_FAST_LIBERTY))
+	@rm -f $$@
+	$$(call timed,$(1),modes_$(2),$(call layout_env,$(1)) SDC=constraints/$(1).$(2).sdc MODE=$(2) \
+	  $$(call run_layout,flow/modes.tcl,$(BUILD)/$(1)/logs/modes_$(2).log))
+endef
+
+$(foreach level,$(TILE) $(TOP),$(foreach mode,$(TEST_MODES),$(eval $(call mode_rules,$(level),$(mode)))))
+
 # ------------------------------------------------------------ extraction --
 $(BUILD)/$(TOP)/route/$(TOP).rcx.spef: $(BUILD)/$(TOP)/route/$(TOP).odb flow/extract.tcl
 	$(call timed,$(TOP),extract,DEF=$(BUILD)/$(TOP)/route/$(TOP).def TECH_LEF="$(TECH_LEF)" CELL_LEF="$(CELL_LEF)" \
@@ -303,8 +318,8 @@ long-runs:
 # The layout part of continuous integration: every level through detailed
 # routing, the ECO and fill, with the project's own floorplan, scan and
 # routing checks on the finished layouts.
-ci-flow: finish scan-report check-floorplan
-	python3 scripts/check_route.py $(TILE) $(TOP) --build $(BUILD) --stage finish
+ci-flow: finish scan-report check-floorplan $(call mode_summaries,$(TILE)) $(call mode_summaries,$(TOP))
+	python3 scripts/check_route.py $(TILE) $(TOP) --build $(BUILD) --stage finish --modes $(TEST_MODES)
 
 ci:
 	scripts/ci.sh

@@ -6,9 +6,11 @@
 """Fail on negative routed slack or a router violation not listed as open.
 
 Reads build/LEVEL/reports/STAGE.summary for each level given, by default
-that of the finish stage, the last routed database of the flow. A figure
-may stand open only under a row of signoff/pending whose key is
-route.LEVEL.FIGURE (for example route.vte_top.setup_wns_slow_ps).
+that of the finish stage, the last routed database of the flow, and the
+slack of STAGE_MODE.summary for each test mode given. A figure may stand
+open only under a row of signoff/pending whose key is route.LEVEL.FIGURE
+(for example route.vte_top.setup_wns_slow_ps) or, for a test mode,
+route.LEVEL.MODE.FIGURE (route.vte_top.shift.hold_wns_fast_ps).
 """
 
 import argparse
@@ -37,14 +39,19 @@ def main():
     parser.add_argument("--build", default="build")
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--stage", default="finish")
+    parser.add_argument("--modes", nargs="*", default=[])
     args = parser.parse_args()
 
     listed = open_rows(pathlib.Path(args.pending))
     failures = []
-    for level in args.levels:
-        summary = pathlib.Path(args.build) / level / "reports" / (args.stage + ".summary")
+    runs = [(level, None) for level in args.levels]
+    runs += [(level, mode) for level in args.levels for mode in args.modes]
+    for level, mode in runs:
+        name = args.stage if mode is None else "%s_%s" % (args.stage, mode)
+        prefix = "route.%s." % level if mode is None else "route.%s.%s." % (level, mode)
+        summary = pathlib.Path(args.build) / level / "reports" / (name + ".summary")
         if not summary.exists():
-            failures.append("%s: no route summary (%s)" % (level, summary))
+            failures.append("%s: no summary (%s)" % (level, summary))
             continue
         figures = {}
         for line in summary.read_text().splitlines():
@@ -64,12 +71,13 @@ def main():
                 failures.append("%s: figure %s is %r" % (level, name, figures[name]))
                 return None
 
-        checks = [(name, number(name), lambda v: v < 0) for name in CHECKED]
-        checks.append(("router_violations", number("router_violations"), lambda v: v > 0))
-        for name, value, bad in checks:
+        checks = [(figure, number(figure), lambda v: v < 0) for figure in CHECKED]
+        if mode is None:
+            checks.append(("router_violations", number("router_violations"), lambda v: v > 0))
+        for figure, value, bad in checks:
             if value is None:
                 continue
-            key = "route.%s.%s" % (level, name)
+            key = prefix + figure
             state = "ok"
             if bad(value):
                 state = "open" if key in listed else "FAIL"

@@ -23,16 +23,16 @@ run() {
 }
 
 # ------------------------------------------------------ function, both --
-# The benches and mutants run beside the layout, four cores each.
+# The benches, mutants and coverage run beside the layout.
 run vte_tile.function signoff run signoff/vte_tile.toml -j 4 \
-  --only lock,design,bench,mutants --out $OUT/vte_tile.function &
+  --only lock,design,bench,mutants,coverage --out $OUT/vte_tile.function &
 tile_function=$!
 run vte_top.function signoff run signoff/vte_top.toml -j 6 \
-  --only lock,design,bench,mutants --out $OUT/vte_top.function &
+  --only lock,design,bench,mutants,coverage --out $OUT/vte_top.function &
 top_function=$!
 
 # ---------------------------------------------------------------- layout --
-run flow make -j 2 ci-flow
+run flow make -j 3 ci-flow
 
 # ------------------------------------------------ constraints and taps --
 run vte_tile.early signoff run signoff/vte_tile.toml -j 4 \

@@ -99,6 +99,7 @@ FLOW_COMMON = flow/lib.tcl flow/$(1)/settings.tcl tools/tools.mk $(LAYOUT_OPTION
 SCAN_SWAP        := flow/scan_swap.tcl
 SCAN_STITCH      := flow/scan_stitch.tcl
 SCAN_ENABLE_TREE := flow/scan_enable_tree.tcl
+RESET_TRUNK      := flow/reset_trunk.tcl
 
 # ------------------------------------------------------------ hash stamps --
 # A stage reads a stamp that holds the hashes of its inputs. The stamp is
@@ -160,7 +161,7 @@ $(foreach level,$(TILE) $(TOP),$(eval $(call synth_rules,$(level))))
 $(foreach level,$(TILE) $(TOP), \
   $(eval $(call layout_rules,$(level),floorplan,$(BUILD)/$(level)/synth/$(level).v,$(SCAN_SWAP))) \
   $(eval $(call layout_rules,$(level),pdn,$(BUILD)/$(level)/floorplan/$(level).odb,)) \
-  $(eval $(call layout_rules,$(level),place,$(BUILD)/$(level)/pdn/$(level).odb,$(SCAN_STITCH) $(SCAN_ENABLE_TREE))) \
+  $(eval $(call layout_rules,$(level),place,$(BUILD)/$(level)/pdn/$(level).odb,$(SCAN_STITCH) $(SCAN_ENABLE_TREE) $(RESET_TRUNK))) \
   $(eval $(call layout_rules,$(level),cts,$(BUILD)/$(level)/place/$(level).odb,)) \
   $(eval $(call layout_rules,$(level),route,$(BUILD)/$(level)/cts/$(level).odb,,$(call congestion_image,$(level)))) \
   $(eval $(call layout_rules,$(level),eco,$(BUILD)/$(level)/route/$(level).odb,$($(level)_ECO_SPEF))) \

@@ -26,16 +26,18 @@ functional_port_delays [at_mean_arrival clk] [at_mean_arrival reg_clk]
 set_max_delay 740 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
-# The ready and valid gates sit at the west and east edges, some 760 um of
-# wire from the rst_n pin at the north centre, which one period cannot
-# cover with the partners' port budgets. They get two periods, budgets
-# included, and the interface specification states that window.
-set_max_delay 1480 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {wgt_tready tok_tready res_tvalid}]
+# The same period bounds rst_n to wgt_tready, tok_tready and res_tvalid,
+# which fall with it, the partners' port budgets included: a partner sees
+# the drop before the first clk edge at which the registers behind the
+# ports take their reset branch, so it retires no beat that the reset
+# clears. The ready and valid gates sit at the west and east edges, some
+# 760 um of wire from the rst_n pin at the north centre.
 
 # rst_n also clears the register port's copy of the core reset at once, so
-# reg_ack falls without a reg_clk edge. The host samples it on reg_clk, so
-# that path gets one reg_clk period, its port budget included.
-set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports reg_ack]
+# reg_ack falls, and reg_rdata shows the response held before, without a
+# reg_clk edge. The host samples them on reg_clk, so those paths get one
+# reg_clk period, the port budget included.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {reg_ack reg_rdata[*]}]
 
 # reg_rst_n gets the register port's inside share of its period, so its
 # release lands with the same margin as reg_req.

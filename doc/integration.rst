@@ -471,14 +471,17 @@ slack from their own clock arrival.
 ---------------------------
 
 The exceptions that reach the block's pins are given in the following
-table. Each has its reason in the constraints.
+table. Each has its reason in the constraints. A partner sees
+``wgt_tready``, ``tok_tready`` or ``res_tvalid`` fall within one core
+period of ``rst_n``, its own budget included, and so before the first
+``clk`` edge at which a register behind the port takes its reset branch.
 
 =====================================================================  =========  ==========================
 Path                                                                   Mode       Bound
 =====================================================================  =========  ==========================
 ``rst_n`` to the synchronizers                                         func       740 ps, no hold check
-``rst_n`` to ``wgt_tready``, ``tok_tready`` and ``res_tvalid``         func       1,480 ps, budgets included
-``rst_n`` to ``reg_ack``                                               func       10 ns, budget included
+``rst_n`` to ``wgt_tready``, ``tok_tready`` and ``res_tvalid``         func       740 ps, budgets included
+``rst_n`` to ``reg_ack`` and ``reg_rdata``                             func       10 ns, budget included
 ``reg_rst_n`` to the register port                                     func       6 ns, no hold check
 between ``clk`` and ``reg_clk``                                        func       740 ps, no hold check
 ``scan_in`` and ``scan_out``                                           func       false path

@@ -147,6 +147,11 @@ if {[info exists scan_enable_levels]} {
   keep_scan_enable_tree 1
 }
 
+# ----------------------------------------------------------- reset trunk --
+if {[info exists reset_trunk_ends]} {
+  source flow/reset_trunk.tcl
+}
+
 # ------------------------------------------------------------ slew, load --
 estimate_parasitics -placement
 repair_design {*}[tool_repair_design_options]

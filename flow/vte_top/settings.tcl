@@ -183,6 +183,19 @@ set scan_enable_repeater       BUFx12f_ASAP7_75t_L
 set scan_enable_repeater_pitch 80.0
 set scan_enable_direct         {^u_clk_ctrl\.}
 
+# The core reset drops wgt_tready, tok_tready and res_tvalid within one
+# core period, the partners' budgets included, which leaves about 330 ps
+# for some 740 um of wire. Each side gets a string of inverting repeaters
+# from the pin (flow/reset_trunk.tcl), and the gates stand at their pins.
+# Repair, which strung the net with LVT buffers some 60 um apart, then
+# keeps off it. SLVT pays here, where the wire is most of the delay.
+set reset_trunk_port     rst_n
+set reset_trunk_ends     {wgt_tready tok_tready res_tvalid}
+set reset_trunk_repeater INVx11_ASAP7_75t_SL
+set reset_trunk_pitch    100.0
+set reset_trunk_inset    2.0
+set reset_trunk_gates    {NOR2 NOR2x2_ASAP7_75t_SL AND2 AND2x4_ASAP7_75t_SL}
+
 # Synthesis maps to LVT and RVT. SLVT is kept for timing repair, which at
 # the top only buys speed on paths that wires dominate, so the top's repair
 # takes none. Only the ECO's balance of the ready registers' windows below

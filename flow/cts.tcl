@@ -404,7 +404,9 @@ if {[info exists input_clock_lead] && $input_clock_lead > 0} {
   estimate_parasitics -placement
   set leaf_master [[ord::get_db] findMaster $clock_buffers]
   set groups {}
+  set targets {}
   set old_leaves {}
+  set dbu [$block getDbUnitsPerMicron]
   foreach inst [$block getInsts] {
     set name [string map {\\ {}} [$inst getName]]
     if {![regexp -- $lead_registers $name]} {
@@ -429,25 +431,33 @@ if {[info exists input_clock_lead] && $input_clock_lead > 0} {
     set leaf_delay [expr {[get_property [pin_of $leaf Y] arrival_max_rise] -
                           [get_property [pin_of $leaf A] arrival_max_rise]}]
     set want [expr {$arrival - $lead - $leaf_delay}]
+    lassign [$inst getLocation] x y
     set net [[$leaf findITerm A] getNet]
     while {1} {
       set driver [[$net getFirstOutput] getInst]
       set time [get_property [pin_of $driver Y] arrival_max_rise]
+      lassign [$driver getLocation] driver_x driver_y
+      set distance [expr {double(abs($driver_x - $x) + abs($driver_y - $y)) / $dbu}]
+      if {$distance > $input_clock_lead_reach} {
+        set time [expr {$time + $distance * $input_clock_lead_delay}]
+      }
       if {$time <= $want || ![regexp {^BUF} [[$driver getMaster] getName]]} {
         break
       }
       set net [[$driver findITerm A] getNet]
     }
-    lassign [$inst getLocation] x y
     dict lappend groups [$net getName] [list $x $y $clk]
+    dict set targets [$inst getName] [expr {$arrival - $lead}]
     lappend old_leaves [$leaf getName]
   }
   set count 0
+  set groups_buffers {}
   dict for {net_name loads} $groups {
     set above [$block findNet $net_name]
     set chunks [expr {int(ceil(double([llength $loads]) / $input_clock_leaf_fanout))}]
     foreach cluster [split_by_location $loads $chunks] {
       set name "clkbuf_lead_$count"
+      dict lappend groups_buffers $net_name $name
       set buffer [odb::dbInst_create $block $leaf_master $name]
       set net [odb::dbNet_create $block "clknet_lead_$count"]
       $net setSigType CLOCK
@@ -470,6 +480,115 @@ if {[info exists input_clock_lead] && $input_clock_lead > 0} {
       incr count
     }
   }
+  # The net above is chosen by its driver's arrival, but that driver can
+  # stand far from the registers. A bare wire to the new leaf buffers then
+  # takes back much of the lead, at FF hardly less than at SS, and the port
+  # paths need hold buffers that cost SS setup twice over. A leaf group
+  # farther than input_clock_lead_reach from its driver is fed by a string
+  # of buffers input_clock_lead_pitch apart, whose delay the choice of the
+  # net above counts at input_clock_lead_delay ps/um. Where a group's
+  # registers still come out later than their aim by more than
+  # input_clock_lead_shortfall ps, it takes the net above, up to three
+  # times.
+  proc lead_feed {above_name buffers index} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set above [$block findNet $above_name]
+    lassign [[[$above getFirstOutput] getInst] getLocation] from_x from_y
+    set x_sum 0
+    set y_sum 0
+    foreach name $buffers {
+      lassign [[$block findInst $name] getLocation] x y
+      incr x_sum $x
+      incr y_sum $y
+    }
+    set to_x [expr {$x_sum / [llength $buffers]}]
+    set to_y [expr {$y_sum / [llength $buffers]}]
+    set distance [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+    set input $above
+    set feed {}
+    if {$distance > $::input_clock_lead_reach * $dbu} {
+      set count [expr {int(ceil(double($distance) / ($::input_clock_lead_pitch * $dbu)))}]
+      set master [[ord::get_db] findMaster $::clock_buffers]
+      for {set step 1} {$step <= $count} {incr step} {
+        set name "clkbuf_lead_feed_${index}_$step"
+        set inst [odb::dbInst_create $block $master $name]
+        set net [odb::dbNet_create $block "clknet_lead_feed_${index}_$step"]
+        $net setSigType CLOCK
+        [$inst findITerm A] connect $input
+        [$inst findITerm Y] connect $net
+        $inst setLocation [expr {$from_x + ($to_x - $from_x) * $step / $count - [$master getWidth] / 2}] \
+                          [expr {$from_y + ($to_y - $from_y) * $step / $count - [$master getHeight] / 2}]
+        $inst setPlacementStatus PLACED
+        lappend feed $name
+        set input $net
+      }
+    }
+    foreach name $buffers {
+      set term [[$block findInst $name] findITerm A]
+      $term disconnect
+      $term connect $input
+    }
+    return $feed
+  }
+
+  proc drop_feed {feed} {
+    set block [ord::get_db_block]
+    foreach name [lreverse $feed] {
+      set inst [$block findInst $name]
+      set net [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+      if {[llength [$net getITerms]] == 0} {
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+
+  set index 0
+  set feeds {}
+  dict for {net_name buffers} $groups_buffers {
+    dict set feeds $index [list $net_name $buffers [lead_feed $net_name $buffers $index]]
+    incr index
+  }
+  set repeaters 0
+  for {set round 1} {$round <= 3} {incr round} {
+    estimate_parasitics -placement
+    set moves 0
+    dict for {key entry} $feeds {
+      lassign $entry net_name buffers feed
+      set shortfall -1e9
+      foreach name $buffers {
+        foreach term [[[[$block findInst $name] findITerm Y] getNet] getITerms] {
+          set register [$term getInst]
+          if {[dict exists $targets [$register getName]]} {
+            set late [expr {[get_property [pin_of $register CLK] arrival_max_rise] -
+                            [dict get $targets [$register getName]]}]
+            set shortfall [expr {max($shortfall, $late)}]
+          }
+        }
+      }
+      set driver [[[$block findNet $net_name] getFirstOutput] getInst]
+      if {$shortfall <= $input_clock_lead_shortfall || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+        continue
+      }
+      set higher [[[$driver findITerm A] getNet] getName]
+      foreach name $buffers {
+        [[$block findInst $name] findITerm A] disconnect
+      }
+      drop_feed $feed
+      dict set feeds $key [list $higher $buffers [lead_feed $higher $buffers $key]]
+      puts [format "clock lead: round %d, leaves on %s %.1f ps late, moved to %s" $round $net_name $shortfall $higher]
+      incr moves
+    }
+    if {!$moves} {
+      break
+    }
+  }
+  dict for {key entry} $feeds {
+    incr repeaters [llength [lindex $entry 2]]
+  }
+  puts "clock lead: $repeaters feed buffers"
+
   set removed 0
   foreach name [lsort -unique $old_leaves] {
     set leaf [$block findInst $name]

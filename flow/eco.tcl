@@ -217,9 +217,18 @@ proc pad_test_hold {scenes allowance buffer setup_guard} {
 # where it raises the ends' slacks above their margins (the setup and hold
 # margins of this stage), the worst first.
 proc window_ends {hold_margin} {
-  return [lsort -unique [lmap path [find_timing_paths -path_delay min -group_path_count 100 -slack_max $hold_margin] {
+  set ends [lmap path [find_timing_paths -path_delay min -group_path_count 100 -slack_max $hold_margin] {
     get_full_name [get_property $path endpoint]
-  }]]
+  }]
+  # Register ends that setup repair left short: their hold buffers and
+  # lags are traded here too
+  foreach path [find_timing_paths -path_delay max -group_path_count 100 -slack_max 0] {
+    set end [get_full_name [get_property $path endpoint]]
+    if {[string first / $end] >= 0} {
+      lappend ends $end
+    }
+  }
+  return [lsort -unique $ends]
 }
 
 # In centring, the ends' slacks above their margins (the lesser of setup
@@ -271,7 +280,8 @@ proc other_slack {ends side} {
 proc try_masters {cell masters ends aim} {
   set original [get_property $cell ref_name]
   set best $original
-  set best_score [window_score $ends $aim]
+  set scored [reached_ends [get_full_name $cell] $ends]
+  set best_score [window_score $scored $aim]
   set setup_floor [expr {min([other_slack $ends max], $::setup_guard) - 0.05}]
   set hold_floor  [expr {min([other_slack $ends min], $::hold_guard) - 0.05}]
   foreach master $masters {
@@ -280,7 +290,7 @@ proc try_masters {cell masters ends aim} {
       continue
     }
     replace_cell $cell $lib_cell
-    set score [window_score $ends $aim]
+    set score [window_score $scored $aim]
     if {[score_better $score $best_score] && [other_slack $ends max] >= $setup_floor &&
         [other_slack $ends min] >= $hold_floor} {
       set best $master
@@ -303,20 +313,16 @@ proc try_pad {end masters ends} {
     remove_buffers [get_full_name $driver]
   }
   set best ""
-  set best_score [window_score $ends centre]
+  set best_score [window_score [list $end] centre]
   set setup_floor [expr {min([other_slack $ends max], $::setup_guard) - 0.05}]
   set hold_floor  [expr {min([other_slack $ends min], $::hold_guard) - 0.05}]
   foreach master $masters {
-    set before [lmap cell [get_cells -quiet hold*] { get_full_name $cell }]
     insert_buffer -buffer_cell [lindex [get_lib_cells */$master] 0] -load_pins [get_pins $end] \
       -buffer_name hold -net_name hold_window_net
-    set added {}
-    foreach cell [get_cells -quiet hold*] {
-      if {[get_full_name $cell] ni $before} {
-        lappend added [get_full_name $cell]
-      }
-    }
-    set score [window_score $ends centre]
+    # The new buffer drives the end's data pin
+    set added [get_full_name [get_cells -of_objects [get_pins -of_objects \
+      [get_nets -of_objects [get_pins $end]] -filter "direction == output"]]]
+    set score [window_score [list $end] centre]
     if {[score_better $score $best_score] && [other_slack $ends max] >= $setup_floor &&
         [other_slack $ends min] >= $hold_floor} {
       set best $master
@@ -331,12 +337,24 @@ proc try_pad {end masters ends} {
   return [expr {$best ne $original}]
 }
 
+# The ends whose window a cell's twin can move. A cell found on the paths
+# of one end alone, such as a stream bit's own gates, is scored by that end
+# alone, which leaves the others' slacks as they were; any other by all.
+proc reached_ends {cell ends} {
+  if {[dict exists $::window_reach $cell] && [llength [dict get $::window_reach $cell]] == 1} {
+    return [dict get $::window_reach $cell]
+  }
+  return $ends
+}
+
 proc window_cells {ends} {
   set cells {}
+  set ::window_reach {}
   foreach end $ends {
     set register [get_cells -of_objects [get_pins $end]]
     if {![[sta::sta_to_db_inst $register] isDoNotTouch]} {
       lappend cells [get_full_name $register]
+      dict lappend ::window_reach [get_full_name $register] $end
     }
     set paths [concat \
       [find_timing_paths -path_delay max -to [get_pins $end] -group_path_count 4 -endpoint_path_count 4 -unique_paths_to_endpoint] \
@@ -349,6 +367,11 @@ proc window_cells {ends} {
             ![[sta::sta_to_db_inst $cell] isDoNotTouch] &&
             [regexp {_ASAP7_75t_(L|R|SL)$} [get_property $cell ref_name]]} {
           lappend cells [get_full_name $cell]
+          if {[dict exists $::window_reach [get_full_name $cell]] &&
+              $end in [dict get $::window_reach [get_full_name $cell]]} {
+            continue
+          }
+          dict lappend ::window_reach [get_full_name $cell] $end
         }
       }
     }
@@ -387,6 +410,7 @@ proc lag_buffers_of {ends} {
 }
 
 proc balance_windows {hold_margin lag_masters pad_masters} {
+  set ::window_reach {}
   set ends [window_ends $hold_margin]
   if {![llength $ends]} {
     puts "eco: no end under the hold margin"
@@ -532,6 +556,10 @@ if {[info exists eco_setup_margin]} {
     repair_electrical $eco_slew_margin
   }
   if {[info exists eco_hold_leg_buffer]} {
+    # Ends under the hold margin that have setup to spare take their hold
+    # buffers first, so that only ends short of both are balanced, move by
+    # move.
+    repair_timing -hold -hold_margin $hold_margin
     set ::window_ratio $eco_window_ratio
     set ::setup_guard  $eco_setup_margin
     set ::hold_guard   $hold_margin

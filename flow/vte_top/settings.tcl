@@ -137,6 +137,16 @@ set lead_registers          {^u_dn_bus\.(bus0_|wgt_take_q|wgt_ready_q)}
 set input_clock_lead        85.0
 set input_clock_leaf_fanout 24
 
+# The tree's west drivers can stand 100 to 150 um from these registers,
+# and a bare clock wire that long took back about 50 ps of the lead at SS
+# and 46 at FF, so that the port paths needed hold buffers and missed SS
+# setup by up to 46 ps. A leaf group beyond the reach is fed by a string of
+# clock buffers at the pitch, which takes about 0.56 ps/um at SS.
+set input_clock_lead_reach      40.0
+set input_clock_lead_pitch      60.0
+set input_clock_lead_delay      0.56
+set input_clock_lead_shortfall  15.0
+
 # The valid and take registers take their port paths through the
 # arbiter's gates, which held them about 27 and 31 ps above FF hold at the
 # full lead, while they missed SS setup by 9 and 2 ps. A lead 30 ps smaller

@@ -112,11 +112,12 @@ below:
 ## Using the repository
 
 `make ci` is the test command, and `.ci/run` calls it. It runs the sign-off
-command's lock, design, bench and mutant checks at both levels, the layout
-flow at full size through detailed routing, the ECO and fill, the
-floorplan, scan and routing checks on the finished layouts, equivalence of
-each finished netlist with its RTL, and the early sign-off of each placed
-level.
+command's lock, design, bench, mutant and coverage checks at both levels,
+the layout flow at full size through detailed routing, the ECO and fill,
+the floorplan, scan and routing checks on the finished layouts, with their
+setup and hold in every mode (functional, shift and capture) at both
+corners, equivalence of each finished netlist with its RTL, and the early
+sign-off of each placed level.
 
 | Command | What it does |
 |---|---|

@@ -87,8 +87,8 @@ The findings of the first review are listed in the following table.
      - ``wgt_tready``, ``tok_tready`` and ``res_tvalid`` are gated after
        their port registers by the asynchronously asserted reset.
      - Top bench monitors in every run check that no handshake completes
-       while ``rst_n`` is low; the gates are timed within 1.48 ns of the
-       pin.
+       while ``rst_n`` is low; the gates are timed within one core period
+       of the pin, the partners' budgets included.
    * - R7
      - A core reset right after the core acknowledges shortens the
        acknowledge to one core cycle, so the port acknowledges during reset

@@ -458,7 +458,9 @@ their ``scan_in`` arcs.
 The registers that capture the west stream data (``u_dn_bus.bus0_*``
 and ``u_dn_bus.wgt_take_q``) hang on leaf buffers of their own and are
 clocked about 85 ps at SS ahead of the tree's mean, in place of hold
-buffers on their port paths (run 007). The valid and take registers, whose
+buffers on their port paths (run 007). Their leaf buffers are fed by a
+string of clock buffers where the tree's driver stands more than 40 um
+away (run 012). The valid and take registers, whose
 port paths pass the arbiter's gates, lead by about 55 ps, and the weight
 ready register ``u_dn_bus.wgt_ready_q`` sits alone on a leaf buffer beside
 its old leaf, a few ps early (run 008). The other ready registers stay on
@@ -497,28 +499,16 @@ stages, with a minimum of 0 like every other budget (section 9.2).
 =============
 
 The tile is signed off: its whole sign-off run gives SIGNOFF PASS. The top
-is not signed off. In run 009 the top was open only on ``sdc``, whose
-reading was right: the tile pairs' ``scan_in`` budgets in shift counted
-from the tile's ``clk`` pin plus the tile's insertion delay, which asked
-the chip to hold scan data for 282 ps at SS after the clock reached the
-tile, where the specification's minimum of 0 gives none. The scan input
-stages were added to the top for it, and the pair budgets now count from
-them (section 9.2). In the release run of the top with the stages (run
-010, commit 33902a5) ``sdc`` passes, as do timing in every mode and
-corner, the clock checks and the early run, but the static drop fails at
-the clock controller: 1.684% on VDD and 1.860% on VSS against 1.6%, at
-the balance buffers of the clock branches in the middle of the central
-channel, whose rows of buffers stood stacked at their multiplexers. Run
-011 (commit 2c65024) runs each row along the channel toward its loads,
-one buffer every 4 um, and closes the stream ports' timing again; its
-whole sign-off of the top fails the drop alone once more, at 1.684% and
-1.762%, because the legalizer moved the two rows that run east back to
-the controller: the channel east of the multiplexers is the area of the
-controller's placement group, which keeps other cells out. From commit
-5f60136 a balance buffer inside that area joins the group. On that
-layout sign-off's slack, power and drop checks pass (1.418% and 1.541%),
-but the whole sign-off run that would sign the top off has not been made
-(run 011, section 3).
+is not signed off. In its last whole sign-off run (run 012, commit
+c2f5447) the stream ports' capture registers miss setup at SS: their
+window between SS setup and FF hold is a few ps short once the flow keeps
+its hold margin, and the worst bit misses by 17.6 ps at the flow's finish
+stage. The top's hold buffers are 7.47% of its cell area against under 7%.
+The reset strings' script of that commit names their nets after their
+inverters and takes the ports' buffers out of ``wgt_tready``,
+``tok_tready`` and ``res_tvalid``, which sign-off's parasitics, netlist
+and electrical checks refuse, so the top's static drop was not judged on
+that layout (run 012, section 3).
 
 The rows of the pending list of the sign-off configuration
 (``signoff/pending``) are listed in the following table. A row leaves this
@@ -530,17 +520,30 @@ Key                                         Figure and cause
 ``equiv.vte_top.direct``                    the equivalence checker's direct proof of
                                             the top's finished netlist against its
                                             RTL ends without an answer once scan
-                                            flops are in, also on the netlist with
-                                            the stages (runs 010 and 011). The two-part proof
+                                            flops are in, also on the netlists of
+                                            runs 010 to 012. The two-part proof
                                             (synthesized against RTL, finished
                                             against synthesized) passes, and so does
                                             sign-off's own equivalence check
+``route.vte_top.setup_wns_slow_ps``,        -17.6 ps at the flow's finish stage and
+``flat_timing.func.slow.setup``,            -17.7 ps flat, ``wgt_tdata[111]`` into
+``vte_top:slack``                           its bus register: the stream capture
+                                            registers' window, which three layouts
+                                            missed (run 012, section 2)
+``cell_mix.vte_top.hold_pct``               7.47% of the top's cell area in hold
+                                            buffers, from the ECO's hold repair
+                                            ahead of the window balance
+``vte_top:parasitics``,                     the reset strings' nets share their
+``vte_top:electrical:port_buffers``,        inverters' names, and the three ports
+``vte_top:ir``                              meet their gates with no buffer; the
+                                            drop was last judged in run 011
+                                            (1.684% and 1.762%)
 ==========================================  ==========================================
 
 Beside the list, the top's global route overflows by one track on the M5
 gcell edge at (661.2, 232.0) um that holds tile 4's ``clk`` and
-``wgt_valid`` pins, 0.288 um apart, also in runs 010 and 011. Detailed routing
+``wgt_valid`` pins, 0.288 um apart, also in runs 010 to 012. Detailed routing
 clears it with no violation, and the fix is to spread those pins at the
-tile's next revision (run 008, section 3). The top's bench items take 124 s in all
-and the tile's 52 s, over the 40 s that keeps mutant and gate-level runs
-short.
+tile's next revision (run 008, section 3). The top's bench items take about
+141 s in all and the tile's 45 s (run 012), over the 40 s that keeps
+mutant and gate-level runs short.

@@ -36,6 +36,8 @@ Run   Commit   Level      Stage       WNS (ps)  TNS (ns)  Hold (ps)  Overflow  D
 010   33902a5  vte_top    finish      +7.2      0.0       +2.5       1         0      503,821
 011   2c65024  vte_tile   finish      +3.1      0.0       +8.3       4         0      73,943
 011   2c65024  vte_top    finish      +4.7      0.0       +1.9       1         0      503,821
+012   c2f5447  vte_tile   finish      +3.1      0.0       +8.3       4         0      73,943
+012   c2f5447  vte_top    finish      -17.6     -0.108    +3.6       1         0      503,821
 ====  =======  =========  ==========  ========  ========  =========  ========  =====  ==========
 
 Area is the die. The top's figures of runs 010 and 011 are the layout
@@ -64,3 +66,8 @@ tool's own, on its own extraction; sign-off's are in the records. The records ar
   along the central channel, the release run of both levels at 2c65024
   (the top fails its static drop again), and the cause that kept two rows
   at the controller
+* ``012-reset-bounds.rst``: the register port's response at a core reset,
+  the one-period bound of ``rst_n`` to the stream handshakes met by
+  repeated reset wires, coverage and test-mode timing in CI, and the
+  release run of both levels at c2f5447 (the top misses setup on its
+  stream ports and the hold buffer bar)

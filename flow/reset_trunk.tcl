@@ -170,12 +170,12 @@ dict for {side ends} $sides {
     }
     set name "reset_trunk_${side}_$index"
     set inst [odb::dbInst_create $trunk_block $repeater_master $name]
-    set net  [odb::dbNet_create $trunk_block $name]
+    set net  [odb::dbNet_create $trunk_block ${name}_net]
     [$inst findITerm A] connect $input_net
     [$inst findITerm Y] connect $net
     trunk_place $inst $x $y
     lappend kept_cells $name
-    lappend kept_nets $name
+    lappend kept_nets ${name}_net
     set input_net $net
     incr repeaters
   }

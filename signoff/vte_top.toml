@@ -104,12 +104,14 @@ reason = "the tile is a hardened block with its own mutant check at its own leve
 [[crossing]]
 scheme = "other"
 from   = ["reg_rst_n"]
-to     = ["u_reg_port.port_state", "u_reg_port.cross_req", "u_reg_port.ack_q", "u_reg_port.ack_shown", "u_reg_port.ack_missed", "u_reg_port.reg_rdata"]
+to     = ["u_reg_port.port_state", "u_reg_port.cross_req", "u_reg_port.ack_q", "u_reg_port.ack_shown", "u_reg_port.ack_missed", "u_reg_port.rdata_held", "u_reg_port.rdata_new"]
 modes  = ["func"]
 reason = "reg_rst_n reaches these flops only through a redundant term of the synchronizer's bypass multiplexer, which cannot change the synchronized reset while test_mode is low"
 
 # The register port samples the core reset's assertion in one flop each.
-# ack_missed must judge reg_ack at the edge at which the host samples it.
+# ack_missed must judge reg_ack at the edge at which the host samples it,
+# and rdata_held takes the new response at that same edge from the same
+# term, so that reg_rdata holds what the host saw with reg_ack.
 # A reset that ended just before that edge lets reg_ack show at the next
 # one, so a second stage would decide too late. ack_taken takes inputs that
 # the same reset clears at once. The handshake reads both a full reg_clk
@@ -117,7 +119,7 @@ reason = "reg_rst_n reaches these flops only through a redundant term of the syn
 [[crossing]]
 scheme = "other"
 from   = ["rst_n"]
-to     = ["u_reg_port.ack_taken", "u_reg_port.ack_missed"]
+to     = ["u_reg_port.ack_taken", "u_reg_port.ack_missed", "u_reg_port.rdata_held"]
 modes  = ["func"]
 reason = "single sampling flops of the core reset's assertion, which the handshake reads a full reg_clk period later, as the host does with reg_ack"
 

@@ -161,13 +161,34 @@ a buffer at every port. The static drop was therefore not judged on this
 layout, and the checks that passed in run 011 on the layout netlist could
 not run.
 
-Both fixes (nets named ``reset_trunk_*_net``, the port buffers kept
-beside their gates) were built together on a development tree from the
-same commit. Its layout of the top came out at -18.4 ps of setup at SS
+Commit d874d8b names the nets ``reset_trunk_*_net``. The top built from
+it gives c2f5447's finished DEF byte for byte once the names are mapped
+back (md5 82ad1f61...). Sign-off's run of the failed and open checks on
+that layout (``--only parasitics,gatesim,equiv,rtl,structure,crossings,
+power,ir,electrical,slack``, with the tile's report of this run)::
+
+    drop/VDD pass 1.3361 % (at most 1.6), 9.35 mV at clkbuf_lead_2 (3.78, 233.01)
+    drop/VSS pass 1.3327 % (at most 1.6), 9.33 mV at clkbuf_balance_s0_15 (482.328, 242.46)
+    figures: power_mw=218.22 period_ns=0.74 setup_slack_ns=-0.00773 hold_slack_ns=-0.00079
+
+``parasitics``, ``gatesim``, ``equiv``, ``rtl``, ``structure``, ``power``
+and ``ir`` pass there, failing only on their now empty rows of the open
+list. ``crossings`` then found that the crossing list still named
+``reg_rdata``, whose flops are now ``rdata_held`` and ``rdata_new``: 64
+paths from ``reg_rst_n`` and 32 from ``rst_n`` into them fell to the plain
+reset scheme. Commit 01af824 puts them in the entries that named
+``reg_rdata`` and ``ack_missed``, for the same reasons, and the check
+passes. So on the same layout the top fails only ``electrical`` and
+``slack``, and the cell mix check, and its static drop, which failed in
+run 011, passes at 1.336% and 1.333%. That is not a whole run, so the top
+is not counted as judged by one.
+
+Both fixes of the strings (nets named apart, the port buffers kept
+beside their gates) were also built together on a development tree. Its layout of the top came out at -18.4 ps of setup at SS
 (``wgt_tvalid`` into the weight ready registers) and -5.6 ps of hold at FF
-at the finish stage, with hold buffers at 8.90%, so the fixes are not in
-the flow: the stream window moves with any change of the placement, and
-there was no time left to close it again. The rows of ``signoff/pending``
+at the finish stage, with hold buffers at 8.90%, so the port buffers are
+not kept yet: the stream window moves with any change of the placement,
+and there was no time left to close it again. The rows of ``signoff/pending``
 give each check's cause.
 
 The top's figures against run 011, from sign-off:
@@ -180,7 +201,7 @@ Setup, func SS                     +3.647 ps                    -7.73 ps (``wgt_
 Hold, func FF                      +2.780 ps                    -0.79 ps (``wgt_tdata[30]``)
 ``rst_n`` to ``wgt_tready``        within 1,480 ps              within 740 ps, +49.8 ps flat
 ``sdc``, ``drc``, ``lvs``          pass                         pass
-Drop, VDD and VSS                  1.684% and 1.762%            not judged
+Drop, VDD and VSS                  1.684% and 1.762%            1.336% and 1.333% (d874d8b)
 Cell area                          1,846.5 um²                  2,112.1 um²
 Wire length                        324,068 um                   321,196 um
 Synthesized cells                  6,663                        6,829
@@ -240,10 +261,10 @@ this run.
   the hold repair ahead of the balance gave 4.25% with the new balance
   (setup -19.8 ps and hold -0.9 ps at its own stage), and 4.11% with the
   old one.
-* Top, the reset strings' two faults (section 3): ``parasitics`` and
-  ``electrical`` fail, and ``gatesim``, ``equiv``, ``rtl``, ``structure``,
-  ``crossings``, ``power`` and ``ir`` could not read the layout netlist.
-  The top's static drop, which failed in run 011, was not judged again.
+* Top, port buffers: ``electrical`` fails on the three ports whose
+  buffers the reset strings' script takes out (section 3). The checks
+  that the strings' names stopped pass on the layout of d874d8b, in a run
+  of those checks alone.
 * ``equiv.vte_top.direct`` stays a ``tool:`` row; the two-part proof and
   sign-off's own equivalence check pass.
 * Global-route overflow: one track at the top beside tile 4's ``clk`` and

@@ -20,11 +20,13 @@ misses setup at SS on the stream ports' capture registers by 17.6 ps (the
 flow's figure), and its hold buffers are 7.47% of the top's cell area
 against under 7%; both are listed in `signoff/pending` with their causes.
 In run 012's whole sign-off the tile gives SIGNOFF PASS, and the top
-gives SIGNOFF FAIL: its timing and the stream ports aside, the reset
-strings' script names their nets after their inverters, which sign-off's
-netlist reader and extraction refuse, and takes three ports' buffers out.
-Those faults are listed with their fixes, which a development layout
-showed to reopen hold at FF, so they are not in the flow yet.
+gives SIGNOFF FAIL: besides the stream ports, the reset strings' nets
+took their inverters' names, which sign-off's netlist reader and
+extraction refused, and the strings' script takes three ports' buffers
+out. Commit d874d8b names the nets apart without moving the layout; on
+it, sign-off's checks that had failed on the names pass, the static drop
+among them (1.336% and 1.333% against 1.6%), and the port buffers and the
+stream ports' timing stay open.
 
 ## Targets and results
 
@@ -51,7 +53,7 @@ uncertainty, hold also at FF.
 | Flat timing across both levels | no negative slack | func setup -17.7 ps (listed), hold +3.7 ps; shift setup +244.1 ps, hold +6.8 ps; capture setup +43.8 ps, hold +6.8 ps | func setup missed |
 | SLVT share | at most 25% of cells | tile 15.1%, top 1.6% | met |
 | Hold buffers | under 7% of cell area | tile 4.41%, top 7.47% | tile met, top missed |
-| Static drop, functional | 0.8% tile, 1.6% top, at the workload | tile VDD 0.73%, VSS 0.68% at 34.5 mW; top not judged in run 012, since sign-off could not read its layout netlist (listed); 1.684% and 1.762% in run 011, 1.418% and 1.541% on a development layout of 5f60136 (sign-off, estimates) | tile met, top open |
+| Static drop, functional | 0.8% tile, 1.6% top, at the workload | tile VDD 0.73%, VSS 0.68% at 34.5 mW; top VDD 1.336%, VSS 1.333% at 218.2 mW, from a sign-off run of ten checks on the layout of d874d8b, which is run 012's but for the reset strings' net names (sign-off, estimates) | met |
 | Static drop, shift | 0.8% tile, 1.6% top | tile VDD 0.31%, VSS 0.24%; top VDD 0.41%, VSS 0.62% (own check, estimate) | met |
 | Share of scan flops on one shift edge | at most 35% | 32.5% per tile pair (31,949 of 98,385), 2.6% top | met |
 | Chain balance | within 5% at each level | tile 0.08%, top 4.40% (2,457 to 2,570 flops) | met |
@@ -61,8 +63,8 @@ uncertainty, hold also at FF.
 | Router and sign-off DRC | none beyond a stock block's classes | 0 router violations; sign-off DRC passes at both levels | met |
 | Mutants | 85% of all, 70% of control | tile 26 of 30 and 16 of 20, top 27 of 30 and 19 of 20 | met |
 | Coverage | 90% of lines and branches | tile 99.4% and 98.9%, top 99.1% and 98.3% | met |
-| Equivalence of the finished netlists (equivalence checker) | proved | tile proved; top proved in two parts (synthesized against RTL, finished against synthesized); sign-off's own check of the top could not read its layout netlist in run 012 (listed) | met by the two-part proof |
-| Sign-off | SIGNOFF PASS | tile SIGNOFF PASS; top SIGNOFF FAIL (19 checks pass) | tile met, top failed |
+| Equivalence of the finished netlists (equivalence checker) | proved | tile proved; top proved in two parts (synthesized against RTL, finished against synthesized); sign-off's own check of the top passes on the layout of d874d8b, having failed to read run 012's layout netlist | met |
+| Sign-off | SIGNOFF PASS | tile SIGNOFF PASS; top SIGNOFF FAIL (19 checks pass in run 012; of the rest, all but `electrical` and `slack` pass on the layout of d874d8b) | tile met, top failed |
 | CI time | 30 minutes | 26.4 minutes (dry run of `.ci/run` from an empty build folder and `HOME` at c2f5447, on an otherwise idle machine) | met |
 
 ## Closed and open
@@ -93,17 +95,12 @@ Open, each with its figure and cause in `signoff/pending`:
 - Top, hold buffers: 7.47% of the cell area against under 7%, from the
   ECO's hold repair ahead of the window balance; the same placement's ECO
   without it gave 4.11% (run 012, section 2). The cell mix check fails.
-- Top, faults of the reset strings' script at c2f5447: their nets take
-  the names of their inverters, so the layout netlist holds a wire and a
-  cell of one name, which sign-off's parasitics check and its netlist
-  reader refuse (its drop and gate-level checks could not run), and it
-  takes the three ports' buffers out, which the electrical check fails.
-  Both fixes were built on a development tree, and that layout missed
-  hold at FF by 5.6 ps at the finish stage, so they are not in the flow
-  yet (run 012, section 3).
-- Top, `ir`: not judged on run 012's layout (above); 1.684% and 1.762%
-  against 1.6% in run 011's whole sign-off, 1.418% and 1.541% on the
-  development layout of 5f60136.
+- Top, port buffers: the reset strings' script takes the buffers of
+  `wgt_tready`, `tok_tready` and `res_tvalid` out, so that the gates
+  drive the pins, and sign-off's electrical check fails on it. A layout
+  that keeps them beside the gates missed setup by 18.4 ps and hold at FF
+  by 5.6 ps at the finish stage, so the fix is not in the flow yet (run
+  012, section 3).
 - The equivalence checker's direct proof of the top's finished netlist
   ends without an answer once scan flops are in (`equiv.vte_top.direct`,
   a `tool:` row, tried again on the netlist of run 012). The two-part
@@ -164,13 +161,15 @@ Release 1.1 (tag `v1.1`, run 009 at commit 2ab3299) signed off the tile
 and left the top SIGNOFF OPEN on the `sdc` check; release 1.0 (tag `v1.0`,
 run 008 at 2e254a6) gave the same verdicts. Runs 010 to 012 are not tagged
 as releases, since the top is not signed off in any of them. The figures
-above come from run 012 at commit c2f5447; the commits after it change
-only documents, run records and the open list.
+above come from run 012 at commit c2f5447, but for the top's drop and the
+checks named as run on d874d8b. After c2f5447, d874d8b renames the reset
+strings' nets, 01af824 updates the crossing list, and the other commits
+change documents, run records and the open list.
 
 | Item | Run 012 (c2f5447) |
 |---|---|
 | Tile sign-off | SIGNOFF PASS (28 checks pass); DEF and GDS the same bytes as in release 1.1 |
-| Top sign-off | SIGNOFF FAIL: 19 checks pass (`sdc`, `drc`, `lvs`, `clocks` and `routing` among them); `parasitics` and the checks that read the layout netlist (`gatesim`, `equiv`, `rtl`, `structure`, `crossings`, `power`) fail on the reset strings' names, `electrical` on the three ports' buffers, and `ir` and `slack` stand open |
+| Top sign-off | SIGNOFF FAIL: 19 checks pass (`sdc`, `drc`, `lvs`, `clocks` and `routing` among them); `parasitics` and the checks that read the layout netlist fail on the reset strings' names, `electrical` on the three ports' buffers, and `ir` and `slack` stand open. On the layout of d874d8b, the same but for those names, `parasitics`, `gatesim`, `equiv`, `rtl`, `structure`, `crossings` (with the response registers in its list), `power` and `ir` pass |
 | Own checks | all pass but the top's cell mix (hold buffers 7.47%); flat timing's func setup (-17.7 ps) stands open under its row |
 | Hand-off | every view built (30 files); all 78 read-back figures of the handed-off SDCs agree with the flow's, to 0 ps |
 | Long runs | 16 of 16 pass |

@@ -114,8 +114,8 @@ reason = "reg_rst_n reaches these flops only through a redundant term of the syn
 # term, so that reg_rdata holds what the host saw with reg_ack.
 # A reset that ended just before that edge lets reg_ack show at the next
 # one, so a second stage would decide too late. ack_taken takes inputs that
-# the same reset clears at once. The handshake reads both a full reg_clk
-# period later.
+# the same reset clears at once, and is cleared with them. The handshake
+# reads both a full reg_clk period later.
 [[crossing]]
 scheme = "other"
 from   = ["rst_n"]

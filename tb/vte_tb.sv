@@ -1340,87 +1340,135 @@ module vte_tb;
 
   // reg_rdata across a core reset near the acknowledge. A write of TOKENS
   // leaves the old value 0x80 on reg_rdata; a second write is taken at
-  // edge 0, and rst_n falls 3 ns after one edge of a sweep from the second
-  // to the eighth, for 20 core cycles. reg_rdata may change only at an edge
-  // at which reg_ack is seen high: in particular when rst_n falls after the
-  // last edge before reg_ack rises, or after the edge at which it rises but
-  // before the host can see it, the response of the write that the reset
-  // undoes is never shown, and reg_rdata holds 0x80 until the write,
-  // performed again after the reset, is acknowledged with 0x80.
+  // edge 0, and rst_n falls after one edge of a sweep from the second to the
+  // eighth. reg_rdata may change only at an edge at which reg_ack is seen
+  // high: in particular when rst_n falls after the last edge before reg_ack
+  // rises, or after the edge at which it rises but before the host can see
+  // it, the response of the write that the reset undoes is never shown, and
+  // reg_rdata holds 0x80 until the write, performed once after the reset,
+  // is acknowledged with 0x80, the reset value of TOKENS. Each edge is swept
+  // with a reset 3 ns after it for 20 core cycles, and with a short one
+  // 0.2 ns after it for four core cycles, which ends before the next edge.
+  // The short one also meets a START: performed once after the reset, it
+  // starts a frame on the reset configuration and leaves ERROR clear.
+  task automatic reset_response_at(input int e, input realtime delay, input int core_cycles,
+                                   input logic [15:0] addr, input logic [31:0] wdata,
+                                   output logic [31:0] shown, output int ack_edge);
+    logic seen_ack;
+    int   edges;
+    shown    = reg_rdata;
+    seen_ack = 1'b0;
+    ack_edge = -1;
+    @(posedge reg_clk);
+    reg_req   <= 1'b1;
+    reg_write <= 1'b1;
+    reg_addr  <= addr;
+    reg_wdata <= wdata;
+    fork
+      begin
+        // edge 0 takes the request
+        @(posedge reg_clk);
+        edges = 0;
+        while (!seen_ack && edges < reg_timeout) begin
+          @(posedge reg_clk);
+          edges++;
+          if (reg_ack === 1'b1) begin
+            seen_ack = 1'b1;
+            ack_edge = edges;
+            shown    = reg_rdata;
+          end else if (reg_rdata !== shown) begin
+            fail($sformatf("rst_n after edge %0d: reg_rdata changed from %08h to %08h at edge %0d with reg_ack low",
+                           e, shown, reg_rdata, edges));
+            shown = reg_rdata;
+          end
+        end
+        reg_req <= 1'b0;
+        do begin
+          @(posedge reg_clk);
+          if (reg_ack !== 1'b1 && reg_rdata !== shown) begin
+            fail($sformatf("rst_n after edge %0d: reg_rdata changed from %08h to %08h after the acknowledge",
+                           e, shown, reg_rdata));
+            shown = reg_rdata;
+          end
+        end while (reg_ack !== 1'b0);
+      end
+      begin
+        repeat (e + 1) @(posedge reg_clk);
+        #(delay);
+        rst_n = 1'b0;
+        repeat (core_cycles) @(posedge clk);
+        #0.2;
+        rst_n = 1'b1;
+      end
+    join
+    if (!seen_ack) begin
+      fail($sformatf("rst_n after edge %0d: the write of 0x%04h was never acknowledged", e, addr));
+    end
+  endtask
+
   task automatic test_reset_response();
     logic [31:0] shown;
     logic [31:0] old_value;
-    logic        seen_ack;
-    int          edges;
     int          ack_edge;
+    realtime     delay;
+    int          core_cycles;
+    logic        busy, error;
+    logic [5:0]  tiles;
+    logic [15:0] frames;
 
-    watchdog_cycles = 200000 * 16 / vte_tile_pkg::LANES;
-    for (int e = 2; e <= 8; e++) begin
-      reg_write_word(ADDR_TOKENS, 32'h80);
-      reg_write_word(ADDR_TOKENS, 32'h21);
-      old_value = reg_rdata;
-      if (old_value !== 32'h80) begin
-        fail($sformatf("edge %0d: write of TOKENS acknowledged with %08h, expected 00000080", e, old_value));
-      end
-      shown    = old_value;
-      seen_ack = 1'b0;
-      ack_edge = -1;
-      @(posedge reg_clk);
-      reg_req   <= 1'b1;
-      reg_write <= 1'b1;
-      reg_addr  <= ADDR_TOKENS;
-      reg_wdata <= 32'h42;
-      fork
-        begin
-          // edge 0 takes the request
-          @(posedge reg_clk);
-          edges = 0;
-          while (!seen_ack && edges < reg_timeout) begin
-            @(posedge reg_clk);
-            edges++;
-            if (reg_ack === 1'b1) begin
-              seen_ack = 1'b1;
-              ack_edge = edges;
-              shown    = reg_rdata;
-            end else if (reg_rdata !== shown) begin
-              fail($sformatf("rst_n after edge %0d: reg_rdata changed from %08h to %08h at edge %0d with reg_ack low",
-                             e, shown, reg_rdata, edges));
-              shown = reg_rdata;
-            end
+    watchdog_cycles = 400000 * 16 / vte_tile_pkg::LANES;
+    for (int short_reset = 0; short_reset <= 1; short_reset++) begin
+      delay       = short_reset ? 0.2 : 3.0;
+      core_cycles = short_reset ? 4 : 20;
+      for (int e = 2; e <= 8; e++) begin
+        reg_write_word(ADDR_TOKENS, 32'h80);
+        reg_write_word(ADDR_TOKENS, 32'h21);
+        old_value = reg_rdata;
+        if (old_value !== 32'h80) begin
+          fail($sformatf("edge %0d: write of TOKENS acknowledged with %08h, expected 00000080", e, old_value));
+        end
+        reset_response_at(e, delay, core_cycles, ADDR_TOKENS, 32'h42, shown, ack_edge);
+        if (ack_edge < 0) begin
+          // reported by reset_response_at
+        end else if (ack_edge <= e) begin
+          // The host saw the acknowledge before the reset: the response of
+          // the write stands.
+          if (shown !== 32'h21) begin
+            fail($sformatf("rst_n after edge %0d: write acknowledged at edge %0d with %08h, expected 00000021",
+                           e, ack_edge, shown));
           end
-          reg_req <= 1'b0;
-          do begin
-            @(posedge reg_clk);
-            if (reg_ack !== 1'b1 && reg_rdata !== shown) begin
-              fail($sformatf("rst_n after edge %0d: reg_rdata changed from %08h to %08h after the acknowledge",
-                             e, shown, reg_rdata));
-              shown = reg_rdata;
-            end
-          end while (reg_ack !== 1'b0);
+        end else if (shown !== 32'h80) begin
+          fail($sformatf("rst_n after edge %0d (%0d core cycles): write performed after the reset acknowledged with %08h, expected 00000080",
+                         e, core_cycles, shown));
         end
-        begin
-          repeat (e + 1) @(posedge reg_clk);
-          #3.0;
-          rst_n = 1'b0;
-          repeat (20) @(posedge clk);
-          #0.2;
-          rst_n = 1'b1;
+        $display("reset response: rst_n after edge %0d for %0d core cycles, acknowledged at edge %0d with %08h",
+                 e, core_cycles, ack_edge, shown);
+        repeat (2) @(posedge reg_clk);
+        if (ack_edge > e) begin
+          reg_expect(ADDR_TOKENS, 32'hFF, 32'h42, $sformatf("TOKENS after the reset at edge %0d", e));
         end
-      join
-      if (!seen_ack) begin
-        fail($sformatf("rst_n after edge %0d: the write was never acknowledged", e));
-      end else if (ack_edge <= e) begin
-        // The host saw the acknowledge before the reset: the response of the
-        // write stands.
-        if (shown !== 32'h21) begin
-          fail($sformatf("rst_n after edge %0d: write acknowledged at edge %0d with %08h, expected 00000021",
-                         e, ack_edge, shown));
-        end
-      end else if (shown !== 32'h80) begin
-        fail($sformatf("rst_n after edge %0d: write performed again after the reset acknowledged with %08h, expected 00000080",
-                       e, shown));
       end
-      $display("reset response: rst_n after edge %0d, acknowledged at edge %0d with %08h", e, ack_edge, shown);
+    end
+
+    // START met by a short reset: one frame, and ERROR stays clear. The
+    // frame has no data and is ended by a long reset.
+    for (int e = 2; e <= 8; e++) begin
+      reset_response_at(e, 0.2, 4, ADDR_CONTROL, START, shown, ack_edge);
+      repeat (2) @(posedge reg_clk);
+      read_status(busy, error, tiles, frames);
+      if (error !== 1'b0) begin
+        fail($sformatf("START met by a reset after edge %0d: ERROR set", e));
+      end
+      if (ack_edge > e && busy !== 1'b1) begin
+        fail($sformatf("START met by a reset after edge %0d: no frame after the reset", e));
+      end
+      $display("reset response: START with rst_n after edge %0d, acknowledged at edge %0d, busy %0b error %0b",
+               e, ack_edge, busy, error);
+      #1.1;
+      rst_n = 1'b0;
+      repeat (20) @(posedge clk);
+      #0.2;
+      rst_n = 1'b1;
       repeat (2) @(posedge reg_clk);
     end
     reg_expect(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after the resets");

@@ -95,10 +95,19 @@ module vte_reg_port (
   assign core_live = core_up_n & rst_n;
 
   // Each signal that a core reset can change between two edges is sampled
-  // by one flop before the handshake acts on it, so no state register of the
-  // handshake sees an asynchronous change.
+  // by one flop before the handshake acts on it. The sample of the core's
+  // acknowledge is cleared by a core reset as well, so that an acknowledge
+  // sampled before rst_n fell is never acted on at a later edge: the request
+  // then stays up through the reset and is performed once after it.
+  always_ff @(posedge clk_reg or negedge core_up_n) begin
+    if (!core_up_n) begin
+      ack_taken <= 1'b0;
+    end else begin
+      ack_taken <= ack_sync & ack_sample & core_live;
+    end
+  end
+
   always_ff @(posedge clk_reg) begin
-    ack_taken <= ack_sync & ack_sample & core_live;
     ack_clear <= !ack_sync & !ack_sample;
   end
 

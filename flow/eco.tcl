@@ -556,10 +556,6 @@ if {[info exists eco_setup_margin]} {
     repair_electrical $eco_slew_margin
   }
   if {[info exists eco_hold_leg_buffer]} {
-    # Ends under the hold margin that have setup to spare take their hold
-    # buffers first, so that only ends short of both are balanced, move by
-    # move.
-    repair_timing -hold -hold_margin $hold_margin
     set ::window_ratio $eco_window_ratio
     set ::setup_guard  $eco_setup_margin
     set ::hold_guard   $hold_margin

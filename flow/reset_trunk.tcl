@@ -8,8 +8,8 @@
 # some 740 um of wire from the reset pin, and the partner must see the drop
 # within one core period. Each side gets its own string of inverting
 # repeaters from the pin, along the north strip and down the die's edge,
-# evenly spaced and kept from repair, and its gates stand at their pins and
-# drive them directly.
+# evenly spaced and kept from repair, and its gates stand at their pins with
+# the ports' buffers.
 
 set trunk_block [ord::get_db_block]
 set trunk_net   [[$trunk_block findBTerm $reset_trunk_port] getNet]
@@ -34,33 +34,21 @@ proc trunk_driver {net} {
   return NULL
 }
 
-# The gate behind an end port. The port's buffers are taken out, so that
-# the gate drives the port's own net.
+# The gate behind an end port, and the port's buffers between them, which
+# sign-off wants at every port
 proc trunk_end_gate {port_name} {
   set net [[$::trunk_block findBTerm $port_name] getNet]
+  set buffers {}
   while 1 {
     set inst [trunk_driver $net]
     if {$inst eq "NULL"} {
       error "reset_trunk: $port_name has no driving gate"
     }
     if {![regexp {^BUF} [[$inst getMaster] getName]]} {
-      return $inst
+      return [list $inst $buffers]
     }
-    set input [[$inst findITerm A] getNet]
-    if {[llength [$input getITerms]] != 2 || [llength [$input getBTerms]] != 0} {
-      error "reset_trunk: the net into [$inst getName] before $port_name has other loads"
-    }
-    set driver [trunk_driver $input]
-    set output {}
-    foreach term [$driver getITerms] {
-      if {[$term isOutputSignal] && [$term getNet] eq $input} {
-        set output $term
-      }
-    }
-    odb::dbInst_destroy $inst
-    $output disconnect
-    odb::dbNet_destroy $input
-    $output connect $net
+    lappend buffers $inst
+    set net [[$inst findITerm A] getNet]
   }
 }
 
@@ -119,10 +107,10 @@ set old_cells {}
 foreach port_name $reset_trunk_ends {
   lassign [trunk_centre [[$trunk_block findBTerm $port_name] getBBox]] x y
   set side [expr {$x < $pin_x ? "west" : "east"}]
-  set gate [trunk_end_gate $port_name]
+  lassign [trunk_end_gate $port_name] gate port_buffers
   lassign [trunk_reset_input $gate] term parity between
   lappend old_cells {*}$between
-  dict lappend sides $side [list $gate $term $parity $x $y]
+  dict lappend sides $side [list $gate $term $parity $x $y $port_buffers]
 }
 
 # ---------------------------------------------------------------- trunks --
@@ -181,13 +169,16 @@ dict for {side ends} $sides {
   }
 
   foreach end $ends {
-    lassign $end gate term
+    lassign $end gate term parity x y port_buffers
     $term disconnect
     $term connect $input_net
     regsub {x\d+f?_ASAP7_75t_[LRS]+$} [[$gate getMaster] getName] {} function
     set master [[ord::get_db] findMaster [dict get $reset_trunk_gates $function]]
     $gate swapMaster $master
     trunk_place $gate $end_x $end_y
+    foreach buffer $port_buffers {
+      trunk_place $buffer $end_x $end_y
+    }
     lappend kept_cells [$gate getName]
   }
 }

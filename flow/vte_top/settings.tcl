@@ -196,7 +196,8 @@ set scan_enable_direct         {^u_clk_ctrl\.}
 # The core reset drops wgt_tready, tok_tready and res_tvalid within one
 # core period, the partners' budgets included, which leaves about 330 ps
 # for some 740 um of wire. Each side gets a string of inverting repeaters
-# from the pin (flow/reset_trunk.tcl), and the gates stand at their pins.
+# from the pin (flow/reset_trunk.tcl), and the gates stand at their pins
+# with the ports' buffers.
 # Repair, which strung the net with LVT buffers some 60 um apart, then
 # keeps off it. SLVT pays here, where the wire is most of the delay.
 set reset_trunk_port     rst_n

@@ -130,7 +130,8 @@ module vte_dn_bus
   logic                     room_wait;
   logic [5:0][1:0]          credits_q;
   logic                     all_room;
-  logic                     room_next;
+  (* keep *) logic          ready_take;
+  (* keep *) logic          ready_wait;
 
   always_ff @(posedge clk) begin
     if (start_q) begin
@@ -182,8 +183,13 @@ module vte_dn_bus
 
   assign room_take = (beat_ahead != 10'(SLICE_LAST)) | all_room;
   assign room_wait = (beat_ahead != 10'd0) | all_room;
-  assign room_next = wgt_take ? room_take : room_wait;
-  assign wgt_ready_d = !cfg_go & !tok_hold_off & room_next;
+  // wgt_tvalid arrives late in the cycle, so it only selects between two
+  // results that the registers and the token pins decide. Both are kept as
+  // nets of their own, so that synthesis does not fold the pin into the
+  // room and credit logic, some six levels deep.
+  assign ready_take  = !cfg_go & !tok_hold_off & room_take;
+  assign ready_wait  = !cfg_go & !tok_hold_off & room_wait;
+  assign wgt_ready_d = wgt_take ? ready_take : ready_wait;
 
   always_ff @(posedge clk) begin
     if (!rst_q_n) begin

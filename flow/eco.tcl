@@ -220,9 +220,9 @@ proc window_ends {hold_margin} {
   set ends [lmap path [find_timing_paths -path_delay min -group_path_count 100 -slack_max $hold_margin] {
     get_full_name [get_property $path endpoint]
   }]
-  # Register ends that setup repair left short: their hold buffers and
-  # lags are traded here too
-  foreach path [find_timing_paths -path_delay max -group_path_count 100 -slack_max 0] {
+  # Register ends that setup repair left short of the balance's setup
+  # margin: their hold buffers and lags are traded here too
+  foreach path [find_timing_paths -path_delay max -group_path_count 100 -slack_max $::setup_guard] {
     set end [get_full_name [get_property $path endpoint]]
     if {[string first / $end] >= 0} {
       lappend ends $end
@@ -267,7 +267,7 @@ proc score_better {score best} {
 
 # The worst slack of the ends outside the balanced set
 proc other_slack {ends side} {
-  foreach path [find_timing_paths -path_delay $side -group_path_count 50 -sort_by_slack] {
+  foreach path [find_timing_paths -path_delay $side -group_path_count [expr {[llength $ends] + 1}] -sort_by_slack] {
     if {[get_full_name [get_property $path endpoint]] ni $ends} {
       return [get_property $path slack]
     }
@@ -409,6 +409,18 @@ proc lag_buffers_of {ends} {
   return [lsort -unique $buffers]
 }
 
+# The ends whose setup or hold slack is under its margin
+proc short_ends {ends} {
+  set short {}
+  foreach end $ends {
+    if {[get_property [get_pins $end] slack_max] < $::setup_guard ||
+        [get_property [get_pins $end] slack_min] < $::hold_guard} {
+      lappend short $end
+    }
+  }
+  return $short
+}
+
 proc balance_windows {hold_margin lag_masters pad_masters} {
   set ::window_reach {}
   set ends [window_ends $hold_margin]
@@ -421,6 +433,14 @@ proc balance_windows {hold_margin lag_masters pad_masters} {
   set moves 0
   foreach aim {widen centre} {
     for {set pass 1} {$pass <= 4} {incr pass} {
+      # Each pass takes only the ends still short of a margin; the others
+      # are held above their margins by the moves' floors.
+      set all_ends $ends
+      set ends [short_ends $all_ends]
+      if {![llength $ends]} {
+        set ends $all_ends
+        break
+      }
       set changed 0
       if {$aim eq "centre"} {
         foreach buffer [lag_buffers_of $ends] {
@@ -438,6 +458,7 @@ proc balance_windows {hold_margin lag_masters pad_masters} {
         }
       }
       incr moves $changed
+      set ends $all_ends
       if {!$changed} {
         break
       }
@@ -537,13 +558,13 @@ if {[info exists eco_setup_margin]} {
     trim_hold_surplus $hold_margin
   }
   repair_timing -setup {*}$setup_options
-  repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+  repair_timing -hold -hold_margin $hold_margin -hold_missed_only -setup_margin $eco_setup_margin
   trim_hold_padding $eco_setup_margin $hold_margin
   speed_hold_padding $eco_setup_margin $hold_margin
   repair_timing -setup {*}$setup_options
   if {[info exists eco_test_modes]} {
     time_test_modes $eco_test_modes $routed_spef
-    repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+    repair_timing -hold -hold_margin $hold_margin -hold_missed_only -setup_margin $eco_setup_margin
     if {[info exists eco_test_hold_allowance]} {
       set test_scenes [lmap {mode sdc} $eco_test_modes {string cat ${mode}_fast}]
       pad_test_hold $test_scenes $eco_test_hold_allowance $eco_test_hold_buffer $eco_test_hold_setup_guard
@@ -557,7 +578,7 @@ if {[info exists eco_setup_margin]} {
   }
   if {[info exists eco_hold_leg_buffer]} {
     set ::window_ratio $eco_window_ratio
-    set ::setup_guard  $eco_setup_margin
+    set ::setup_guard  [expr {[info exists eco_window_setup_margin] ? $eco_window_setup_margin : $eco_setup_margin}]
     set ::hold_guard   $hold_margin
     balance_windows $hold_margin $lag_buffers $eco_window_pads
     pad_short_legs $eco_hold_leg_buffer $eco_hold_leg_setup

@@ -113,8 +113,12 @@ set place_density    0.60
 # The registers that take the west stream pins are held at the west end of
 # the spine, beside their pins. Left free, the placer drew them along the
 # spine toward the next bus stage, up to 250 um from the pins, and the
-# input paths missed their budgets by the wire.
-set input_registers      {^u_dn_bus\.(bus0_|wgt_ready_|tok_ready_|wgt_take_q)}
+# input paths missed their budgets by the wire. The beat count and the
+# slice credits, which decide the weight ready with wgt_tvalid, stand with
+# them: left free, the credits went some 400 um east toward the tiles'
+# credit returns, and their paths to the ready registers missed setup by
+# up to 191 ps at the route stage.
+set input_registers      {^u_dn_bus\.(bus0_|wgt_ready_|tok_ready_|wgt_take_q|beat_q|credits_q|credit_return)}
 set input_region_length  20.0
 
 # The stream data registers (lead_registers) are clocked ahead of the tree
@@ -124,16 +128,16 @@ set input_region_length  20.0
 # latency: with no hold buffer the data takes about 35 ps at FF against 73
 # needed, and 108 ps at SS against 191 allowed. A clock lead costs setup at
 # about 1.6 times its FF value, where a hold buffer costs 2.5 to 3 times.
-# The ready registers take their port paths through four levels of logic
-# and need no lead but for the one below. Sign-off lists the led registers
-# as clocked apart.
+# The token ready registers take their port paths through four levels of
+# logic and need no lead (see lag_registers below). Sign-off lists the led
+# registers as clocked apart.
 # The route stage's setup repair took out five stream port buffers once
 # the stream paths ran close to setup, which left those ports meeting an
 # AO332 directly; the port buffers are kept from repair there. The ECO
 # sizes them, and its setup repair removes no buffer.
 set keep_port_buffers 1
 
-set lead_registers          {^u_dn_bus\.(bus0_|wgt_take_q|wgt_ready_q)}
+set lead_registers          {^u_dn_bus\.(bus0_|wgt_take_q|wgt_ready_q|wgt_ready_pin)}
 set input_clock_lead        85.0
 set input_clock_leaf_fanout 24
 
@@ -147,29 +151,27 @@ set input_clock_lead_pitch      60.0
 set input_clock_lead_delay      0.56
 set input_clock_lead_shortfall  15.0
 
-# The valid and take registers take their port paths through the
-# arbiter's gates, which held them about 27 and 31 ps above FF hold at the
-# full lead, while they missed SS setup by 9 and 2 ps. A lead 30 ps smaller
-# moves about 19 ps of that hold slack to setup. The weight ready register
-# met setup by 12 ps and missed FF hold by 1.3 ps with no lead: a leaf
-# buffer of its own on the same net as its old leaf clocks it a few ps
-# early, which no lead through a level of the tree could do.
+# The valid, take and weight ready registers take their port paths through
+# one or two of the arbiter's gates (the weight ready takes wgt_tvalid as
+# the select of its last multiplexer), which held the first two about 27
+# and 31 ps above FF hold at the full lead, while they missed SS setup by 9
+# and 2 ps. A lead 30 ps smaller moves about 19 ps of that hold slack to
+# setup.
 set register_clock_leads {
-  {^u_dn_bus\.(bus0_valid|wgt_take_q)\$} 55.0
-  {^u_dn_bus\.wgt_ready_q\$}             0.0
+  {^u_dn_bus\.(bus0_valid|wgt_take_q|wgt_ready_q|wgt_ready_pin)\$} 55.0
 }
 
-# The four ready registers take their port paths through four to six
+# The two token ready registers take their port paths through four to six
 # levels of the arbiter's logic. With the scan input stages' branches on
 # the clock trunk, the tree's mean arrival moved about 12 ps later at SS
-# against them, and they missed SS setup from tok_tdest and wgt_tvalid by
-# up to 14 ps. Each is clocked behind a lag buffer of its own between its
+# against them, and they missed SS setup from tok_tdest by up to 14 ps.
+# Each is clocked behind a lag buffer of its own between its
 # leaf and its clock pin (about 25 ps at SS and 11 ps at FF), and the ECO
 # may take that buffer as any master of lag_buffers, down to about 10 ps
 # at SS, to balance the register's setup and hold. The list runs in steps
 # of a few ps, since the window between setup and hold at these registers
 # is narrower than one step of the first list (about 25 ps).
-set lag_registers {^u_dn_bus\.(wgt|tok)_ready_(q|pin)\$}
+set lag_registers {^u_dn_bus\.tok_ready_(q|pin)\$}
 set lag_buffer    BUFx2_ASAP7_75t_R
 set lag_buffers   {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx2_ASAP7_75t_L
                    BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L
@@ -280,10 +282,12 @@ set physical_only_cells [concat $filler_cells TAPCELL_ASAP7_75t_L]
 # On extracted wires, hold buffers that global-route estimates put on the
 # tile-to-top result paths and the stream inputs beyond their need are
 # taken out first; the last setup misses are then repaired with a few ps
-# in hand. Hold takes hold_margin, as in the stages before. With the vias'
-# resistance extracted, sign-off read the worst stream end 1.3 ps slower
-# than this stage, which had stopped 1.2 ps above zero against a margin of
-# 3 ps; a margin of 6 ps leaves room for both.
+# in hand. With the vias' resistance extracted, sign-off read the worst
+# stream end 1.3 ps slower than this stage, which had stopped 1.2 ps above
+# zero against a margin of 3 ps; a margin of 6 ps leaves room for both.
+# Hold takes hold_margin, as in the stages before, and its repair keeps
+# the setup margin: sized to mend hold alone, a stream port buffer had
+# left its end 0.8 ps of setup, and 6.7 ps short once routed.
 set eco_trim_hold_surplus 1
 set eco_setup_margin      6
 
@@ -308,18 +312,22 @@ set eco_test_hold_allowance   15
 set eco_test_hold_buffer      BUFx2_ASAP7_75t_R
 set eco_test_hold_setup_guard 100
 
-# The weight ready registers take setup and hold from wgt_tvalid through
-# two legs of single-drive OR cells that meet before their data pins, and
-# on sign-off's extraction their windows between SS setup and FF hold came
-# out short by up to 25 ps. Where an end misses the hold margin after the
-# last setup repair, the ECO first widens such ends' windows by the drive
+# The stream ends' windows between SS setup and FF hold are a few tens of
+# ps wide, and on sign-off's extraction some came out short by up to 25 ps.
+# Where an end misses the hold margin, or setup, after the last setup
+# repair, the ECO first widens such ends' windows by the drive
 # and threshold of the cells on their paths, each window measured as setup
 # slack plus eco_window_ratio times hold slack (a BUFx2 lag trades 25 ps
 # of SS setup for 11 ps of FF hold), then centres them by the masters of
 # their lag buffers and by a delay buffer of eco_window_pads before a data
 # pin. A buffer then goes on the pin of a hold path that keeps
 # eco_hold_leg_setup ps of setup (the buffer's SS delay and the margin).
-set eco_window_ratio    2.2
+# The stream ends' nets are routed again after the balance, and their
+# routed wires read up to 12 ps slower at SS than the balance's estimate
+# of them, so the balance takes ends under eco_window_setup_margin of
+# setup and holds them above it.
+set eco_window_ratio        2.2
+set eco_window_setup_margin 12
 set eco_window_pads     {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx2_ASAP7_75t_SL
                          BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
 set eco_hold_leg_buffer BUFx2_ASAP7_75t_R

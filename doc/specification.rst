@@ -725,18 +725,19 @@ cells. Hold buffers must stay under 7% of cell area. The top's clock tree
 allows for the tile's clock latency as its timing view gives it, and clocks
 the west stream data registers about 85 ps (SS) ahead of its mean, in place
 of hold buffers on their port paths (run 007). The valid and take registers
-behind the arbiter lead by about 55 ps, and the weight ready register is
-clocked a few ps early on a leaf of its own (run 008). The four ready
-registers are clocked behind a lag buffer of their own (about 25 ps at SS),
-since the scan input stages' branches moved the mean arrival later against
-them (run 010). The layout's extraction gives each via the kit's
+behind the arbiter lead by about 55 ps, as do the two weight ready
+registers, whose port path passes two gates since ``wgt_tvalid`` only
+selects between two results that the registers decide. The two token
+ready registers are clocked behind a lag buffer of their own (about 25 ps
+at SS), since the scan input stages' branches moved the mean arrival later
+against them (run 010). The layout's extraction gives each via the kit's
 resistance, as sign-off's does. The top's ECO times its routed wires on
 OpenROAD's extraction of the routed DEF, which is how sign-off extracts
 them, since the layout tool's own read long wires up to about 20 ps
-faster. The weight ready registers take setup and hold from ``wgt_tvalid``
-through the same arbiter cells, and the ECO balances their windows by the
-drive and threshold of those cells, the lag buffers' masters and a delay
-buffer before the data pin, which puts a few SLVT cells on those paths.
+faster. The ECO balances the windows of the stream ends that are short of
+FF hold or within 12 ps of SS setup by the drive and threshold of the cells
+on their paths, the lag buffers' masters and a delay buffer before the data
+pin, which puts a few SLVT cells on those paths.
 
 A port budget of the top counts from the mean clock arrival at the top's own
 registers at the corner being timed. That mean is taken over the top's

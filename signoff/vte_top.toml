@@ -171,14 +171,15 @@ reason = "the tester holds the stream and register inputs steady in the test mod
 # The stream data registers at the west pins are clocked ahead of the
 # tree's mean on purpose (flow/vte_top/settings.tcl, input_clock_lead),
 # so that their port paths meet FF hold without the hold buffers that the
-# SS setup window can't hold. The four ready registers take their port
-# paths through the arbiter's logic and may be clocked one buffer behind
-# their leaf (lag_registers), which the ECO keeps or takes out by their
-# setup and hold. Their slack is timed from their own clock arrival like
-# any other register's.
+# SS setup window can't hold. The valid, take and weight ready registers
+# lead by less. The two token ready registers take their port paths
+# through the arbiter's logic and may be clocked one buffer behind their
+# leaf (lag_registers), which the ECO keeps or takes out by their setup
+# and hold. Their slack is timed from their own clock arrival like any
+# other register's.
 [[timing.offset]]
 name   = ["u_dn_bus.bus0_*", "u_dn_bus.wgt_take_q*", "u_dn_bus.wgt_ready_q*", "u_dn_bus.wgt_ready_pin*", "u_dn_bus.tok_ready_q*", "u_dn_bus.tok_ready_pin*"]
-reason = "the stream data capture registers are clocked about 85 ps (SS) ahead of the tree on leaf buffers of their own, in place of hold buffers on their port paths: the derates on some 700 ps of latency leave their window between FF hold and SS setup narrower than the hold buffers' delay at SS; the valid and take registers lead by about 55 ps; the four ready registers, whose port paths pass four to six levels of the arbiter's logic, are clocked up to one buffer (about 25 ps at SS) behind their leaf where the ECO finds their setup short"
+reason = "the stream data capture registers are clocked about 85 ps (SS) ahead of the tree on leaf buffers of their own, in place of hold buffers on their port paths: the derates on some 700 ps of latency leave their window between FF hold and SS setup narrower than the hold buffers' delay at SS; the valid, take and weight ready registers lead by about 55 ps; the two token ready registers, whose port paths pass four to six levels of the arbiter's logic, are clocked up to one buffer (about 25 ps at SS) behind their leaf where the ECO finds their setup short"
 
 # ----------------------------------------------------------------- power --
 # The MLP window of the workload run's second frame, two tokens with both

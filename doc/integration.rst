@@ -460,12 +460,11 @@ and ``u_dn_bus.wgt_take_q``) hang on leaf buffers of their own and are
 clocked about 85 ps at SS ahead of the tree's mean, in place of hold
 buffers on their port paths (run 007). Their leaf buffers are fed by a
 string of clock buffers where the tree's driver stands more than 40 um
-away (run 012). The valid and take registers, whose
-port paths pass the arbiter's gates, lead by about 55 ps, and the weight
-ready register ``u_dn_bus.wgt_ready_q`` sits alone on a leaf buffer beside
-its old leaf, a few ps early (run 008). The other ready registers stay on
-the tree. The port budgets still count from the mean, and the view's arcs
-at those pins include the lead. Sign-off lists these registers as clocked
+away (run 012). The valid, take and weight ready registers, whose port
+paths pass one or two of the arbiter's gates, lead by about 55 ps (run
+013). The two token ready registers are clocked up to one buffer behind
+their leaf (run 010). The port budgets still count from the mean, and the
+view's arcs at those pins include the lead. Sign-off lists these registers as clocked
 apart from the mean (a timing offset, with its reason), and times their
 slack from their own clock arrival.
 
@@ -499,15 +498,13 @@ stages, with a minimum of 0 like every other budget (section 9.2).
 =============
 
 The tile is signed off: its whole sign-off run gives SIGNOFF PASS. The top
-is not signed off. In its last whole sign-off run (run 012, commit
-c2f5447) the stream ports' capture registers miss setup at SS: their
-window between SS setup and FF hold is a few ps short once the flow keeps
-its hold margin, and the worst bit misses by 17.6 ps at the flow's finish
-stage. The top's hold buffers are 7.47% of its cell area against under 7%.
-Its reset strings' script takes the ports' buffers out of
-``wgt_tready``, ``tok_tready`` and ``res_tvalid``, which sign-off's
-electrical check fails. The top's static drop is 1.336% on VDD and 1.333%
-on VSS (run 012, section 3).
+is not signed off: its whole sign-off run (run 013, layouts at commit
+e077a63, sign-off at c741baf) fails on its static drop alone, VDD 1.862%
+and VSS 2.010% against 1.6%, where five balance buffers of the clock
+controller stand within 2 um on one row at (478.5, 242.7) um. The stream ports' window between SS setup and FF hold
+is met with the ports' buffers at the reset strings' gates: sign-off reads
++9.6 ps of setup and +1.8 ps of hold in function, and flat timing +1.0 ps
+and +3.7 ps (run 013). The top's hold buffers are 4.16% of its cell area.
 
 The rows of the pending list of the sign-off configuration
 (``signoff/pending``) are listed in the following table. A row leaves this
@@ -520,26 +517,29 @@ Key                                         Figure and cause
                                             the top's finished netlist against its
                                             RTL ends without an answer once scan
                                             flops are in, also on the netlists of
-                                            runs 010 to 012. The two-part proof
+                                            runs 010 to 013. The two-part proof
                                             (synthesized against RTL, finished
                                             against synthesized) passes, and so does
                                             sign-off's own equivalence check
-``route.vte_top.setup_wns_slow_ps``,        -17.6 ps at the flow's finish stage and
-``flat_timing.func.slow.setup``,            -17.7 ps flat, ``wgt_tdata[111]`` into
-``vte_top:slack``                           its bus register: the stream capture
-                                            registers' window, which three layouts
-                                            missed (run 012, section 2)
-``cell_mix.vte_top.hold_pct``               7.47% of the top's cell area in hold
-                                            buffers, from the ECO's hold repair
-                                            ahead of the window balance
-``vte_top:electrical:port_buffers``         the three ports meet their gates with
-                                            no buffer between
+``vte_top:ir``                              VDD 1.862% and VSS 2.010% at the
+                                            clock controller's balance buffers,
+                                            five of which stand within 2 um on one
+                                            row (run 013)
+``route.vte_top.setup_wns_slow_ps``         -0.2 ps at the flow's finish stage on its
+                                            own extraction, ``wgt_tdata[64]`` into its
+                                            bus register, whose routed wires read
+                                            12.2 ps slower than the ECO's estimate;
+                                            sign-off reads +9.6 ps there (run 013)
 ==========================================  ==========================================
 
 Beside the list, the top's global route overflows by one track on the M5
 gcell edge at (661.2, 232.0) um that holds tile 4's ``clk`` and
-``wgt_valid`` pins, 0.288 um apart, also in runs 010 to 012. Detailed routing
-clears it with no violation, and the fix is to spread those pins at the
-tile's next revision (run 008, section 3). The top's bench items take about
-141 s in all and the tile's 45 s (run 012), over the 40 s that keeps
-mutant and gate-level runs short.
+``wgt_valid`` pins, 0.288 um apart, also in runs 010 to 013. Detailed
+routing clears it with no violation, and the fix is to spread those pins
+at the tile's next revision (run 008, section 3). The top's bench items
+take about 173 s in all and the tile's 45 s (run 013), over the 40 s that
+keeps mutant and gate-level runs short. The register port's acknowledge
+sample is cleared at once by a core reset, and a reset that falls within
+the setup and hold window of the edge at which the handshake acts on the
+sample can step some of its state flops and not others (run 013,
+section 5).

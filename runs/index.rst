@@ -38,6 +38,8 @@ Run   Commit   Level      Stage       WNS (ps)  TNS (ns)  Hold (ps)  Overflow  D
 011   2c65024  vte_top    finish      +4.7      0.0       +1.9       1         0      503,821
 012   c2f5447  vte_tile   finish      +3.1      0.0       +8.3       4         0      73,943
 012   c2f5447  vte_top    finish      -17.6     -0.108    +3.6       1         0      503,821
+013   e077a63  vte_tile   finish      +3.1      0.0       +8.3       4         0      73,943
+013   e077a63  vte_top    finish      -0.2      -0.0002   +3.7       1         0      503,821
 ====  =======  =========  ==========  ========  ========  =========  ========  =====  ==========
 
 Area is the die. The top's figures of runs 010 and 011 are the layout
@@ -71,3 +73,8 @@ tool's own, on its own extraction; sign-off's are in the records. The records ar
   repeated reset wires, coverage and test-mode timing in CI, and the
   release run of both levels at c2f5447 (the top misses setup on its
   stream ports and the hold buffer bar)
+* ``013-stream-window.rst``: a register access that a short core reset let
+  the core perform twice, the ports' buffers kept at the reset strings'
+  gates, the weight ready through two gates, the stream window closed by
+  the ECO, and the release run of both levels (layouts at e077a63,
+  sign-off at c741baf)

@@ -11,7 +11,8 @@ broadcast, token and result routing, the register port and test control.
 ![The top level as routed, from the GDS of run 013 (commit e077a63, drawn by make doc-images): six tiles in two rows around the bus spine, under the M8 and M9 supply straps](doc/images/vte_top.png)
 
 **Status: tile signed off; top not signed off (static drop).** Both
-levels run from RTL to GDS at full size from a clean checkout, and the benches pass against the reference model. Run
+levels run from RTL to GDS at full size from a clean checkout, and the
+benches pass against the reference model. Run
 013 (commit e077a63, with the open list of c741baf) mends a register
 access that a short core reset let the core perform twice, keeps the
 ports' buffers at the reset strings' gates, and closes the stream ports'
@@ -27,15 +28,15 @@ that is listed too, and the top is not signed off.
 
 ## Targets and results
 
-Every figure below but the CI time comes from run 013: `.ci/run` laid out
+Every figure below comes from run 013: `.ci/run` laid out
 both levels from RTL to GDS at four layout threads in a clean clone at
 commit e077a63 from an empty build folder, `make handoff check-handoff`,
 `make long-runs`, `make scan-report` and `make doc-images` ran in the same
 clone, and the project's own checks ran there beside the tile's first
 whole sign-off run. Each level's whole sign-off run that counts (`signoff
 run ... --record`) ran on those layouts at commit c741baf, which changes
-only the open list (run 013, section 3). The tile's layout is byte for byte that
-of releases 1.0 and 1.1. Timing is at SS, 0.63 V, 100 C with 5% derates
+only the open list (run 013, section 3). The tile's layout is byte for
+byte that of releases 1.0 and 1.1. Timing is at SS, 0.63 V, 100 C with 5% derates
 and 25 ps of setup uncertainty, hold also at FF.
 
 | Target | Specification | Measured | Status |

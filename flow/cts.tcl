@@ -86,6 +86,36 @@ proc in_group_area {group x y width} {
   return 0
 }
 
+# The origins of the rows that run unbroken through the multiplexer's row
+# at x, from the lowest up: the channel that the balance rows may use.
+proc channel_rows {x y} {
+  set origins {}
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] <= $x && $x < [$box xMax]} {
+      lappend origins [$box yMin]
+    }
+  }
+  set origins [lsort -integer -unique $origins]
+  set box [[lindex [[ord::get_db_block] getRows] 0] getBBox]
+  set height [expr {[$box yMax] - [$box yMin]}]
+  set here 0
+  for {set index 0} {$index < [llength $origins]} {incr index} {
+    if {[lindex $origins $index] <= $y} {
+      set here $index
+    }
+  }
+  set first $here
+  while {$first > 0 && [lindex $origins $first] - [lindex $origins $first-1] == $height} {
+    incr first -1
+  }
+  set last $here
+  while {$last < [llength $origins] - 1 && [lindex $origins $last+1] - [lindex $origins $last] == $height} {
+    incr last
+  }
+  return [lrange $origins $first $last]
+}
+
 # Puts count clock buffers in a row between a multiplexer and its loads,
 # each balance_buffer_pitch um beyond the one before, so that the
 # branches' rows do not pile up their supply current at the clock
@@ -93,8 +123,11 @@ proc in_group_area {group x y width} {
 # stand nearer than the row is long, it turns back halfway, so that no
 # stage drives a wire longer than the pitch. The rows of the branches
 # start offset by a share of the pitch (offset, 0 to 1), so that their
-# stages do not stand side by side.
-proc buffers_behind {mux count branch {offset 0.0}} {
+# stages do not stand side by side. Each branch takes lane (0 to lanes - 1)
+# of the channel's rows, the way out and the way back one row each, and
+# the lanes are spread evenly across the channel, so that no two branches'
+# buffers share a supply rail.
+proc buffers_behind {mux count branch {offset 0.0} {lane 0} {lanes 1}} {
   if {$count < 1} {
     return
   }
@@ -130,6 +163,15 @@ proc buffers_behind {mux count branch {offset 0.0}} {
     set turn [expr {($count + 1) / 2}]
   }
 
+  # The rows of the way out and the way back
+  set rows [channel_rows $x $y]
+  set slots [expr {2 * $lanes}]
+  set lane_y {}
+  foreach slot [list [expr {2 * $lane}] [expr {2 * $lane + 1}]] {
+    set index [expr {min([llength $rows] - 1, int(($slot + 0.5) * [llength $rows] / $slots))}]
+    lappend lane_y [lindex $rows $index]
+  }
+
   [$mux findITerm Y] disconnect
   set net [odb::dbNet_create $block clknet_balance_${branch}_0]
   $net setSigType CLOCK
@@ -138,9 +180,10 @@ proc buffers_behind {mux count branch {offset 0.0}} {
     set step [expr {$stage <= $turn ? $stage : 2 * $turn + 1 - $stage}]
     set buffer [odb::dbInst_create $block $master clkbuf_balance_${branch}_$stage]
     set buffer_x [expr {round($x + $side * ($step - 1 + $offset) * $pitch)}]
-    $buffer setLocation $buffer_x $y
+    set buffer_y [lindex $lane_y [expr {$stage <= $turn ? 0 : 1}]]
+    $buffer setLocation $buffer_x $buffer_y
     $buffer setPlacementStatus PLACED
-    if {[in_group_area $group $buffer_x $y [$master getWidth]]} {
+    if {[in_group_area $group $buffer_x $buffer_y [$master getWidth]]} {
       $group addInst $buffer
     }
     [$buffer findITerm A] connect $net
@@ -246,6 +289,8 @@ if {[info exists balanced_muxes]} {
     }
   }
 
+  # One lane of the channel for each branch, the register port's too
+  set lanes [expr {[dict size $muxes] + [info exists test_balanced_mux]}]
   set retired {}
   set moved {}
   set index 0
@@ -254,7 +299,7 @@ if {[info exists balanced_muxes]} {
     lappend retired {*}[lmap buffer $chain { $buffer getName }]
     [$mux findITerm A1] disconnect
     [$mux findITerm A1] connect $trunk
-    buffers_behind $mux [llength $chain] $branch [expr {double($index) / [dict size $muxes]}]
+    buffers_behind $mux [llength $chain] $branch [expr {double($index) / [dict size $muxes]}] $index $lanes
     incr index
     dict set moved $branch [llength $chain]
     puts "clock branch $branch: [llength $chain] buffers moved behind its multiplexer"
@@ -305,7 +350,7 @@ if {[info exists test_balanced_mux]} {
   set stage_delay [expr {([get_property [get_pins clkbuf_balance_top_$top_count/Y] arrival_max_rise] -
                           [get_property $pin_of_leader arrival_max_rise]) / $top_count}]
   set count [expr {max(0, round(($leader_delay - $follower_delay) / $stage_delay))}]
-  buffers_behind $follower $count $branch
+  buffers_behind $follower $count $branch [expr {double($lanes - 1) / $lanes}] [expr {$lanes - 1}] $lanes
   puts [format "clock branch %s: %d buffers behind its multiplexer, %.1f ps short of the top's %.1f ps" \
     $branch $count [expr {$leader_delay - $follower_delay}] $leader_delay]
 }

@@ -237,12 +237,14 @@ set direct_clock_trunk 1
 set balanced_muxes    {^u_clk_ctrl\.u_clk_mux_(top|p[0-2]|s[0-2])\.u_mux$}
 
 # The balance buffers of each branch stand in a row from its multiplexer
-# toward its loads, this many um apart. Stacked at the clock controller,
-# the rows of the seven branches (about 90 buffers) gave the drop's worst
-# points there, 1.68% on VDD and 1.86% on VSS. Rows sent east and west in
-# turn met the limit, but those whose loads lay the other way drove a wire
-# back across the row, up to 116 um, and the tree's latency grew by about
-# 34 ps at SS, which the derates charged on the stream ports' windows.
+# toward its loads, this many um apart, and each branch keeps a lane of its
+# own across the central channel's rows (flow/cts.tcl). The eight branches
+# hold about 100 BUFx12f buffers, each about 10 uW at the workload. Packed
+# onto the few rows of the clock controller, they shared supply rails and
+# gave the drop's worst point there, up to 2.0% against 1.6%. Rows sent
+# east and west in turn drove a wire back across the row where the loads
+# lay the other way, and the tree's latency grew by about 34 ps at SS,
+# which the derates charge on the stream ports' windows.
 set balance_buffer_pitch 4.0
 
 # The register port's multiplexer, whose branch is matched to the top's in

@@ -472,6 +472,70 @@ proc balance_windows {hold_margin lag_masters pad_masters} {
   puts "eco: $moves moves to balance [llength $ends] ends"
 }
 
+# The same cell at the other thresholds. They share its footprint and
+# pins, so a swap leaves every routed wire as it is.
+proc threshold_twins {master} {
+  if {![regexp {^(\w+)_ASAP7_75t_(L|R|SL)$} $master -> stem]} {
+    return {}
+  }
+  set twins {}
+  foreach flavour {R L SL} {
+    set name ${stem}_ASAP7_75t_$flavour
+    if {$name ne $master && [llength [get_lib_cells -quiet */$name]]} {
+      lappend twins $name
+    }
+  }
+  return $twins
+}
+
+# On the extracted parasitics of the routed ECO, the register ends under
+# margin ps of setup or hold try the other thresholds of the cells on
+# their paths, the worst end first, as the window balance does. Nothing is
+# placed or routed again, so the extraction stays true of the layout.
+# Returns the number of ends still short.
+proc touch_up_thresholds {margin} {
+  set ::setup_guard $margin
+  set ::hold_guard  $margin
+  set ::window_reach {}
+  set ends {}
+  foreach side {max min} {
+    foreach path [find_timing_paths -path_delay $side -group_path_count 100 -slack_max $margin] {
+      set end [get_full_name [get_property $path endpoint]]
+      if {[string first / $end] >= 0} {
+        lappend ends $end
+      }
+    }
+  }
+  set ends [lsort -unique $ends]
+  if {![llength $ends]} {
+    puts "eco: touch-up: no end under $margin ps"
+    return 0
+  }
+  puts [format "eco: touch-up: %d ends under %.1f ps, least slack above it %.1f ps" \
+    [llength $ends] $margin [lindex [window_score $ends centre] 0]]
+  set moves 0
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    set short [short_ends $ends]
+    if {![llength $short]} {
+      break
+    }
+    set changed 0
+    foreach name [window_cells $short] {
+      incr changed [try_masters [get_cells $name] [threshold_twins [get_property [get_cells $name] ref_name]] $short centre]
+    }
+    incr moves $changed
+    if {!$changed} {
+      break
+    }
+  }
+  foreach end $ends {
+    puts [format "eco: touch-up: %s setup %.1f hold %.1f" $end [get_property [get_pins $end] slack_max] [get_property [get_pins $end] slack_min]]
+  }
+  set short [short_ends $ends]
+  puts "eco: touch-up: $moves threshold swaps, [llength $short] ends still short"
+  return [llength $short]
+}
+
 # Ends that still miss hold after the last setup repair, where the hold
 # path runs through a short leg of logic that the setup paths do not share,
 # get a delay buffer on the input pin of that path with the most setup
@@ -488,6 +552,10 @@ proc pad_short_legs {buffer setup_need} {
           continue
         }
         if {[llength [get_cells -quiet -of_objects $pin]] == 0} {
+          continue
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        if {[llength $net] && [[sta::sta_to_db_net $net] isDoNotTouch]} {
           continue
         }
         set slack [get_property $pin slack_max]
@@ -588,42 +656,81 @@ if {[info exists eco_setup_margin]} {
 
 # ------------------------------------------------------------- legalizing --
 # Cells that kept their master are locked, so that only new and resized
-# cells move to legal sites.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name] &&
-      [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# cells move to legal sites. Then the wires of every net whose pins changed
+# or moved are taken out, so that the router draws them anew from their new
+# guides. Returns the number of such nets and the router's violations.
+proc route_changes {signatures_before masters_before} {
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name] &&
+        [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
 
-# ---------------------------------------------------------------- routing --
-# The wires of every net whose pins changed or moved are taken out, so
-# that the router draws them anew from their new guides.
-set signatures_after [net_signatures $block]
-set touched 0
-dict for {name terms} $signatures_after {
-  if {[dict exists $signatures_before $name] && [dict get $signatures_before $name] eq $terms} {
-    continue
+  set signatures_after [net_signatures $block]
+  set touched 0
+  dict for {name terms} $signatures_after {
+    if {[dict exists $signatures_before $name] && [dict get $signatures_before $name] eq $terms} {
+      continue
+    }
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr touched
   }
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  incr touched
-}
-puts "eco: [expr {[llength [$block getInsts]] - [dict size $masters_before]}] cells added, $touched nets to route again"
+  puts "eco: [expr {[llength [$block getInsts]] - [dict size $masters_before]}] cells added, $touched nets to route again"
 
-global_route -end_incremental -allow_congestion
-detailed_route -output_drc [report_file eco_drc.rpt] -droute_time_limit $detail_route_time_limit -verbose 1
-set violations [drc_count [report_file eco_drc.rpt]]
+  global_route -end_incremental -allow_congestion
+  detailed_route -output_drc [report_file eco_drc.rpt] -droute_time_limit $::detail_route_time_limit -verbose 1
+  return [list $touched [drc_count [report_file eco_drc.rpt]]]
+}
+
+lassign [route_changes $signatures_before $masters_before] touched violations
+
+# ---------------------------------------------------------------- touch-up --
+# The repair above judged the nets that it routes again by their placement.
+# Where their routed wires leave an end under eco_touch_up_margin, round by
+# round on the extraction of the routed layout: hold buffers come off the
+# paths short of setup while their ends keep the margin, the cells on the
+# short ends' paths try their other thresholds, which keep every wire, and
+# the hold legs get their pads. The nets that changed are routed again.
+if {[info exists eco_touch_up_margin]} {
+  file mkdir $build_dir/eco
+  set spef $build_dir/eco/$level.spef
+  for {set round 1} {$round <= $eco_touch_up_rounds} {incr round} {
+    read_extracted $spef
+    if {[info exists eco_test_modes]} {
+      read_spef -name routed $spef
+    }
+    read_sdc $::env(SDC)
+    set_propagated_clock [all_clocks]
+    puts "eco: touch-up round $round"
+    set signatures_before [net_signatures $block]
+    set masters_before    [cell_masters $block]
+    global_route -start_incremental -allow_congestion
+    trim_hold_padding $eco_touch_up_margin $eco_touch_up_margin
+    touch_up_thresholds $eco_touch_up_margin
+    if {[info exists eco_hold_leg_buffer]} {
+      pad_short_legs $eco_hold_leg_buffer $eco_hold_leg_setup
+    }
+    if {[cell_masters $block] eq $masters_before} {
+      global_route -end_incremental -allow_congestion
+      break
+    }
+    lassign [route_changes $signatures_before $masters_before] round_touched violations
+    incr touched $round_touched
+  }
+}
 
 save_stage eco
 

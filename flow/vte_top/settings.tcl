@@ -339,3 +339,11 @@ set eco_hold_leg_setup  35.0
 # analysis, the test control nets had no slew in any repair, and sign-off,
 # which reads slew without the case, found 0.45 ns against 0.32 on one.
 set eco_slew_margin 10
+
+# Ends that the routed ECO leaves under this many ps of setup or hold on
+# its own extraction are touched up there, in up to eco_touch_up_rounds
+# rounds (flow/eco.tcl). The repair estimates the nets that it routes
+# again from their placement, and their routed wires read up to 18 ps
+# slower at SS.
+set eco_touch_up_margin 2.0
+set eco_touch_up_rounds 3

@@ -489,16 +489,17 @@ proc threshold_twins {master} {
 }
 
 # On the extracted parasitics of the routed ECO, the register ends under
-# margin ps of setup or hold try the other thresholds of the cells on
-# their paths, the worst end first, as the window balance does. Nothing is
-# placed or routed again, so the extraction stays true of the layout.
-# Returns the number of ends still short.
-proc touch_up_thresholds {margin} {
-  set ::setup_guard $margin
-  set ::hold_guard  $margin
+# setup_margin ps of setup or hold_margin ps of hold try the other
+# thresholds of the cells on their paths, the worst end first, as the
+# window balance does. Nothing is placed or routed again, so the
+# extraction stays true of the layout. Returns the number of ends still
+# short.
+proc touch_up_thresholds {setup_margin hold_margin} {
+  set ::setup_guard $setup_margin
+  set ::hold_guard  $hold_margin
   set ::window_reach {}
   set ends {}
-  foreach side {max min} {
+  foreach {side margin} [list max $setup_margin min $hold_margin] {
     foreach path [find_timing_paths -path_delay $side -group_path_count 100 -slack_max $margin] {
       set end [get_full_name [get_property $path endpoint]]
       if {[string first / $end] >= 0} {
@@ -508,11 +509,11 @@ proc touch_up_thresholds {margin} {
   }
   set ends [lsort -unique $ends]
   if {![llength $ends]} {
-    puts "eco: touch-up: no end under $margin ps"
+    puts "eco: touch-up: no end under its margin"
     return 0
   }
-  puts [format "eco: touch-up: %d ends under %.1f ps, least slack above it %.1f ps" \
-    [llength $ends] $margin [lindex [window_score $ends centre] 0]]
+  puts [format "eco: touch-up: %d ends under their margins, least slack above them %.1f ps" \
+    [llength $ends] [lindex [window_score $ends centre] 0]]
   set moves 0
   for {set pass 1} {$pass <= 4} {incr pass} {
     set short [short_ends $ends]
@@ -699,11 +700,12 @@ lassign [route_changes $signatures_before $masters_before] touched violations
 
 # ---------------------------------------------------------------- touch-up --
 # The repair above judged the nets that it routes again by their placement.
-# Where their routed wires leave an end under eco_touch_up_margin, round by
-# round on the extraction of the routed layout: hold buffers come off the
-# paths short of setup while their ends keep the margin, the cells on the
-# short ends' paths try their other thresholds, which keep every wire, and
-# the hold legs get their pads. The nets that changed are routed again.
+# Where their routed wires leave an end under eco_touch_up_margin of setup
+# or hold_margin of hold, round by round on the extraction of the routed
+# layout: hold buffers come off the paths short of setup while their ends
+# keep the hold margin, the cells on the short ends' paths try their other
+# thresholds, which keep every wire, and the hold legs get their pads. The
+# nets that changed are routed again.
 if {[info exists eco_touch_up_margin]} {
   file mkdir $build_dir/eco
   set spef $build_dir/eco/$level.spef
@@ -718,8 +720,8 @@ if {[info exists eco_touch_up_margin]} {
     set signatures_before [net_signatures $block]
     set masters_before    [cell_masters $block]
     global_route -start_incremental -allow_congestion
-    trim_hold_padding $eco_touch_up_margin $eco_touch_up_margin
-    touch_up_thresholds $eco_touch_up_margin
+    trim_hold_padding $eco_touch_up_margin $hold_margin
+    touch_up_thresholds $eco_touch_up_margin $hold_margin
     if {[info exists eco_hold_leg_buffer]} {
       pad_short_legs $eco_hold_leg_buffer $eco_hold_leg_setup
     }

@@ -491,12 +491,12 @@ proc threshold_twins {master} {
 # On the extracted parasitics of the routed ECO, the register ends under
 # setup_margin ps of setup or hold_margin ps of hold try the other
 # thresholds of the cells on their paths, the worst end first, as the
-# window balance does. Nothing is placed or routed again, so the
-# extraction stays true of the layout. Returns the number of ends still
-# short.
-proc touch_up_thresholds {setup_margin hold_margin} {
+# window balance does, and are scored against hold_guard ps of hold.
+# Nothing is placed or routed again, so the extraction stays true of the
+# layout. Returns the number of ends still short.
+proc touch_up_thresholds {setup_margin hold_margin hold_guard} {
   set ::setup_guard $setup_margin
-  set ::hold_guard  $hold_margin
+  set ::hold_guard  $hold_guard
   set ::window_reach {}
   set ends {}
   foreach {side margin} [list max $setup_margin min $hold_margin] {
@@ -703,7 +703,8 @@ lassign [route_changes $signatures_before $masters_before] touched violations
 # Where their routed wires leave an end under eco_touch_up_margin of setup
 # or hold_margin of hold, round by round on the extraction of the routed
 # layout: hold buffers come off the paths short of setup while their ends
-# keep the hold margin, the cells on the short ends' paths try their other
+# keep eco_touch_up_hold_guard of hold, the cells on the short ends' paths
+# try their other
 # thresholds, which keep every wire, and the hold legs get their pads. The
 # nets that changed are routed again.
 if {[info exists eco_touch_up_margin]} {
@@ -720,8 +721,8 @@ if {[info exists eco_touch_up_margin]} {
     set signatures_before [net_signatures $block]
     set masters_before    [cell_masters $block]
     global_route -start_incremental -allow_congestion
-    trim_hold_padding $eco_touch_up_margin $hold_margin
-    touch_up_thresholds $eco_touch_up_margin $hold_margin
+    trim_hold_padding $eco_touch_up_margin $eco_touch_up_hold_guard
+    touch_up_thresholds $eco_touch_up_margin $hold_margin $eco_touch_up_hold_guard
     if {[info exists eco_hold_leg_buffer]} {
       pad_short_legs $eco_hold_leg_buffer $eco_hold_leg_setup
     }

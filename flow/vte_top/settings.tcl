@@ -340,12 +340,16 @@ set eco_hold_leg_setup  35.0
 # which reads slew without the case, found 0.45 ns against 0.32 on one.
 set eco_slew_margin 10
 
-# Ends that the routed ECO leaves under this many ps of setup, or under
-# hold_margin of hold, on its own extraction are touched up there, in up
-# to eco_touch_up_rounds rounds (flow/eco.tcl). The repair estimates the
-# nets that it routes again from their placement, and their routed wires
-# read up to 18 ps slower at SS. Sign-off's extraction reads the stream
-# ends' hold at FF up to 5 ps below this extraction's, and their setup
-# at SS about 5 ps above it, so hold keeps the full margin here.
-set eco_touch_up_margin 2.0
-set eco_touch_up_rounds 3
+# Ends that the routed ECO leaves under eco_touch_up_margin ps of setup, or
+# hold_margin ps of hold, on its own extraction are touched up there, in up
+# to eco_touch_up_rounds rounds (flow/eco.tcl), and their moves keep
+# eco_touch_up_hold_guard ps of hold where they find it. The repair
+# estimates the nets that it routes again from their placement, and their
+# routed wires read up to 18 ps slower at SS. Sign-off's extraction reads
+# the stream ends' setup at SS about 5 ps above this extraction's, and
+# their hold at FF up to 12 ps below it, since it finds the lead
+# registers' clock string slower at FF (wgt_tdata[101]: +9.3 ps here,
+# -2.7 ps in sign-off), so hold keeps a wide guard here.
+set eco_touch_up_margin     2.0
+set eco_touch_up_hold_guard 15.0
+set eco_touch_up_rounds     3

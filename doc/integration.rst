@@ -141,15 +141,15 @@ them are estimates, since the SRAMs have typical-only views.
 =========  =====  =====  =====  =====  ================================================
 Mode       Level  VDD    VSS    Share  Source
 =========  =====  =====  =====  =====  ================================================
-func       tile   0.73%  0.68%  0.8%   sign-off, run 009, commit 2ab3299
-func       top    1.30%  1.46%  1.6%   sign-off, run 009, commit 2ab3299
-func       sum    2.03%  2.14%  2.4%
-shift      tile   0.31%  0.24%  0.8%   own check, run 009, commit 2ab3299
-shift      top    0.39%  0.62%  1.6%   own check, run 009, commit 2ab3299
-shift      sum    0.70%  0.86%  2.4%
+func       tile   0.73%  0.68%  0.8%   sign-off, run 014, commit 04a997d
+func       top    1.35%  1.39%  1.6%   sign-off, run 014, commit 04a997d
+func       sum    2.08%  2.07%  2.4%
+shift      tile   0.31%  0.24%  0.8%   own check, run 014, commit 04a997d
+shift      top    0.33%  0.62%  1.6%   own check, run 014, commit 04a997d
+shift      sum    0.64%  0.86%  2.4%
 =========  =====  =====  =====  =====  ================================================
 
-The workload draws 216.6 mW over the top's MLP window, the two-token
+The workload draws 217.88 mW over the top's MLP window, the two-token
 frame's, of which each tile draws 34.5 mW over its own MLP window
 (specification, section 9.4).
 
@@ -157,8 +157,8 @@ The analysis takes every bump as an ideal source, so the 3% covers the block
 alone, from the bump down. By the shares, nothing of it is left for the
 chip. Drop in the bumps, the package and the chip's own supply network is
 outside this budget and belongs to the chip's own. Against the measured
-figures, the chip's side could add up to 0.39% on VDD and 0.29% on VSS at
-the workload's power in the functional mode (1.70% and 1.54% in shift)
+figures, the chip's side could add up to 0.32% on VDD and 0.33% on VSS at
+the workload's power in the functional mode (1.76% and 1.54% in shift)
 before the total reaches 3% at 1.25 times the load.
 
 4 Clocks and modes
@@ -497,14 +497,13 @@ stages, with a minimum of 0 like every other budget (section 9.2).
 10 Open items
 =============
 
-The tile is signed off: its whole sign-off run gives SIGNOFF PASS. The top
-is not signed off: its whole sign-off run (run 013, layouts at commit
-e077a63, sign-off at c741baf) fails on its static drop alone, VDD 1.862%
-and VSS 2.010% against 1.6%, where five balance buffers of the clock
-controller stand within 2 um on one row at (478.5, 242.7) um. The stream ports' window between SS setup and FF hold
-is met with the ports' buffers at the reset strings' gates: sign-off reads
-+9.6 ps of setup and +1.8 ps of hold in function, and flat timing +1.0 ps
-and +3.7 ps (run 013). The top's hold buffers are 4.16% of its cell area.
+Both levels are signed off: their whole sign-off runs (run 014, commit
+04a997d) give SIGNOFF PASS. The top meets setup by +4.8 ps and hold by
++3.0 ps over every mode and corner in sign-off, and flat timing by
+1.6 ps and 3.5 ps. Its static drop is 1.352% on VDD and 1.389% on VSS
+against 1.6%, with the clock controller's balance buffers in a lane of
+rows for each branch across the central channel. The top's hold buffers
+are 4.06% of its cell area.
 
 The rows of the pending list of the sign-off configuration
 (``signoff/pending``) are listed in the following table. A row leaves this
@@ -517,27 +516,23 @@ Key                                         Figure and cause
                                             the top's finished netlist against its
                                             RTL ends without an answer once scan
                                             flops are in, also on the netlists of
-                                            runs 010 to 013. The two-part proof
+                                            runs 010 to 014. The two-part proof
                                             (synthesized against RTL, finished
                                             against synthesized) passes, and so does
                                             sign-off's own equivalence check
-``vte_top:ir``                              VDD 1.862% and VSS 2.010% at the
-                                            clock controller's balance buffers,
-                                            five of which stand within 2 um on one
-                                            row (run 013)
-``route.vte_top.setup_wns_slow_ps``         -0.2 ps at the flow's finish stage on its
-                                            own extraction, ``wgt_tdata[64]`` into its
-                                            bus register, whose routed wires read
-                                            12.2 ps slower than the ECO's estimate;
-                                            sign-off reads +9.6 ps there (run 013)
 ==========================================  ==========================================
+
+Sign-off's extraction reads the hold of the top's stream ends at FF up to
+12 ps below the flow's own, since it finds the string of clock buffers to
+the lead registers slower at FF (run 014, section 2). The ECO's touch-up
+keeps 15 ps of hold there on the flow's figures to cover it.
 
 Beside the list, the top's global route overflows by one track on the M5
 gcell edge at (661.2, 232.0) um that holds tile 4's ``clk`` and
-``wgt_valid`` pins, 0.288 um apart, also in runs 010 to 013. Detailed
+``wgt_valid`` pins, 0.288 um apart, also in runs 010 to 014. Detailed
 routing clears it with no violation, and the fix is to spread those pins
 at the tile's next revision (run 008, section 3). The top's bench items
-take about 173 s in all and the tile's 45 s (run 013), over the 40 s that
+take about 203 s in all and the tile's 93 s (run 014), over the 40 s that
 keeps mutant and gate-level runs short. The register port's acknowledge
 sample is cleared at once by a core reset, and a reset that falls within
 the setup and hold window of the edge at which the handshake acts on the

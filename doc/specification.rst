@@ -699,16 +699,12 @@ follows the checked four-token frame in the same run, with both rows
 busy. From the two measured top runs above, the top's own logic draws
 about 8.8 mW in the four-token window and 9.8 mW in the two-token one, so
 sign-off judges the top over the heavier of the two. Sign-off's own run
-over that window on the release layouts (run 009, commit 2ab3299) gives
-216.6 mW, with drops of 1.30% on VDD and 1.46% on VSS. On the layout with
-the scan input stages (run 010, commit 33902a5) it gives 217.4 mW, with
-drops of 1.684% and 1.860%, over the 1.6% limit, at the balance buffers of
-the clock branches, which stand stacked at the clock controller
-(integration notes, section 10). With those rows spread along the central
-channel it gives 217.4 mW with 1.684% and 1.762% (run 011, commit
-2c65024), two rows having been pulled back to the controller, and with
-those two rows kept in place 217.4 mW with 1.418% and 1.541% (commit
-5f60136, sign-off's power and drop checks alone on a development layout).
+over that window on the release layouts (run 014, commit 04a997d) gives
+217.88 mW, with drops of 1.352% on VDD and 1.389% on VSS. The clock
+controller's balance buffers, about 100 BUFx12f of its eight branches,
+stand in a lane of rows of their own for each branch, spread across the
+central channel, so that no two branches share a supply rail; packed onto
+the controller's few rows they gave up to 2.0% there.
 
 10 Timing
 =========
@@ -737,7 +733,12 @@ them, since the layout tool's own read long wires up to about 20 ps
 faster. The ECO balances the windows of the stream ends that are short of
 FF hold or within 12 ps of SS setup by the drive and threshold of the cells
 on their paths, the lag buffers' masters and a delay buffer before the data
-pin, which puts a few SLVT cells on those paths.
+pin, which puts a few SLVT cells on those paths. Up to three touch-up rounds
+follow on the extraction of the ECO's routed result: ends under 2 ps of
+setup or 5 ps of hold try their cells' other thresholds, and hold buffers
+come off paths short of setup, each move keeping 15 ps of hold where it
+finds it, since sign-off reads the stream ends' hold at FF up to 12 ps
+below the flow's extraction (run 014).
 
 A port budget of the top counts from the mean clock arrival at the top's own
 registers at the corner being timed. That mean is taken over the top's

@@ -40,6 +40,8 @@ Run   Commit   Level      Stage       WNS (ps)  TNS (ns)  Hold (ps)  Overflow  D
 012   c2f5447  vte_top    finish      -17.6     -0.108    +3.6       1         0      503,821
 013   e077a63  vte_tile   finish      +3.1      0.0       +8.3       4         0      73,943
 013   e077a63  vte_top    finish      -0.2      -0.0002   +3.7       1         0      503,821
+014   04a997d  vte_tile   finish      +3.1      0.0       +8.3       4         0      73,943
+014   04a997d  vte_top    finish      +2.1      0.0       +3.1       1         0      503,821
 ====  =======  =========  ==========  ========  ========  =========  ========  =====  ==========
 
 Area is the die. The top's figures of runs 010 and 011 are the layout
@@ -78,3 +80,7 @@ tool's own, on its own extraction; sign-off's are in the records. The records ar
   gates, the weight ready through two gates, the stream window closed by
   the ECO, and the release run of both levels (layouts at e077a63,
   sign-off at c741baf)
+* ``014-balance-lanes.rst``: the clock controller's balance buffers in a
+  lane of rows for each branch, the ECO's touch-up rounds on the routed
+  layout's own extraction, and the release run of both levels at 04a997d
+  (release 1.2: both levels SIGNOFF PASS)

@@ -26,17 +26,17 @@ vte_top,bench_lanes,4
 vte_top,bench_mlp_from_ns,225931
 vte_top,bench_mlp_to_ns,235089
 vte_top,bench_proj_cycles,98245
-vte_top,cell_area_um2,1894.35
+vte_top,cell_area_um2,1952.71
 vte_top,core_area_um2,503821
 vte_top,die_area_um2,503821
 vte_top,excepted_endpoints,1821
 vte_top,exceptions,22
-vte_top,hold_slack_ns,0.001829
+vte_top,hold_slack_ns,0.002957
 vte_top,max_delays_ns,19.14
 vte_top,period_ns,0.74
-vte_top,power_mw,217.652
+vte_top,power_mw,217.879
 vte_top,proj_cycles_at_16_lanes,24561.2
-vte_top,setup_slack_ns,0.009592
+vte_top,setup_slack_ns,0.004768
 vte_top,synth_cells,6827
 vte_top,timed_endpoints,20989
-vte_top,wire_length_um,325617
+vte_top,wire_length_um,326866
